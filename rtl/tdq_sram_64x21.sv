@@ -1,0 +1,24 @@
+// ------------------------------------------------------------------
+// tdq_sram_64x21.sv
+// Scale store, 64 entries of 21 bits
+// ------------------------------------------------------------------
+
+module tdq_sram_64x21 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [5:0]  address,
+  input  logic [20:0] write_data,
+  output logic [20:0] read_data
+);
+
+  fakeram7_64x21 u_ram (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

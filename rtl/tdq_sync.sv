@@ -1,0 +1,31 @@
+// ------------------------------------------------------------------
+// tdq_sync.sv
+// Two-flop synchronizer
+// ------------------------------------------------------------------
+
+module tdq_sync #(
+  parameter int   WIDTH = 1,
+  parameter logic RESET_VALUE = 1'b0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] async_in,
+  output logic [WIDTH-1:0] sync_out
+);
+
+  logic [WIDTH-1:0] stage1;
+  logic [WIDTH-1:0] stage2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1 <= {WIDTH{RESET_VALUE}};
+      stage2 <= {WIDTH{RESET_VALUE}};
+    end else begin
+      stage1 <= async_in;
+      stage2 <= stage1;
+    end
+  end
+
+  assign sync_out = stage2;
+
+endmodule

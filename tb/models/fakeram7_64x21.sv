@@ -1,0 +1,25 @@
+// ------------------------------------------------------------------
+// fakeram7_64x21.sv
+// Behavioral single-port RAM for own simulator runs
+// ------------------------------------------------------------------
+
+module fakeram7_64x21 (
+  input  logic          clk,
+  input  logic          ce_in,
+  input  logic          we_in,
+  input  logic [5:0]  addr_in,
+  input  logic [20:0] wd_in,
+  output logic [20:0] rd_out
+);
+
+  logic [20:0] memory [0:63];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        memory[addr_in] <= wd_in;
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
