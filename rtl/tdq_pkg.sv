@@ -26,7 +26,7 @@ package tdq_pkg;
   localparam int EGR_FIFO_DEPTH    = 8;
   localparam int CMD_QUEUE_DEPTH   = 8;
   localparam int WQ_DEPTH          = 4;
-  localparam int HOLD_LEVEL        = 2;
+  localparam int HOLD_LEVEL        = 1;
   localparam int PENDING_TOKENS    = 4;
 
   // combine
