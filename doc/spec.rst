@@ -1,0 +1,1029 @@
+=========================
+sumbing-tdq Specification
+=========================
+
+1 Design
+========
+
+sumbing-tdq is the MoE token dispatch quantizer and combine engine of one scale-up port group, built
+in ASAP7 for a 1.0 GHz core clock at the slow corner (SS, 0.63 V, 100 C). Dispatch takes BF16 tokens
+on a 1024-bit stream, gives every 128-element block a power-of-two UE8M0 scale from its largest
+exponent and rounds its elements to E4M3 with saturation. The blocks are held in a packet store of
+512 block slots, which the network interface (NI) reads once per destination rank over two 512-bit
+egress ports. For every token the top takes a receive slot in each destination rank by prefix sum
+over the routing table and emits one descriptor per rank. Combine takes returned FP8 blocks with
+their scale and gate weight on a 536-bit stream, accumulates them in FP32 and emits BF16 on a
+1024-bit stream. The registers sit on AHB-Lite on the fabric clock. The die carries four of these
+engines.
+
+1.1 Levels
+----------
+
+The design has two levels. Eight identical slices (``tdq_slice``), hardened once and placed as
+``u_slice0`` to ``u_slice7`` without parameter overrides, each own eight of the 64 lanes. A slice
+holds its lanes of every stored block in four 256x64 banks, one eighth of the scales in a 64x21
+macro, and the combine datapath of its lanes. The top (``sumbing_tdq``) holds the port registers,
+the exponent reduction, the store controller, the prefix sum and descriptors, the egress and combine
+distribution and the AHB-Lite registers. The units of each level are listed below.
+
+=====  ====================  =============================================================
+Level  Unit                  Function
+=====  ====================  =============================================================
+top    ``tdq_reset_ctrl``    rst_n synchronizer, port enable, core and slice reset
+                             registers
+top    ``tdq_ahb_regs``      AHB-Lite slave, registers, clock crossings
+                             (``tdq_cdc_handshake``)
+top    ``tdq_dispatch``      dispatch port, slot allocation, token tags, beats to the
+                             slices, disp_ready
+top    ``tdq_exp_reduce``    eight-way exponent maximum and block scale
+top    ``tdq_store_ctrl``    ring, token table, release tracking, store_high, egress
+                             requests, read issue with credits and scale scheduling,
+                             command broadcast
+top    ``tdq_token_queue``   pending tokens and their commit counts
+top    ``tdq_descriptor``    routing port, rank prefix sum, descriptor port
+top    ``tdq_egress_out``    two-entry output stage of each egress port
+top    ``tdq_combine_dist``  combine input port, output reservation, slice distribution,
+                             combine output stage
+slice  ``tdq_quantizer``     beat-0 hold, exponent maximum, scale wait, E4M3 rounding,
+                             words to the store
+slice  ``tdq_store``         write queue, command queues, four banks, bank arbiter, credit
+                             FIFOs, scale store
+slice  ``tdq_combine``       products, FP32 accumulation, BF16 rounding, output buffer
+=====  ====================  =============================================================
+
+SRAMs, clock gates and synchronizers are used only through the wrappers ``tdq_sram_256x64``,
+``tdq_sram_64x21``, ``tdq_clock_gate`` and ``tdq_sync``. The bank arbiter of the store is a separate
+module (``tdq_bank_arbiter``) and holds the write and read grant expression in one place, because it
+is the only module that the ECO changes.
+
+The slices run in lock-step. They receive the same control in the same cycle, make the same bank
+decisions and raise their control outputs in the same cycle. The top reads all eight ``exp_max``
+values but takes ``commit``, the push pulses, ``hold`` and ``comb_push`` from ``u_slice3`` alone,
+which stands nearest the middle of the strip.
+
+1.2 Names and parameters
+------------------------
+
+The fixed names are given below. Constraints, sign-off configurations and the layout scripts use
+them unchanged.
+
+============  ============================================================
+Item          Name or value
+============  ============================================================
+Top level     ``sumbing_tdq``
+Slice level   ``tdq_slice``, instances ``u_slice0`` to ``u_slice7``
+Core clock    ``clk``, 1.000 ns
+Core reset    ``rst_n``, asynchronous, active low
+Fabric clock  ``hclk``, 2.500 ns, asynchronous to ``clk``
+Fabric reset  ``hresetn``, active low, released on ``hclk``
+Modes         ``func``, and ``shift`` with ``clk`` and ``hclk`` at 10.0 ns
+              and ``scan_en`` = 1
+Revisions     rev A (a write wins its bank), rev B (a read wins while the
+              store is high)
+============  ============================================================
+
+The package ``tdq_pkg`` holds the sizes below, and the units take them from there.
+
+=====================  =====  =============================================================
+Parameter              Value  Meaning
+=====================  =====  =============================================================
+``SLICES``             8      slices, eight lanes each
+``LANES``              64     elements in a beat
+``SLOTS``              512    block slots of the store (``SLOT_BITS`` = 9)
+``TOKEN_TAG_BITS``     7      token tag (section 4.3)
+``BLOCK_INDEX_BITS``   6      block index in a token
+``TAG_BITS``           13     {token tag, block index}
+``ENTRY_BITS``         21     scale entry {tag, scale}
+``STORE_HIGH_SLOTS``   384    store_high is set above this number of stored slots
+``MAX_STORED_TOKENS``  128    tokens in the store at once
+``PENDING_TOKENS``     4      tokens between their first beat and their last descriptor
+``EGR_FIFO_DEPTH``     8      credit FIFO entries and credits per egress port (section 5.2)
+``CMD_QUEUE_DEPTH``    8      read commands per port in a slice
+``WQ_DEPTH``           4      write queue entries (section 6.3)
+``HOLD_LEVEL``         2      write queue level that raises hold
+``COMBINE_ADDERS``     8      FP32 adders per slice, 4 or 8 (section 8.1)
+``COMBINE_OUT_BEATS``  4      slice output buffer in beats (section 8.2)
+=====================  =====  =============================================================
+
+1.3 Slice interface
+-------------------
+
+Every slice input is registered next to its pin inside the unit that uses it, and every output comes
+from a register. The partner of each slice pin in the top is a register in the strip below the
+slice. The egress data and entry outputs and ``comb_out_data`` are the exception, as they come from
+FIFO registers through the read multiplexer. The slice ports are listed below.
+
+============================================  =======  =======  ==============================================
+Port                                          Dir      Width    Meaning
+============================================  =======  =======  ==============================================
+``clk``                                       in       1        core clock
+``rst_n``                                     in       1        synchronous reset, from the top's slice reset
+                                                                register
+``scan_en``                                   in       1        scan shift enable
+``scan_in``, ``scan_out``                     in, out  4        scan chains 0 to 3
+``slice_id``                                  in       3        tied in the top to 0 to 7, selects the scale
+                                                                ownership
+``disp_valid``                                in       1        a dispatch beat for this slice
+``disp_beat``                                 in       1        beat 0 or 1 of the block
+``disp_slot``                                 in       9        slot of the block
+``disp_tag``                                  in       13       {token tag, block index}
+``disp_data``                                 in       128      BF16 elements 8s to 8s+7 of the beat
+``exp_valid``                                 out      1        one cycle per block, after its beat 1
+``exp_max``                                   out      8        largest biased exponent of the block's 16
+                                                                elements of this slice (section 2.1)
+``scale_valid``                               in       1        the scale of the oldest block waiting for one
+``scale_value``                               in       8        UE8M0 scale
+``commit``                                    out      1        pulse at the edge that writes a block's word
+                                                                1, blocks in order
+``cmd0_valid``, ``cmd0_slot``, ``cmd0_beat``  in       1, 9, 1  read command of port 0 (``cmd1_`` alike)
+``cmd_store_high``                            in       1        store_high, with the latency of the commands
+``egr0_push``                                 out      1        pulse at the edge after a beat was written
+                                                                into port 0's credit FIFO (``egr1_`` alike)
+``egr0_pop``                                  in       1        pops port 0's FIFO head, which advances at the
+                                                                edge that samples it
+``egr0_data``                                 out      64       FIFO head data
+``egr0_entry``                                out      21       FIFO head scale entry, zero unless this slice
+                                                                owns the block
+``hold``                                      out      1        write queue level at least ``HOLD_LEVEL``,
+                                                                registered
+``comb_valid``                                in       1        a combine beat
+``comb_beat``                                 in       1        0 for elements 0 to 63, 1 for 64 to 127
+``comb_last``                                 in       1        second beat of the block's last contribution
+``comb_data``                                 in       64       E4M3 elements 8s to 8s+7 of the beat
+``comb_scale``, ``comb_weight``               in       8, 16    UE8M0 scale and BF16 gate weight of the beat
+``comb_push``                                 out      1        pulse at the edge after a BF16 beat entered
+                                                                the output buffer
+``comb_pop``                                  in       1        pops the output buffer head, which advances at
+                                                                the edge that samples it
+``comb_out_data``                             out      128      output buffer head, BF16 elements 8s to 8s+7
+============================================  =======  =======  ==============================================
+
+2 Number formats
+================
+
+These rules are bit-exact. The reference model, the units and the testbench follow them, and no
+other document repeats them.
+
+2.1 Dispatch quantization
+-------------------------
+
+A block has 128 elements, beat 0 holding elements 0 to 63 and beat 1 elements 64 to 127. Each BF16
+element has a sign s, an 8-bit biased exponent e and a 7-bit mantissa m. The steps are:
+
+1. A subnormal input (e = 0, m not 0) is flushed to zero with its sign before anything else.
+   Infinity (e = 255, m = 0) and NaN (e = 255, m not 0) take part in the next step with e = 255.
+2. max_exp is the largest e over the 128 elements.
+3. The scale byte (UE8M0) is max_exp - 8, clamped at 0. The upper limit of 254 is not reached, since
+   max_exp - 8 is at most 247. The scale value is 2^(scale - 127).
+4. Each element becomes q = E4M3(x / 2^(scale - 127)), rounded to nearest even from the exact
+   quotient. E4M3 has bias 7, normal exponent fields 1 to 15, subnormals m/8 x 2^-6 with exponent
+   field 0, and the largest normal 448 (1.75 x 2^8). Every finite magnitude above 448, including one
+   that rounds above 448, saturates to 448 (0x7E with the sign). A value that rounds to zero gives a
+   zero with its sign (0x80 when negative). A NaN input gives 0x7F with its sign (0x7F or 0xFF), and
+   an infinite input gives 448 with its sign (0x7E or 0xFE).
+5. Word w of a block in slice s holds the eight E4M3 bytes of elements 8s to 8s+7 of beat w, element
+   8s+i at bits [8i+7:8i].
+
+2.2 Combine arithmetic
+----------------------
+
+Each element f (E4M3) of a combine beat is taken with the beat's scale c (UE8M0) and gate weight g
+(BF16). Each beat uses its own scale and weight. The NI keeps them equal for the two beats of a
+contribution, but the design does not rely on it. The steps are:
+
+1. A subnormal weight is flushed to zero with its sign first.
+2. The product p = f x 2^(c - 127) x g is formed exactly and then taken as FP32. A product beyond
+   the FP32 normal range overflows to infinity, and one below the smallest normal is flushed to zero
+   with its sign. In between it is exact, because f and g have at most 4 and 8 significant bits.
+3. p is NaN when f or g is NaN, when c is 0xFF, or when g is infinite and f is zero. An infinite g
+   with a non-zero f gives infinity with the product's sign.
+4. Accumulation runs per element and block in arrival order. The first contribution loads the
+   accumulator with p. Each later one computes acc = RNE_FP32(acc + p), and a subnormal sum is
+   flushed to zero with its sign. Operands are never subnormal. Infinity minus infinity is NaN,
+   x + (-x) is +0, and (-0) + (-0) is -0.
+5. The output is the FP32 accumulator rounded to nearest even to BF16 (8 significant bits). Overflow
+   in this rounding gives infinity, a result in the BF16 subnormal range gives zero with its sign,
+   and every NaN becomes 0x7FC0.
+
+3 Dispatch
+==========
+
+3.1 Operation
+-------------
+
+Each beat is taken into the port registers of the strip and sent to the slices with its beat number,
+slot and tag. A slot is allocated from the ring at each block's beat 0, and a token's first beat
+gives it the next token tag (section 4.3). A slice keeps the eight BF16 elements of beat 0 until
+beat 1 arrives and then sends the largest biased exponent of its 16 elements. The top takes the
+maximum over the eight slices, forms the scale and returns it to every slice. Blocks are answered in
+order, so each slice keeps the data of up to three blocks while their scales are on the way. The
+slice then quantizes, writes word 0 and word 1 through its write queue and pulses ``commit`` when
+word 1 is written. The owning slice writes the scale entry at the edge after it samples
+``scale_valid``.
+
+Nothing on the dispatch path inside the slices can stall. The exponent round trip has a fixed
+latency, so the only flow control is ``disp_ready`` at the port.
+
+3.2 Store latency
+-----------------
+
+A block's data and scale must be in the store at most 14 cycles after its last beat enters. This is
+observed at the ports as ``store_latency_cycles``, the number of clock edges from the edge that
+takes beat 1 of a one-block token to the edge that transfers the token's first descriptor, with the
+routing beat already waiting, ``desc_ready`` high and no other traffic. A descriptor leaves only
+after the block has committed, so data and scale are in the store no later than the figure says. The
+bound is 14 edges and the design aims for 13. The budget is given below, counted from edge 0 at
+which the port registers take beat 1.
+
+====  ======================================================================  ========================
+Edge  Event                                                                   Place
+====  ======================================================================  ========================
+0     port register takes beat 1                                              top
+1     slice input register                                                    slice
+2     exponent maximum of the slice's 16 elements (``exp_max``)               slice
+3     capture of the eight exponents                                          top, middle of the strip
+4     eight-way maximum and scale register                                    top
+5     scale register (``scale_valid``)                                        slice
+6     quantizer register (align and round), scale entry written by the owner  slice
+7     word 0 enters the write queue (saturate and pack on the way)            slice
+8     word 0 written to its bank                                              slice
+9     word 1 written, ``commit`` register set                                 slice
+10    ``commit`` captured                                                     top
+11    ``route_ready`` register set                                            top
+12    routing beat taken                                                      top
+13    first descriptor register (``desc_valid``)                              top
+14    first descriptor transferred                                            port
+====  ======================================================================  ========================
+
+The quantizer has one register stage of its own, and the entry of the write queue is its second. The
+figure drops to 13 if word 0 goes from that stage to its bank at edge 7. Every step after edge 0
+ends in a register, so layout can lengthen only the paths within a cycle and not the count (section
+14.4).
+
+3.3 Flow control
+----------------
+
+``disp_ready`` is a register. It is low in any cycle in which the next beat would break one of the
+rules below, and it can stay low for one cycle after the cause has gone.
+
+- The port enable is low (section 10.2), or the core has not yet reloaded CTRL after ``rst_n``.
+- The next beat is a token's first beat, and CTRL.dispatch_hold is set, the pending-token queue
+  holds four tokens, or 128 tokens are stored.
+- The next beat is a beat 0 and all 512 slots are stored.
+- Rev B only, the top's copy of ``hold`` from ``u_slice3`` is set (section 6.3).
+
+The later beats of a token are not held by dispatch_hold, the pending-token queue or the token
+limit. They can be held only for a free slot or by the rev-B hold. The CTRL reload rule keeps a
+dispatch_hold that software set from being lost when the core alone is reset.
+
+3.4 Throughput
+--------------
+
+Dispatch sustains one block every two cycles, that is one beat a cycle, for tokens bound for two
+ranks, measured as ``dispatch_cycles_per_block`` (section 15.3). In that workload every block is
+read twice, so each egress port must also run at one beat a cycle. A port starts its next request
+without a gap (section 5.1), and its credit FIFO covers the loop at that rate (section 5.2). The
+write stream and the two read streams each move on by one bank a cycle. Once a conflict has shifted
+one stream by a cycle they use different banks and stay apart, and the scale macro accesses settle
+in the same way. The 512 slots absorb what is left.
+
+4 Store
+=======
+
+4.1 Organization
+----------------
+
+The store has 512 block slots. Slot b occupies one row in two banks of each slice, and its scale
+entry lives in one slice. The mapping is given below.
+
+========================  ==========================================================
+Item                      Location or format
+========================  ==========================================================
+Word of beat k of slot b  bank {b[0], k}, row b[8:1], in every slice
+Scale entry of slot b     slice b[2:0], scale macro row b[8:3]
+Scale entry               {token tag[6:0], block index[5:0], scale[7:0]}
+Word in slice s           E4M3 elements 8s to 8s+7 of the beat, element 8s+i at bits
+                          [8i+7:8i]
+========================  ==========================================================
+
+Consecutive beats of a stream therefore visit banks 0, 1, 2 and 3 in turn when an even slot is
+followed by an odd one. The SRAMs have no write mask, so whole words are always written.
+
+4.2 Slot protocol
+-----------------
+
+The store controller allocates slots in order from a ring at each block's beat 0. It keeps a token
+table of 128 entries, indexed by token tag, with each token's block count and a released flag. A
+token enters the pending-token queue at its first beat with its base slot, block count, tag and
+committed count, and leaves it when its last descriptor has been sent. Commits arrive in block
+order. The routing beat of the head token is taken only when all its blocks have committed, so no
+descriptor names a slot before its data and scale are written.
+
+The NI marks the last request that it issues for a token with ``release``. The release is acted on
+once its last beat, and the last beat of every request accepted before it or in the same cycle on
+either port, have been transferred at the egress ports. The controller counts accepted requests and
+returned last beats per port for this. The token named by the tag of the release request's beats is
+then marked released. The ring tail advances over released tokens in allocation order, one token a
+cycle, and the slots that it passes become free. A released token that is younger than an unreleased
+one keeps its slots until the older one is released.
+
+The NI must assert ``release`` only on a token's last request, and only after every other request of
+that token has been accepted on either port. A request accepted on the other port in the same cycle
+as the release counts as accepted before it. Without this rule a request that was issued earlier but
+accepted later could read slots that the release has already freed. Every stored token must be
+released in the end, or the store fills and dispatch stops.
+
+``store_high`` is a register that is set while more than 384 slots are stored. It is a status bit,
+and it goes to every slice as a bit of the command word with the latency of the commands.
+
+4.3 Token tags and the token limit
+----------------------------------
+
+The token tag is a 7-bit count of the tokens taken at dispatch. It advances at each token's first
+beat and wraps at 128. A token counts as stored from its first beat until the ring tail has passed
+it, and dispatch holds a first beat while 128 tokens are stored, so a tag names only one stored
+token. The tag is carried in the descriptor, written into the scale entries of the token with the
+block's index, and returned with every egress beat.
+
+5 Egress
+========
+
+5.1 Requests and issue
+----------------------
+
+A request names a base slot, a block count less one and the release flag. It becomes 2 x (count + 1)
+beat reads, read i being slot base + i/2 (mod 512) and beat i mod 2. Each port holds two requests,
+one being issued and one waiting, so that the next request follows without a gap. Each port also
+tracks up to four release requests that wait for their beats. Its ``egr_req_ready`` register is low
+while both request entries or all four release entries are in use. The store controller issues at
+most one read a cycle for each port, and only with a credit, and broadcasts the commands with
+``store_high`` to all eight slices from registers of equal latency.
+
+In a slice a command enters its port's command queue. A read that loses its bank stays at the head
+and tries again in the next cycle. Read data leaves the bank through the port's 4:1 multiplexer and
+is written into the port's credit FIFO at the slice's south edge at the end of the read cycle.
+
+5.2 Credits and FIFO depth
+--------------------------
+
+The top holds ``EGR_FIFO_DEPTH`` credits for each port. A credit is taken when a read command is
+issued and returned when the FIFO entry that the read fills has been popped. To sustain one beat a
+cycle the depth must cover the whole loop from the issue of a command to the reuse of its credit.
+Every register on the loop is counted below, from the edge that loads the top's command register.
+
+====  ========================================================  ==========
+Edge  Register                                                  Place
+====  ========================================================  ==========
+0     command register, credit taken                            top
+1     command register                                          slice
+2     bank read (SRAM clock)                                    slice
+3     FIFO entry written                                        slice
+4     push register (``egr0_push``)                             slice
+5     push captured                                             top
+6     pop register (``egr0_pop``)                               top
+7     FIFO head advanced, output stage loaded, credit returned  slice, top
+8     next command on the returned credit                       top
+====  ========================================================  ==========
+
+The loop is eight cycles long, so eight entries sustain one beat a cycle. The count holds only if
+the bank read follows the slice command register directly. A command that finds its queue empty
+therefore goes to the arbiter straight from the slice command register, and its scale entry passes
+the scale queue in the same way. Each further register on the loop would cost one more entry.
+
+A read that loses its bank slips by a cycle, and the reads behind it on that port slip with it. The
+port loses that cycle whatever the depth, because it reads at most one beat a cycle, and the loop is
+back to eight cycles once the top has waited one cycle for the late credit. While ``egr_ready`` is
+low the FIFO fills and issue stops with eight beats outstanding. The command queue cannot overflow,
+because it never holds more commands than its port has credits out.
+
+5.3 Scale macro scheduling
+--------------------------
+
+The scale macro of a slice has one port. The owning slice writes it at the edge after it samples
+``scale_valid`` and reads it at the edge after it samples a beat-0 command. Both are sent from top
+registers with the same latency, so the top sees a collision in the cycle in which it would send
+them and resolves it there:
+
+- A beat-0 command for slot b is not issued in a cycle in which the scale of a new block whose slot
+  has the same b[2:0] is sent. The command goes out in a later cycle.
+- Port 1 does not issue a beat-0 command whose b[2:0] equals that of port 0's beat-0 command in the
+  same cycle.
+
+Each slice asserts that its scale macro never sees two accesses in one cycle. Every slice keeps a
+scale queue for each port and pushes one entry for each beat-0 command, the owner the entry it has
+read and the other slices zero, so that all slices keep the same queue state. The head is written
+into the credit FIFO with both beats of its block and popped with beat 1, and the top ORs the eight
+entry outputs. The queue has five entries, because a port with eight credits out can hold one block
+whose beat 0 has already been popped, three blocks with both beats in flight and one with beat 0
+alone.
+
+5.4 Output stage
+----------------
+
+The top holds two entries for each port, loaded at the edge at which the slices advance their FIFO
+heads. The state of the stage is registered, so ``egr_ready`` fans out to only a few flops.
+``egr_scale`` and ``egr_tag`` come from the scale entry, and ``egr_last`` marks the last beat of a
+request. Without contention the first beat of a request is ready about nine cycles after the request
+is accepted.
+
+6 Bank arbitration
+==================
+
+6.1 Rev A
+---------
+
+Each bank has one port. In a cycle a slice has at most three candidates for its banks: the head of
+the write queue and the heads of the two command queues. Reads on different banks proceed together.
+Two reads on one bank are served by alternate priority. A toggle, cleared by reset so that port 0
+wins the first conflict, flips each time one of two conflicting reads is served, so a read that lost
+to the write keeps its turn. In rev A a write always wins against a read, and the read tries again
+in the next cycle. A word enters the write queue at one edge and is written at the next, so in rev A
+the queue level stays at 1 or below and ``hold`` stays low.
+
+6.2 Rev B
+---------
+
+Rev B changes only the rule between a write and a read. While ``cmd_store_high`` is set a read wins
+and the write waits in the write queue, unless the queue is full, in which case the write wins.
+Without ``cmd_store_high`` the write wins as in rev A. The flag reaches the slices as a bit of the
+command word at the command's latency, so all slices change the rule in the same cycle and keep
+making the same decisions.
+
+Rev A already contains everything that rev B uses outside the grant logic: the store_high flag and
+its slice register, the write queue at full depth, its level counter, the hold output and the top's
+hold register. Synthesis keeps these registers by its keep-register policy, although rev A does not
+use some of them. The ECO therefore changes only the grant expression in ``tdq_bank_arbiter``
+(section 16). A configuration bit in rev A that selects the rev B rule is not provided, because it
+would ship rev B inside rev A.
+
+6.3 Write queue and hold loop
+-----------------------------
+
+A slice raises ``hold`` while its write queue holds ``HOLD_LEVEL`` (2) or more words, and the top
+keeps ``disp_ready`` low while its copy of ``u_slice3.hold`` is set. Rev A does not reach level 2,
+so ``hold`` rises only after a lost write. The loop from the level to the port is given below.
+
+========  ========================================  =====
+Edge      Event                                     Place
+========  ========================================  =====
+0         write queue level reaches 2               slice
+1         ``hold`` register                         slice
+2         ``hold`` captured                         top
+3         ``disp_ready`` register low               top
+4         first beat not taken                      port
+about 12  the gap in beats reaches the write queue  slice
+========  ========================================  =====
+
+Beats taken up to edge 3 and those already in the quantizer keep arriving at up to one word a cycle
+for about eleven cycles after the level reached 2, and writes may keep losing during that time. The
+hold alone therefore cannot bound the level. The bound comes from the full-queue rule. A word can
+arrive in each cycle, but in a cycle in which the queue is full its head is written, so the level
+never exceeds ``WQ_DEPTH`` (4), whatever the delay of the hold loop. The depth leaves two entries
+above the hold level. A write can lose once to each read stream before both have moved past its
+bank, which takes the level to 3, and the fourth entry covers a read stream that slips back onto the
+write's bank.
+
+Each hold lasts until the words in flight have been written, about a dozen cycles, so in rev B
+dispatch gives up several blocks for each lost write while the store is high. The rev-B bench
+measures it (section 16).
+
+7 Routing and descriptors
+=========================
+
+The routing stream carries one beat per token, in token order, with the token's eight expert choices
+and gate weights, its token id and ``route_first``. ``route_ready`` is a register that is high when
+the head of the pending-token queue has all its blocks committed and the descriptor engine is idle.
+On a routing transfer the engine decodes the ranks of the eight choices (expert id bits [7:3]) into
+a 32-bit mask, reads the rank counters of the ranks in the mask as their receive slots and
+increments those counters. When ``route_first`` is set the 32 counters are cleared before this
+token, so its ranks read 0. The counters are 16 bits wide and wrap.
+
+The engine then emits one descriptor per rank in the mask, in ascending rank order, one a cycle
+while ``desc_ready`` is high. A descriptor carries the token id, the rank, the receive slot, the
+base slot, the block count less one, the token tag, the mask of the rank's local experts that were
+chosen, their gate weights, and ``desc_last`` on the token's last descriptor. An expert chosen twice
+takes the weight of its highest choice index. The token leaves the pending-token queue with its last
+descriptor. While descriptors wait for ``desc_ready`` the routing stream is held, and through the
+pending-token queue so is the first beat of every new token.
+
+The engine is idle whenever it takes a routing beat, so ``route_first`` cannot change a descriptor
+of an earlier token.
+
+8 Combine
+=========
+
+8.1 Datapath and adder count
+----------------------------
+
+A contribution is two beats, elements 0 to 63 and then 64 to 127, each with a scale and a gate
+weight. The contributions of a block arrive back to back, and the block ends with ``comb_in_last``
+on the second beat of its last contribution. The top registers each beat and sends every slice its
+eight elements with the scale, weight, beat number and last flag. Each slice forms the products of
+section 2.2 and adds them in arrival order to 16 FP32 accumulators, one for each of its elements in
+the two beats. The first contribution of a block loads the accumulators. When the block ends they
+are rounded to BF16 and written into the slice output buffer as two beats.
+
+``COMBINE_ADDERS`` sets the FP32 adders per slice. With 8 a slice takes one beat a cycle, and each
+accumulator is updated every second cycle, so the adder and the accumulator write must fit in two
+cycles. With 4 the top accepts a beat at most every second cycle, each adder serves two lanes, and
+each accumulator is updated every fourth cycle. Values 5 to 7 would run at the rate of 4 with idle
+adders, so they are not used. The package starts at 8. The value is to be set at RTL freeze from the
+trial synthesis, as the one of the two that brings the whole design nearer 250,000 placed cells
+while the accumulation loop meets 1.0 GHz, and the outline follows it (section 12).
+
+8.2 Output reservation
+----------------------
+
+The slice output buffer holds ``COMBINE_OUT_BEATS`` (4) beats, which is two blocks, and the top's
+output stage two beats, one block. Output space therefore exists for three blocks. The top counts a
+block as owed from the edge that takes its last beat until the edge that transfers its second output
+beat, and its ``comb_in_ready`` register is low while three blocks are owed. Space is thus reserved
+when a block's last beat is accepted, and a block already in the pipeline always finds room in the
+buffer. The reservation loop is counted below for ``COMBINE_ADDERS`` = 8 with ``comb_out_ready``
+high.
+
+====  ====================================================
+Edge  Event
+====  ====================================================
+0     last beat taken, block owed
+1     slice input register
+2, 3  product and conversion to FP32
+4, 5  accumulation
+6     BF16 rounding, output buffer written
+7     push register (``comb_push``)
+8     push captured
+9     pop register (``comb_pop``)
+10    buffer head advanced, output stage loaded
+11    second output beat transferred, block no longer owed
+12    earliest next beat on the freed space
+====  ====================================================
+
+Three blocks of space per loop of about 12 cycles let combine take one beat a cycle for blocks of
+two or more contributions. Blocks of a single contribution are taken at about one beat every second
+cycle. Full rate for them would need ten output beats per slice, some 768 more flops in every slice,
+which is not planned because a returned block of a top-8 token normally has several contributions.
+Blocks leave ``comb_out`` in the order in which they arrived.
+
+9 Registers
+===========
+
+The AHB-Lite slave and its registers run on ``hclk``. Eight 32-bit registers are mapped, for word
+access only, and their fields and access rules are given in Interface, section 8. They are
+summarized below.
+
+======  ===========  ======  ==============================================================
+Offset  Name         Access  Content
+======  ===========  ======  ==============================================================
+0x000   ID           RO      0x5444_5101
+0x004   CTRL         RW      dispatch_hold
+0x008   STATUS       RO      store_high, store_empty, dispatch_idle, pending tokens, stored
+                             slots
+0x00C   TOKENS       RO      tokens taken at dispatch
+0x010   BLOCKS       RO      blocks taken at dispatch
+0x014   DESCRIPTORS  RO      descriptors sent
+0x018   RELEASES     RO      tokens released
+0x01C   COMBINED     RO      blocks sent on ``comb_out``
+======  ===========  ======  ==============================================================
+
+CTRL crosses to ``clk`` by a toggle request and acknowledge handshake with held data. STATUS and the
+counters are sampled on ``clk`` and returned by a second handshake that runs continuously, so a read
+returns the latest copy. Each side of a handshake sees the other side's reset through a
+synchronizer. A reset of either side closes the handshake on both sides, and after both have left
+reset and settled for a few cycles the source sends its held word again (section 10.2).
+
+10 Clocks, resets, scan and clock gating
+========================================
+
+10.1 Clocks
+-----------
+
+The two clocks are listed below. ``clk`` enters on the west edge near its south end and runs along
+the strip to the clock pin of each slice, where the top's tree is balanced against the slice's own
+insertion delay. ``hclk`` serves only the AHB-Lite block and the hclk side of the crossings at the
+west end of the strip.
+
+========  ========  =======  ========================  ================================
+Clock     func      shift    Setup / hold uncertainty  Serves
+========  ========  =======  ========================  ================================
+``clk``   1.000 ns  10.0 ns  30 / 8 ps                 core, slices, scan chains 0 to 3
+``hclk``  2.500 ns  10.0 ns  75 / 75 ps                AHB-Lite, scan chain 4
+========  ========  =======  ========================  ================================
+
+The clocks are asynchronous to each other and meet only in the two handshakes of section 9. Every
+crossing signal enters a two-flop synchronizer (``tdq_sync``). The held data that it qualifies is
+bounded by a maximum delay of one ``clk`` period with no hold check, rather than cut, and ``rst_n``
+is bounded the same way into its synchronizer.
+
+10.2 Resets
+-----------
+
+Every core register resets synchronously, because the ASAP7 scan flops have no asynchronous reset.
+Datapath registers without a valid meaning have no reset, and every valid, state and counter
+register has one. No reset clears the SRAMs. The store is empty after reset because the ring and the
+token table are.
+
+``rst_n`` is asynchronous. It is synchronized on both edges by a plain two-flop synchronizer, so
+every port handshake changes only from ``clk`` registers and never while a neighbour samples it. The
+sequence is given below, counted from the edge at which the synchronizer output changes.
+
+====  =====================================================================  ====================================
+Edge  Assertion                                                              Release
+====  =====================================================================  ====================================
+0     synchronizer output low                                                synchronizer output high
+1     port enable low                                                        core reset register released
+2     every core ready and valid register low, core reset register asserted  slice reset registers released
+3     slice reset registers asserted, top logic reset                        slice input reset registers released
+4     slice input reset registers asserted                                   port enable high
+5     slice logic reset                                                      ready and valid registers may rise
+====  =====================================================================  ====================================
+
+The ports thus close before the logic behind them is reset and open only after it has left reset, so
+no port takes a transfer while its logic is in reset. After the release ``disp_ready`` also waits
+until the core has reloaded CTRL (section 3.3).
+
+``hresetn`` is deasserted synchronously to ``hclk`` by the fabric. The AHB-Lite block uses it
+directly as a synchronous reset, timed as an ``hclk`` input, so a transfer in the first ``hclk``
+cycle after it is taken. While it is low the slave drives HREADYOUT high and HRESP OKAY and ignores
+transfers. What each reset does alone is given below.
+
++------------------+------------------------------------------+------------------------------------------+
+| Reset            | Clears                                   | Afterwards                               |
++==================+==========================================+==========================================+
+| ``rst_n`` alone  | all core state: the ring, token table,   | The hclk side keeps CTRL and resends it, |
+|                  | pending tokens, descriptors, egress      | and ``disp_ready`` stays low until the   |
+|                  | requests and beats in flight, combine    | core has taken it. The counters and      |
+|                  | accumulators and buffers, rank counters, | STATUS read their reset values once the  |
+|                  | token tags, event counters and the core  | snapshot handshake has run again.        |
+|                  | copy of CTRL                             |                                          |
++------------------+------------------------------------------+------------------------------------------+
+| ``hresetn``      | CTRL, the AHB-Lite state and the hclk    | CTRL = 0 reaches the core through the    |
+| alone            | copy of STATUS and the counters          | handshake and clears dispatch_hold       |
+|                  |                                          | there. Reads of STATUS and the counters  |
+|                  |                                          | return 0 until the next snapshot         |
+|                  |                                          | arrives. Core traffic goes on.           |
++------------------+------------------------------------------+------------------------------------------+
+| both             | everything                               | as above, CTRL = 0 in the core once both |
+|                  |                                          | sides have left reset                    |
++------------------+------------------------------------------+------------------------------------------+
+
+``rst_n`` must be low for at least 8 ``clk`` cycles. The synchronizer may shorten a pulse by one
+edge, so the core reset register then stays asserted for at least seven edges (7 ns). The hclk side
+of each handshake sees the core reset through a two-flop synchronizer and needs it for more than two
+``hclk`` periods (5 ns) to close the handshake and resend CTRL afterwards. The reset pipeline itself
+needs only one edge at each stage. ``hresetn`` must be low for at least 2 ``hclk`` cycles. One edge
+clears every hclk register, but the core side of each handshake sees ``hresetn`` through a
+synchronizer on ``clk`` and needs it for more than two ``clk`` periods, which two ``hclk`` cycles (5
+ns) provide.
+
+10.3 Scan
+---------
+
+Scan uses the ASAP7 scan flops, which are inserted after the floorplan and stitched by location
+after a first global placement. The RTL declares ``scan_en``, ``scan_in`` and ``scan_out`` and ties
+``scan_out`` to 0. A slice has four chains, all on ``clk``. The top has five. Chains 0 to 3 are
+``clk`` chains threaded through the slices: top ``scan_in[c]``, then ``u_slice0`` to ``u_slice7`` in
+turn, then the top's own ``clk`` flops of chain c, then ``scan_out[c]``. In the RTL the top wires
+``scan_in[c]`` to ``u_slice0`` and each slice's ``scan_out[c]`` to the next slice's ``scan_in[c]``.
+Chain 4 holds the top's ``hclk`` flops. Chains are balanced in length, each stays in one clock
+domain, and none ends on the first stage of a synchronizer.
+
+In shift mode ``scan_en`` is 1, both clocks run at 10 ns and all clock gates are held open. The
+ASAP7 scan flop has only an inverted output, so each chain's inversion parity is listed with its
+length. The chain lengths are to be set at RTL freeze, once the first synthesis gives the flop
+count.
+
+10.4 Clock gating
+-----------------
+
+Every register group of 8 bits or more that loads under an enable is clocked through
+``tdq_clock_gate``, which wraps the kit cell ICGx1_ASAP7_75t_R with the enable on ENA and
+``scan_en`` on SE. Smaller groups use a plain enable. The gates belong to the clock tree of their
+level and are balanced with it.
+
+11 Memories
+===========
+
+The 40 macros are listed below. They have typical Liberty only, so sign-off derates them by 10% at
+every corner, and every figure that rests on them (the egress read path, hold into the macros, macro
+power and IR drop) is an estimate.
+
+===========================  ==============  ===================  =============  =========  =====  ======
+Use                          Macro           Wrapper              Size (um)      Per slice  Total  Power
+===========================  ==============  ===================  =============  =========  =====  ======
+packet store bank, 256 x 64  fakeram_256x64  ``tdq_sram_256x64``  16.72 x 42.00  4          32     3.0 mW
+scale store, 64 x 21         fakeram7_64x21  ``tdq_sram_64x21``   5.51 x 11.20   1          8      0.4 mW
+===========================  ==============  ===================  =============  =========  =====  ======
+
+Both have one read and write port and return read data after the edge that samples the read. Their
+clock-to-output is 218 ps and their setup and hold 50 ps, and all their pins lie on M4 along one
+long edge. The hold requirement is met by buffers on each input in the channel beside the pins.
+
+12 Floorplan
+============
+
+12.1 Slice outline
+------------------
+
+The slice outline comes from a starting utilization of 52%, counted as standard cells and macros
+over the core area after scan insertion. The derivation is given below. The cell count is the
+planned one, and the outline is to be set at RTL freeze from the first synthesis.
+
+=================================  =================
+Quantity                           Value
+=================================  =================
+Standard cells                     about 29,000
+Average cell area with scan flops  about 0.14 um2
+Cell area                          about 4,100 um2
+Macro area (4 x 702.24 + 61.71)    2,871 um2
+Core area at 52%                   about 13,400 um2
+Outline                            about 54 x 248 um
+=================================  =================
+
+With ``COMBINE_ADDERS`` = 4 a slice needs about 11,200 um2 and narrows to about 50 x 222 um.
+
+12.2 Slice arrangement
+----------------------
+
+A slice is arranged in three bands from south to north, following the data from the pins to the
+store and on to combine. The bands are listed below with their planned contents and the cell
+utilization of the area that the macros leave.
+
++----------+--------+----------------------------------------+--------------+----------------+
+| Band     | Height | Contents                               | Cells        | Utilization    |
++==========+========+========================================+==============+================+
+| south    | 35 um  | quantizer, credit FIFOs and their read | about 7,100  | about 53% of   |
+|          |        | multiplexers, slice control            |              | 1,890 um2      |
++----------+--------+----------------------------------------+--------------+----------------+
+| store    | 84 um  | banks, arbiter, write and command      | about 4,900  | about 40% of   |
+|          |        | queues, egress multiplexers, scale     |              | 1,727 um2      |
+|          |        | queues                                 |              |                |
++----------+--------+----------------------------------------+--------------+----------------+
+| combine  | 129 um | combine datapath and output buffer,    | about 17,000 | about 34% of   |
+|          |        | scale macro at its foot                |              | 6,904 um2      |
++----------+--------+----------------------------------------+--------------+----------------+
+
+In the store band banks 0 and 1 stand on the west edge, bank 0 south of bank 1, mirrored so that
+their pins face east. Banks 2 and 3 stand on the east edge with their pins facing west. The channel
+between the pin edges is 20.6 um wide, of which about 18 um can take cells beside the macro halos.
+It holds the arbiter, the queues and the 4:1 egress multiplexers next to the bank pins, and keeps
+room for the ECO's cells. The scale macro stands north of bank 1 with its pins facing east.
+Combine's 64 input and 128 output bits cross the store band on M5 and M6 over the banks.
+
+The south band holds most of the slice's flops, some 1,400 in the credit FIFOs alone, and a scan
+flop has about 2.6 times the average cell area. Its real density is therefore higher than the table
+shows, and the floorplan check reads it from the first placement. With four adders the channel
+narrows to 16.6 um.
+
+12.3 Top and die
+----------------
+
+The eight slices stand side by side in one row, ``u_slice0`` at the west end, with plain channels of
+12 um between them. A strip of 25 um along the south edge holds the port registers under each slice
+and the shared logic in its middle. Its west end holds the AHB-Lite block and the crossings next to
+their pins. The die sizes follow.
+
+=====================  =====================================================
+Quantity               Value
+=====================  =====================================================
+Slice row              8 x 54 + 7 x 12 = 516 um
+West and east margins  12 um each
+Die width              540 um
+Die height             25 (strip) + 248 (slices) + 2 (north margin) = 275 um
+Aspect ratio           1.96
+Slice pitch            66 um
+=====================  =====================================================
+
+The strip is sized by its horizontal routing rather than its cells. The top's 18,000 planned cells,
+about 2,500 um2, fill about a fifth of it, while its 25 um give about 900 tracks on M4 and M6 for
+the shared pins' routes to the middle and the buses to the slices. With ``COMBINE_ADDERS`` = 4 the
+die becomes about 508 x 249 um. The outline and the bus order are frozen at RTL freeze.
+
+12.4 Pins
+---------
+
+All wide interfaces use the south edge in the lane-major order of Interface, section 10. Under slice
+s lie its 448 lane bits (128 dispatch, 2 x 64 egress, 64 combine in and 128 combine out). The 526
+shared pins of control, routing, descriptors, egress requests and the scale, weight and tag fields
+are spread under slices 2 to 5. The pins use M5 and M7. Placed on every second track they allow
+about 18 pins per micron (10.4 on M5 and 7.8 on M7), and the plan keeps each stretch of the edge
+under 10 pins per micron so that the port registers can be reached without detours. The densities
+are given below.
+
+=================================================  =============  ======  ===========
+Stretch of the south edge                          Pins           Length  Density
+=================================================  =============  ======  ===========
+under one of slices 0, 1, 6 and 7                  448            66 um   6.8 per um
+under one of slices 2 to 5                         448 + 132      66 um   8.8 per um
+shared pins under slices 3 and 4 alone (not used)  2 x 448 + 526  132 um  10.8 per um
+=================================================  =============  ======  ===========
+
+AHB-Lite, clocks, resets and scan use the west edge near its south end, on M4 and M6. The slice's
+own 604 pins lie on its south edge on M3 and M5, about 11 per micron.
+
+12.5 Layers
+-----------
+
+Slice signals use M1 to M6 and top signals M1 to M7. Power uses M1 rails and M5 and M6 straps in the
+slice, M7 straps over the slices and an M8 and M9 mesh in the top.
+
+13 Power grid and IR drop
+=========================
+
+Every rail is fed on M9 from the die's bump array, with each rail's bumps 50 um apart. The static
+drop limit of 3% per rail is shared between the levels, because their drops add. The split is given
+below.
+
+=====  ================================================  =================
+Level  Grid                                              Static drop limit
+=====  ================================================  =================
+slice  M1 rails, M5 and M6 straps                        0.8%
+top    M7 straps over the slices, M8 and M9 mesh, bumps  2.2%
+total                                                    3.0%
+=====  ================================================  =================
+
+The top takes the larger share because its current comes through the thin M9 from bumps 50 um apart,
+while a slice carries it only from its M6 straps down to the rails nearby. The analysis takes 3.0 mW
+for each 256x64 macro and 0.4 mW for each 64x21 macro, which is 12.4 mW per slice and 99.2 mW for
+the die, and the standard-cell power from the activity of the workload run. The macro figures rest
+on typical models and are estimates.
+
+14 Timing
+=========
+
+14.1 Corners
+------------
+
+Setup is closed at the slow corner (SS, 0.63 V, 100 C) and hold at the slow and fast (FF, 0.77 V,
+0 C) corners, with 5% OCV early and late on cells and nets and 10% on the macros. Both modes are
+signed off. The clock uncertainty is given in section 10.1.
+
+14.2 Port budgets
+-----------------
+
+Port budgets are external delays counted from the mean clock arrival at the port registers. Inputs
+are driven by BUFx4_ASAP7_75t_L and outputs see the load given. The budgets are listed below.
+
+============================================================  =====  =======  =======  =====
+Ports                                                         Clock  Input    Output   Load
+============================================================  =====  =======  =======  =====
+``disp_``, ``egr0_``, ``egr1_``, ``comb_in_``, ``comb_out_``  clk    0.40 ns  0.40 ns  5 fF
+``route_``, ``desc_``                                         clk    0.50 ns  0.50 ns  10 fF
+``ahb_``, ``hresetn``                                         hclk   1.25 ns  1.25 ns  10 fF
+``scan_in``, ``scan_out`` chains 0 to 3                       clk    0.50 ns  0.50 ns  10 fF
+``scan_in``, ``scan_out`` chain 4                             hclk   0.50 ns  0.50 ns  10 fF
+slice ports                                                   clk    0.60 ns  0.60 ns  5 fF
+============================================================  =====  =======  =======  =====
+
+The slice budget gives the strip 600 ps of each cycle for the wires between a slice pin and the
+shared logic, and leaves the slice the rest for the short path to the register next to the pin.
+
+14.3 Boundary registers
+-----------------------
+
+Every top port goes straight to, or comes straight from, a register in the strip under its pin.
+Every slice pin is registered next to it inside the slice, with its partner register in the strip,
+so each boundary path between the levels runs over about 30 um of wire. The exceptions are the
+egress data and entry outputs and ``comb_out_data`` of the slice, which leave from FIFO registers
+through the read multiplexer.
+
+14.4 Tightest paths
+-------------------
+
+The known tight paths are listed below. Each must fit one 1.0 ns cycle at the slow corner.
+
++----------------+------------------------------------------+------------------------------------------+
+| Path           | Content                                  | Budget                                   |
++================+==========================================+==========================================+
+| egress read    | SRAM clock-to-output, 4:1 multiplexer,   | after the derated macro (240 ps), setup  |
+|                | up to 100 um to the credit FIFO          | and uncertainty, about 700 ps remain for |
+|                |                                          | the multiplexer and the wire             |
++----------------+------------------------------------------+------------------------------------------+
+| exponent round | slice register to the top's capture up   | one cycle for each of the three steps, a |
+| trip           | to 270 um away, eight-way maximum and    | register at each end of each long wire   |
+|                | scale, scale back to all slices          |                                          |
++----------------+------------------------------------------+------------------------------------------+
+| accumulation   | FP32 add and accumulator write           | two cycles with 8 adders, four with 4    |
++----------------+------------------------------------------+------------------------------------------+
+| descriptor     | routing registers to rank decode, lowest | one cycle                                |
+|                | rank, counter read and descriptor        |                                          |
+|                | register                                 |                                          |
++----------------+------------------------------------------+------------------------------------------+
+| combine        | top port register to the partner         | one cycle                                |
+| distribution   | registers under the eight slices         |                                          |
++----------------+------------------------------------------+------------------------------------------+
+
+14.5 Threshold voltages
+-----------------------
+
+SLVT cells are limited to 28% of the cells at each level, and LVT is unrestricted. The share is read
+from the routed netlist of each level.
+
+15 Verification
+===============
+
+15.1 Reference model
+--------------------
+
+A bit-exact reference model in Python comes before the RTL, with tests of its own. It implements
+section 2, the slot, bank and scale mapping of section 4.1, the read order of egress requests and
+the prefix sum and descriptors of section 7. Vectors that it writes are kept with the test inputs
+and read by the unit benches and the testbench.
+
+15.2 Protocol models
+--------------------
+
+The slot protocol and the bank arbiter are model-checked in Murphi before the store RTL is written.
+``make model`` runs both outside CI. Each counterexample becomes a bench test, and what a model
+leaves out is recorded with it. The two models are:
+
+- The slot protocol model, a model of the messages from dispatch to release: allocation, commit,
+  descriptors, requests on both ports with acceptance on one or both in a cycle, beat return,
+  release and the ring tail. It runs at three slots, two stored tokens with two tags, tokens of one
+  or two blocks for one or two ranks, and two credits a port, and a message that a state does not
+  expect is an error. It checks that no slot is rewritten while a read of it is outstanding, that no
+  new token takes a stored token's tag, that every beat carries its token's data and tag in order,
+  that commits come in order, and that the protocol cannot deadlock. Switches select the NI rule and
+  whether the other port's acceptance in the same cycle counts, so the variants without the release
+  rule of section 4.2 show their failing traces. It abstracts data to token and block numbers and
+  leaves bank timing to the second model.
+- The bank arbiter model, a cycle-by-cycle model of one slice's write queue, command queue heads and
+  arbiter, in both revisions, with the queue of four, the hold level of two, two read streams and a
+  hold loop of any delay. It checks that the write queue never overflows, that every write and every
+  read is served in the end, and that two reads on one bank alternate.
+
+15.3 Testbench runs
+-------------------
+
+The self-checking top-level testbench is written from this specification and the Interface by
+someone other than the RTL's author. It checks the outputs against the reference model and the port
+rules, and SVA in the RTL checks the queue bounds and the single access of each scale macro in every
+run. Its runs are listed below. All together take under 40 s in Verilator, and two run slots are
+kept for the rev-B bench.
+
+====================  ==============================================================
+Run                   Covers
+====================  ==============================================================
+``+test=workload``    sustained two-rank tokens of hidden size 7168, prints FIGURE
+                      dispatch_cycles_per_block (at most 2.0), gives the activity
+                      for power
+``+test=latency``     one-block tokens without contention, prints FIGURE
+                      store_latency_cycles (at most 14), the only run that prints it
+``+test=combine``     full rate, back-pressure on ``comb_out``, blocks of one and of
+                      several contributions
+``+test=quant``       quantizer corner values
+``+test=stalls``      back-pressure on every stream, late routing
+``+test=store_full``  full store, ring wrap, release with the other port stalled, in
+                      both orders
+``+test=eight_rank``  one-block eight-rank tokens, ``desc_ready`` throttled
+``+test=resets``      each reset alone in mid-traffic, an access in the first cycle
+                      after each reset, minimum lengths alone and together, a reset
+                      in each cycle of a crossing handshake
+``+test=ahb``         registers, error responses, a write during an open handshake
+``+test=wrap``        tag wrap at 128 tokens, rank counter wrap at 65,536, ring wrap
+====================  ==============================================================
+
+15.4 Unit benches, mutants and coverage
+---------------------------------------
+
+Each unit has a bench of its own. Mutants are run from the first landing whose testbench passes, and
+the benches must catch 26 of 30 mutants drawn over all modules and 14 of 20 drawn in control logic.
+Coverage is run from RTL freeze on and must reach 90% of lines and branches.
+
+15.5 Equivalence and sign-off
+-----------------------------
+
+The equivalence checker proves the last netlist of the CI flow equal to the RTL, and each level's
+routed netlist equal to its RTL with ``scan_en`` held at 0. Sign-off runs at both levels in both
+revisions, and ``make signoff`` rebuilds everything from a clean checkout. Scripts of the project
+cover what the sign-off command does not measure: a scan shift simulation through every chain, a
+short four-state simulation in which no control output is unknown after reset, flat timing across
+the hierarchy, the SLVT share, and a floorplan check of region utilization, keep-outs, pin sides and
+density, macro orientation, chains and routing layers.
+
+16 ECO (rev B)
+==============
+
+After netlist freeze one functional change is made in the slice's bank arbiter (section 6.2). It
+awaits the NI owner's approval, so both revisions ship. The frozen design's RTL and scripts stay as
+they are, so that make rebuilds rev A. Rev B is an RTL patch to ``tdq_bank_arbiter``, which make
+applies to a copy, and a script on the routed slice database that changes the grant logic in place.
+The top's netlist does not change. It takes the new slice views and is timed and merged again. The
+limits of the change are given below.
+
+====================  ============================================================
+Item                  Limit
+====================  ============================================================
+Logic                 about 40 to 80 gates and at most two flops on the banks'
+                      enable and address paths, measured on the rev A netlist
+Cells added or moved  under 1% of the slice's cells, about 290
+New flops             join existing clock leaves and scan chains
+Frozen                macros, power grid, clock tree and all other placement
+Proof                 routed rev B slice equal to the patched RTL
+Sign-off              a separate configuration with the same limits, a [frozen]
+                      table and separate targets
+Bench                 rev-B runs with the store above three quarters full and read
+                      conflicts on the banks
+====================  ============================================================
+
+The store_high register and the queue level already exist in rev A, so the change is expected to
+need no new flop. Any flop that it does add joins an existing clock leaf and scan chain.
