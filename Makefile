@@ -1,0 +1,204 @@
+# ------------------------------------------------------------------
+# Makefile
+# Synthesis, layout and checks of sumbing-tdq
+# ------------------------------------------------------------------
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.PHONY: FORCE
+.DEFAULT_GOAL := ci
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+comma := ,
+space := $(subst ,, )
+
+BUILD := build
+FLOW  := $(BUILD)/flow
+SLICE := $(FLOW)/tdq_slice
+TOP   := $(FLOW)/sumbing_tdq
+
+include tools/tools.mk
+include $(wildcard tools/sim_*.mk)
+
+# ------------------------------------------------------------------
+# Kit and sources
+# ------------------------------------------------------------------
+
+KIT      := $(FLOW_HOME)/platforms/asap7
+KIT_LIBS := $(foreach vt,LVT RVT SLVT, \
+              $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+              $(KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+              $(KIT)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+              $(KIT)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+              $(KIT)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+            $(KIT)/lib/NLDM/fakeram_256x64.lib \
+            $(KIT)/lib/NLDM/fakeram7_64x21.lib
+
+design_files = $(or $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2> /dev/null), \
+                 $(error designs/$(1).json names no source files))
+SLICE_RTL = $(call design_files,tdq_slice)
+TOP_RTL   = $(call design_files,sumbing_tdq)
+
+# ------------------------------------------------------------------
+# Content keys
+# ------------------------------------------------------------------
+
+# A stage's key file is rewritten only when the content of its inputs or
+# the tool versions change, so a fresh checkout or a touched file reruns
+# nothing that is already built.
+define content_key
+@mkdir -p $(@D)
+@{ echo '$(TOOL_VERSIONS)'; sha256sum $(1); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+$(SLICE)/synth.key: FORCE
+	$(call content_key,$(SLICE_RTL) tools/synth.tcl constraints/tdq_slice.func.sdc)
+
+$(SLICE)/synth/tdq_slice.v: $(SLICE)/synth.key
+	@echo "synthesis tdq_slice"
+	@rm -rf $(SLICE)/synth && mkdir -p $(SLICE)/synth
+	@$(call run_synth,tdq_slice,$(SLICE)/synth,$(SLICE_RTL))
+	@sed -n 's/^cells /  cells /p; s/^registers /  registers /p; s/^worst slack /  worst slack ps /p' $(SLICE)/synth/results.rpt
+
+$(TOP)/synth.key: FORCE
+	$(call content_key,$(TOP_RTL) tools/synth.tcl constraints/sumbing_tdq.func.sdc)
+
+$(TOP)/synth/sumbing_tdq.v: $(TOP)/synth.key
+	@echo "synthesis sumbing_tdq"
+	@rm -rf $(TOP)/synth && mkdir -p $(TOP)/synth
+	@$(call run_synth,sumbing_tdq,$(TOP)/synth,$(TOP_RTL))
+	@sed -n 's/^cells /  cells /p; s/^registers /  registers /p; s/^worst slack /  worst slack ps /p' $(TOP)/synth/results.rpt
+
+# ------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------
+
+# $(call layout_stage,LEVEL,STAGE,SCRIPT,PREVIOUS,MORE_INPUTS)
+define layout_stage
+$(FLOW)/$(1)/$(2).key: $(4) FORCE
+	$$(call content_key,$(3) $(4) $(5) flow/libraries.tcl flow/$(1).settings.tcl constraints/$(1).func.sdc)
+
+$(FLOW)/$(1)/$(2).odb: $(FLOW)/$(1)/$(2).key
+	@echo "layout $(1) $(2)"
+	@start=$$$$(date +%s); $$(call run_layout,$(1),$(FLOW)/$(1),$(3),$(FLOW)/$(1)/$(2).log) \
+	  && echo "  $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+$(eval $(call layout_stage,tdq_slice,1_floorplan,flow/floorplan_slice.tcl,$(SLICE)/synth/tdq_slice.v,flow/pin_order.tcl flow/tdq_slice.pins))
+$(eval $(call layout_stage,tdq_slice,2_power_grid,flow/power_grid_slice.tcl,$(SLICE)/1_floorplan.odb))
+$(eval $(call layout_stage,tdq_slice,3_scan_swap,flow/scan_swap.tcl,$(SLICE)/2_power_grid.odb))
+$(eval $(call layout_stage,tdq_slice,4_global_place,flow/global_place.tcl,$(SLICE)/3_scan_swap.odb))
+$(eval $(call layout_stage,tdq_slice,5_detail_place,flow/detail_place.tcl,$(SLICE)/4_global_place.odb))
+
+$(SLICE)/5_detail_place.def $(SLICE)/5_detail_place.v: $(SLICE)/5_detail_place.odb ;
+
+$(SLICE)/5_detail_place.png: $(SLICE)/5_detail_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=0.08 \
+	  openroad -exit -no_init -no_splash -log $(SLICE)/picture.log flow/picture.tcl > /dev/null 2>&1
+
+# The slice's abstract and timing model, which the top places around
+$(SLICE)/6_abstract.key: $(SLICE)/5_detail_place.odb FORCE
+	$(call content_key,flow/abstract_slice.tcl $(SLICE)/5_detail_place.odb flow/libraries.tcl flow/tdq_slice.settings.tcl constraints/tdq_slice.func.sdc)
+
+$(SLICE)/tdq_slice.lef: $(SLICE)/6_abstract.key
+	@echo "layout tdq_slice 6_abstract"
+	@for corner in slow typical fast; do \
+	  CORNER=$$corner $(call run_layout,tdq_slice,$(SLICE),flow/abstract_slice.tcl,$(SLICE)/6_abstract.$$corner.log) || exit 1; \
+	done
+
+SLICE_VIEWS := $(SLICE)/tdq_slice.lef $(foreach corner,slow typical fast,$(SLICE)/tdq_slice.$(corner).lib)
+$(filter %.lib,$(SLICE_VIEWS)): $(SLICE)/tdq_slice.lef ;
+
+$(eval $(call layout_stage,sumbing_tdq,1_floorplan,flow/floorplan_top.tcl,$(TOP)/synth/sumbing_tdq.v $(SLICE_VIEWS),flow/pin_order.tcl flow/sumbing_tdq.pins))
+$(eval $(call layout_stage,sumbing_tdq,2_power_grid,flow/power_grid_top.tcl,$(TOP)/1_floorplan.odb))
+$(eval $(call layout_stage,sumbing_tdq,3_scan_swap,flow/scan_swap.tcl,$(TOP)/2_power_grid.odb))
+$(eval $(call layout_stage,sumbing_tdq,4_global_place,flow/global_place.tcl,$(TOP)/3_scan_swap.odb))
+$(eval $(call layout_stage,sumbing_tdq,5_detail_place,flow/detail_place.tcl,$(TOP)/4_global_place.odb))
+
+$(TOP)/5_detail_place.def $(TOP)/5_detail_place.v: $(TOP)/5_detail_place.odb ;
+
+$(TOP)/5_detail_place.png: $(TOP)/5_detail_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=0.4 EXTRA_LEFS=$(SLICE)/tdq_slice.lef \
+	  openroad -exit -no_init -no_splash -log $(TOP)/picture.log flow/picture.tcl > /dev/null 2>&1
+
+# ------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------
+
+$(SLICE)/equiv.key: $(SLICE)/5_detail_place.v FORCE
+	$(call content_key,$(SLICE)/5_detail_place.v $(SLICE_RTL) tools/tools.mk tools/remove_port.py)
+
+$(SLICE)/equiv/report.json: $(SLICE)/equiv.key
+	@echo "equivalence tdq_slice, placed netlist against RTL"
+	@$(call run_equiv,tdq_slice,$(SLICE)/5_detail_place.v,$(SLICE_RTL),$(SLICE)/equiv,$(SLICE)/synth/stages)
+
+# The top with the slices as boxes, outside CI
+$(TOP)/equiv.key: $(TOP)/5_detail_place.v FORCE
+	$(call content_key,$(TOP)/5_detail_place.v $(TOP_RTL) tools/tools.mk tools/remove_port.py)
+
+$(TOP)/equiv/report.json: $(TOP)/equiv.key
+	@echo "equivalence sumbing_tdq, placed netlist against RTL"
+	@$(call run_equiv,sumbing_tdq,$(TOP)/5_detail_place.v,$(TOP_RTL),$(TOP)/equiv,$(TOP)/synth/stages)
+
+# ------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------
+
+.PHONY: synth-slice synth-top place-slice picture-slice equiv-slice place-top picture-top equiv-top
+.PHONY: function-slice function-top early-slice early-top check-floorplan check-floorplan-top ci clean
+
+synth-slice:   $(SLICE)/synth/tdq_slice.v
+synth-top:     $(TOP)/synth/sumbing_tdq.v
+place-slice:   $(SLICE)/5_detail_place.def
+picture-slice: $(SLICE)/5_detail_place.png
+equiv-slice:   $(SLICE)/equiv/report.json
+place-top:     $(TOP)/5_detail_place.def
+picture-top:   $(TOP)/5_detail_place.png
+equiv-top:     $(TOP)/equiv/report.json
+
+# Sign-off checks of the sources and the testbench
+FUNCTION_CHECKS := lock,design,bench
+
+function-slice:
+	signoff run signoff/tdq_slice.toml --only $(FUNCTION_CHECKS)
+
+function-top:
+	signoff run signoff/sumbing_tdq.toml --only $(FUNCTION_CHECKS)
+
+# Constraints and taps before routing
+early-slice: $(SLICE)/5_detail_place.def
+	signoff run signoff/tdq_slice.toml --early $<
+
+early-top: $(TOP)/synth/sumbing_tdq.v $(SLICE_VIEWS)
+	signoff run signoff/sumbing_tdq.toml --early $<
+
+# Floorplan and scan targets of the placed levels
+check-floorplan: $(SLICE)/5_detail_place.def
+	DESIGN=tdq_slice DEF=$< openroad -exit -no_init -no_splash signoff/checks/floorplan.tcl
+
+check-floorplan-top: $(TOP)/5_detail_place.def
+	DESIGN=sumbing_tdq DEF=$< openroad -exit -no_init -no_splash signoff/checks/floorplan.tcl
+
+# Everything that runs on every landing; each step runs even after another
+# has failed, and the last line counts them.
+CI_STEPS := function-slice function-top place-slice equiv-slice early-slice early-top check-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(FLOW) $(BUILD)/signoff

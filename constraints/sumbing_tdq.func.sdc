@@ -1,0 +1,116 @@
+# ------------------------------------------------------------------
+# sumbing_tdq.func.sdc
+# Top-level constraints, functional mode
+# ------------------------------------------------------------------
+
+# Times in ps, capacitances in fF
+
+# ------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------
+
+create_clock -name clk  -period 1000 [get_ports clk]
+create_clock -name hclk -period 2500 [get_ports hclk]
+
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+set_clock_uncertainty -setup 75 [get_clocks hclk]
+set_clock_uncertainty -hold  75 [get_clocks hclk]
+
+# ------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------
+
+# Scan enable is held low, so every scan flop takes its functional data
+# and every clock gate follows its enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# ------------------------------------------------------------------
+# Drivers, loads and derates
+# ------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+
+set_load 5  [get_ports {disp_ready egr*_req_ready egr0_valid egr1_valid egr*_data egr*_scale egr*_tag egr*_last}]
+set_load 5  [get_ports {comb_in_ready comb_out_valid comb_out_data comb_out_last}]
+set_load 10 [get_ports {route_ready desc_valid desc_token desc_rank desc_slot desc_base desc_count desc_tag desc_experts desc_weight desc_last}]
+set_load 10 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata scan_out}]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# ------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core   [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+
+# dispatch
+set_input_delay  {*}$core -max 400 [get_ports {disp_valid disp_data disp_last}]
+set_input_delay  {*}$core -min 0   [get_ports {disp_valid disp_data disp_last}]
+set_output_delay {*}$core -max 400 [get_ports disp_ready]
+set_output_delay {*}$core -min 0   [get_ports disp_ready]
+
+# routing
+set_input_delay  {*}$core -max 500 [get_ports {route_valid route_expert route_weight route_token route_first}]
+set_input_delay  {*}$core -min 0   [get_ports {route_valid route_expert route_weight route_token route_first}]
+set_output_delay {*}$core -max 500 [get_ports route_ready]
+set_output_delay {*}$core -min 0   [get_ports route_ready]
+
+# descriptors
+set_input_delay  {*}$core -max 500 [get_ports desc_ready]
+set_input_delay  {*}$core -min 0   [get_ports desc_ready]
+set_output_delay {*}$core -max 500 [get_ports {desc_valid desc_token desc_rank desc_slot desc_base desc_count desc_tag desc_experts desc_weight desc_last}]
+set_output_delay {*}$core -min 0   [get_ports {desc_valid desc_token desc_rank desc_slot desc_base desc_count desc_tag desc_experts desc_weight desc_last}]
+
+# egress requests and data, both ports
+set_input_delay  {*}$core -max 400 [get_ports {egr*_req_valid egr*_req_slot egr*_req_count egr*_req_release egr0_ready egr1_ready}]
+set_input_delay  {*}$core -min 0   [get_ports {egr*_req_valid egr*_req_slot egr*_req_count egr*_req_release egr0_ready egr1_ready}]
+set_output_delay {*}$core -max 400 [get_ports {egr*_req_ready egr0_valid egr1_valid egr*_data egr*_scale egr*_tag egr*_last}]
+set_output_delay {*}$core -min 0   [get_ports {egr*_req_ready egr0_valid egr1_valid egr*_data egr*_scale egr*_tag egr*_last}]
+
+# combine
+set_input_delay  {*}$core -max 400 [get_ports {comb_in_valid comb_in_data comb_in_scale comb_in_weight comb_in_last comb_out_ready}]
+set_input_delay  {*}$core -min 0   [get_ports {comb_in_valid comb_in_data comb_in_scale comb_in_weight comb_in_last comb_out_ready}]
+set_output_delay {*}$core -max 400 [get_ports {comb_in_ready comb_out_valid comb_out_data comb_out_last}]
+set_output_delay {*}$core -min 0   [get_ports {comb_in_ready comb_out_valid comb_out_data comb_out_last}]
+
+# AHB-Lite and its reset, which the fabric releases on hclk
+set_input_delay  {*}$fabric -max 1250 [get_ports {hresetn ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata ahb_hready}]
+set_input_delay  {*}$fabric -min 0    [get_ports {hresetn ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata ahb_hready}]
+set_output_delay {*}$fabric -max 1250 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata}]
+set_output_delay {*}$fabric -min 0    [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata}]
+
+# scan, chains 0 to 3 on clk and chain 4 on hclk
+set_input_delay  {*}$core   -max 500 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay  {*}$core   -min 0   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_output_delay {*}$core   -max 500 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$core   -min 0   [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay  {*}$fabric -max 500 [get_ports {scan_in[4]}]
+set_input_delay  {*}$fabric -min 0   [get_ports {scan_in[4]}]
+set_output_delay {*}$fabric -max 500 [get_ports {scan_out[4]}]
+set_output_delay {*}$fabric -min 0   [get_ports {scan_out[4]}]
+
+# ------------------------------------------------------------------
+# Asynchronous reset and clock crossings
+# ------------------------------------------------------------------
+
+# rst_n is asynchronous and enters a two-flop synchronizer, so its path is
+# bounded to one core period and has no hold check. The input delay only starts
+# the path at the port; the bound replaces its clocked check.
+set_input_delay  {*}$core -max 500 [get_ports rst_n]
+set_input_delay  {*}$core -min 0   [get_ports rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# hclk and clk meet only in the request and acknowledge handshakes, whose
+# data is held until the far side has synchronized the request. Each
+# crossing is bounded to one core period and has no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]

@@ -1,0 +1,58 @@
+# ------------------------------------------------------------------
+# tdq_slice.toml
+# Slice sign-off configuration
+# ------------------------------------------------------------------
+
+include = "signoff/tdq_slice.limits.toml"
+design  = "designs/tdq_slice.json"
+
+[files]
+synth = "build/flow/tdq_slice/synth/tdq_slice.v"
+def   = "build/flow/tdq_slice/6_final.def"
+gds   = "build/flow/tdq_slice/6_final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/tdq_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tdq_slice.shift.sdc"]
+
+# ------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------
+
+# Every pin is registered next to it inside the slice, so the top keeps
+# 600 ps of each cycle for the strip's wires. Scan shift keeps the same
+# budgets.
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_64x21"
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the plain ones after the floorplan and the four chains are stitched by location after global placement; the RTL ties scan_out low"
