@@ -114,17 +114,17 @@ module tdq_cmd_queue
   // ----------------------------------------------------------------
 
   command_queue_overflow: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !(push & ~pop & (level == LEVEL_BITS'(CMD_QUEUE_DEPTH)))
   );
 
   command_queue_underflow: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !(pop & ~head_valid)
   );
 
   command_head_copy: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     head_valid |-> (head == entry[read_pointer])
   );
 

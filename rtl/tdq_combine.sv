@@ -310,14 +310,14 @@ module tdq_combine #(
       expected_beat <= !comb_beat;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) comb_valid |-> (comb_beat == expected_beat))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) comb_valid |-> (comb_beat == expected_beat))
     else $error("combine beats out of order");
 
-  assert property (@(posedge clk) disable iff (!rst_n) (comb_valid && comb_last) |-> comb_beat)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (comb_valid && comb_last) |-> comb_beat)
     else $error("comb_last on beat 0");
 
   if (PHASES > 1) begin : g_rate_check
-    assert property (@(posedge clk) disable iff (!rst_n) comb_valid |=> !comb_valid)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) comb_valid |=> !comb_valid)
       else $error("combine beats closer than the adders allow");
   end
 

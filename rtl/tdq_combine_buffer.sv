@@ -78,10 +78,10 @@ module tdq_combine_buffer #(
       level <= level + push - pop;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> (level != 0))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> (level != 0))
     else $error("combine output buffer popped while empty");
 
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> (level != ($clog2(DEPTH+1))'(DEPTH) || pop))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> (level != ($clog2(DEPTH+1))'(DEPTH) || pop))
     else $error("combine output buffer overflow");
 
 endmodule

@@ -96,12 +96,12 @@ module tdq_credit_fifo
   // ----------------------------------------------------------------
 
   credit_fifo_overflow: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !(push & ~pop & (level == LEVEL_BITS'(EGR_FIFO_DEPTH)))
   );
 
   credit_fifo_pop_empty: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !(pop & (level == '0))
   );
 

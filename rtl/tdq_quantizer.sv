@@ -441,15 +441,15 @@ module tdq_quantizer
   // ------------------------------------------------------------------
 
   // no beat lands on an entry that still waits for its scale
-  a_queue_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  a_queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     in_valid |-> ((queue_count < (QUEUE_BITS+1)'(QUEUE_DEPTH)) | pop));
 
   // the read index runs one block ahead of the head during word 1
-  a_read_entry: assert property (@(posedge clk) disable iff (!rst_n)
+  a_read_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     read_entry == head + QUEUE_BITS'(pop));
 
   // a scale answers a complete block, at most one every two cycles
-  a_scale_order: assert property (@(posedge clk) disable iff (!rst_n)
+  a_scale_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     scale_valid_q |-> ((queue_count != '0) & !second_word));
 
 endmodule

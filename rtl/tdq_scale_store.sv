@@ -135,12 +135,12 @@ module tdq_scale_store
     end
 
     scale_queue_overflow: assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (rst_n !== 1'b1)
       !(capture[port] & ~pop[port] & (level == LEVEL_BITS'(QUEUE_DEPTH)))
     );
 
     scale_queue_pop_empty: assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (rst_n !== 1'b1)
       !(pop[port] & (level == '0))
     );
   end
@@ -150,7 +150,7 @@ module tdq_scale_store
   // ----------------------------------------------------------------
 
   scale_sram_one_access: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0({write_valid, owner_read})
   );
 

@@ -151,17 +151,17 @@ module tdq_write_queue
   // ----------------------------------------------------------------
 
   write_queue_overflow: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !(store & full & ~drain)
   );
 
   write_queue_underflow: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !(pop & ~head_valid)
   );
 
   write_head_copy: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     stored_valid |-> (head == entry[read_pointer][WORD_BITS-1:64])
   );
 
