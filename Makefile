@@ -21,6 +21,7 @@ TOP   := $(FLOW)/sumbing_tdq
 
 include tools/tools.mk
 include $(wildcard tools/sim_*.mk)
+include model/model.mk
 
 # ------------------------------------------------------------------
 # Kit and sources
@@ -103,18 +104,47 @@ $(SLICE)/5_detail_place.png: $(SLICE)/5_detail_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=0.08 \
 	  openroad -exit -no_init -no_splash -log $(SLICE)/picture.log flow/picture.tcl > /dev/null 2>&1
 
-# The slice's abstract and timing model, which the top places around
-$(SLICE)/6_abstract.key: $(SLICE)/5_detail_place.odb FORCE
-	$(call content_key,flow/abstract_slice.tcl $(SLICE)/5_detail_place.odb flow/libraries.tcl flow/tdq_slice.settings.tcl constraints/tdq_slice.func.sdc)
+$(eval $(call layout_stage,tdq_slice,6_clock_tree,flow/clock_tree.tcl,$(SLICE)/5_detail_place.odb))
+$(eval $(call layout_stage,tdq_slice,7_timing_repair,flow/timing_repair.tcl,$(SLICE)/6_clock_tree.odb,flow/corners.tcl))
+$(eval $(call layout_stage,tdq_slice,8_global_route,flow/global_route.tcl,$(SLICE)/7_timing_repair.odb,flow/corners.tcl))
+$(eval $(call layout_stage,tdq_slice,9_detail_route,flow/detail_route.tcl,$(SLICE)/8_global_route.odb,flow/corners.tcl))
+$(eval $(call layout_stage,tdq_slice,10_final,flow/finish.tcl,$(SLICE)/9_detail_route.odb,flow/corners.tcl))
 
-$(SLICE)/tdq_slice.lef: $(SLICE)/6_abstract.key
-	@echo "layout tdq_slice 6_abstract"
+$(SLICE)/10_final.def $(SLICE)/10_final.v $(SLICE)/10_final.spef: $(SLICE)/10_final.odb ;
+
+# The kit's cells are merged into the GDS as instances, and the SRAMs,
+# which the kit ships without a layout, stay empty cells.
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(KIT)/lef/fakeram_256x64.lef $(KIT)/lef/fakeram7_64x21.lef
+KIT_GDS  := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SLICE)/10_final.gds: $(SLICE)/10_final.def flow/merge_gds.py
+	@echo "layout tdq_slice GDS"
+	@klayout -zz -r flow/merge_gds.py -rd design=$< -rd gds=$@ -rd tech=$(KIT)/KLayout/asap7.lyt \
+	  -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" -rd allow_empty='fakeram.*' > $(SLICE)/10_final.gds.log 2>&1 \
+	  || { tail -20 $(SLICE)/10_final.gds.log; exit 1; }
+
+$(SLICE)/10_final.png: $(SLICE)/10_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=0.08 \
+	  openroad -exit -no_init -no_splash -log $(SLICE)/10_final.picture.log flow/picture.tcl > /dev/null 2>&1
+
+# The slice's abstract and timing models, one corner a session, which the
+# top places around and times against
+$(SLICE)/11_abstract.key: $(SLICE)/10_final.odb FORCE
+	$(call content_key,flow/abstract_slice.tcl $(SLICE)/10_final.odb $(SLICE)/10_final.spef flow/libraries.tcl flow/tdq_slice.settings.tcl constraints/tdq_slice.func.sdc)
+
+$(SLICE)/tdq_slice.lef: $(SLICE)/11_abstract.key
+	@echo "layout tdq_slice 11_abstract"
 	@for corner in slow typical fast; do \
-	  CORNER=$$corner $(call run_layout,tdq_slice,$(SLICE),flow/abstract_slice.tcl,$(SLICE)/6_abstract.$$corner.log) || exit 1; \
+	  CORNER=$$corner $(call run_layout,tdq_slice,$(SLICE),flow/abstract_slice.tcl,$(SLICE)/11_abstract.$$corner.log) || exit 1; \
 	done
 
 SLICE_VIEWS := $(SLICE)/tdq_slice.lef $(foreach corner,slow typical fast,$(SLICE)/tdq_slice.$(corner).lib)
 $(filter %.lib,$(SLICE_VIEWS)): $(SLICE)/tdq_slice.lef ;
+
+# Hand-off views of the routed slice
+SLICE_HANDOFF := $(SLICE_VIEWS) $(SLICE)/10_final.gds $(SLICE)/10_final.v $(SLICE)/10_final.spef
 
 $(eval $(call layout_stage,sumbing_tdq,1_floorplan,flow/floorplan_top.tcl,$(TOP)/synth/sumbing_tdq.v $(SLICE_VIEWS),flow/pin_order.tcl flow/sumbing_tdq.pins))
 $(eval $(call layout_stage,sumbing_tdq,2_power_grid,flow/power_grid_top.tcl,$(TOP)/1_floorplan.odb))
@@ -152,12 +182,16 @@ $(TOP)/equiv/report.json: $(TOP)/equiv.key
 # ------------------------------------------------------------------
 
 .PHONY: synth-slice synth-top place-slice picture-slice equiv-slice place-top picture-top equiv-top
+.PHONY: route-slice picture-slice-routed views-slice signoff-slice
 .PHONY: function-slice function-top early-slice early-top check-floorplan check-floorplan-top ci clean
 
 synth-slice:   $(SLICE)/synth/tdq_slice.v
 synth-top:     $(TOP)/synth/sumbing_tdq.v
 place-slice:   $(SLICE)/5_detail_place.def
 picture-slice: $(SLICE)/5_detail_place.png
+route-slice:   $(SLICE)/10_final.gds
+picture-slice-routed: $(SLICE)/10_final.png
+views-slice:   $(SLICE_HANDOFF)
 equiv-slice:   $(SLICE)/equiv/report.json
 place-top:     $(TOP)/5_detail_place.def
 picture-top:   $(TOP)/5_detail_place.png
@@ -171,6 +205,10 @@ function-slice:
 
 function-top:
 	signoff run signoff/sumbing_tdq.toml --only $(FUNCTION_CHECKS)
+
+# Whole sign-off of the routed slice
+signoff-slice: $(SLICE)/10_final.def $(SLICE)/10_final.gds
+	signoff run signoff/tdq_slice.toml
 
 # Constraints and taps before routing
 early-slice: $(SLICE)/5_detail_place.def
