@@ -1,0 +1,275 @@
+// ------------------------------------------------------------------
+// tdq_combine_agent.sv
+// Combine stream driver and output checker
+// ------------------------------------------------------------------
+
+module tdq_combine_agent (
+  input  logic          clk,
+
+  output logic          comb_in_valid,
+  input  logic          comb_in_ready,
+  output logic [511:0]  comb_in_data,
+  output logic [7:0]    comb_in_scale,
+  output logic [15:0]   comb_in_weight,
+  output logic          comb_in_last,
+
+  input  logic          comb_out_valid,
+  output logic          comb_out_ready,
+  input  logic [1023:0] comb_out_data,
+  input  logic          comb_out_last
+);
+
+  import tdq_tb_pkg::*;
+  import tdq_tb_formats::*;
+
+  combine_block_t block;
+  bit             active       = 0;
+  bit             accepted     = 0;
+  int             beat_index   = 0;
+  bit             negative_zeros;
+  logic [7:0]     previous_scale;
+  logic [15:0]    previous_weight;
+  logic [511:0]   saved_data   [2];
+  logic [7:0]     saved_scale  [2];
+  logic [15:0]    saved_weight [2];
+  int             local_epoch  = 0;
+
+  logic [31:0]    accumulator  [128];
+  int             taken_index  = 0;
+  longint         taken_edge   = -2;
+  int             blocks_in    = 0;
+  int             blocks_out   = 0;
+  bit             out_waiting  = 0;
+  logic [1024:0]  out_held;
+
+  initial begin
+    comb_in_valid  = 1'b0;
+    comb_in_data   = '0;
+    comb_in_scale  = '0;
+    comb_in_weight = '0;
+    comb_in_last   = 1'b0;
+    comb_out_ready = 1'b0;
+    combine_beats_taken = 0;
+    combine_first_edge  = -1;
+    combine_last_edge   = -1;
+  end
+
+  // ----------------------------------------------------------------
+  // Beat contents
+  // ----------------------------------------------------------------
+
+  function automatic logic [7:0] random_e4m3(bit specials);
+    logic [7:0] value;
+    value = 8'($urandom);
+    if (specials) begin
+      if (chance(10))
+        value = {1'($urandom), 7'h00};
+      else if (chance(10))
+        value = {1'($urandom), 4'h0, 3'($urandom)};
+    end else if (value[6:0] == 7'h7F) begin
+      value[6:0] = 7'h7E;
+    end
+    return value;
+  endfunction
+
+  function automatic logic [7:0] special_scale();
+    case (random_range(0, 7))
+      0:       return 8'h00;
+      1:       return 8'h01;
+      2:       return 8'hFE;
+      3:       return chance(30) ? 8'hFF : 8'h7F;
+      4:       return 8'(random_range(200, 253));
+      5:       return 8'(random_range(2, 40));
+      default: return 8'(random_range(110, 140));
+    endcase
+  endfunction
+
+  function automatic logic [15:0] special_weight();
+    case (random_range(0, 11))
+      0:       return 16'h0000;
+      1:       return 16'h8000;
+      2:       return {1'($urandom), 8'h00, 7'(random_range(1, 127))};
+      3:       return {1'($urandom), 8'hFF, 7'h00};
+      4:       return {1'($urandom), 8'hFF, 7'(random_range(1, 127))};
+      5:       return {1'($urandom), 8'hFE, 7'($urandom)};
+      6:       return {1'($urandom), 8'h01, 7'($urandom)};
+      default: return random_bf16(127, 20);
+    endcase
+  endfunction
+
+  function automatic void make_beat();
+    int contribution;
+    bit second;
+
+    contribution = beat_index / 2;
+    second       = beat_index % 2 == 1;
+
+    if (block.mode == COMBINE_CANCEL && contribution % 2 == 1 && !negative_zeros) begin
+      // the same contribution again with the opposite weight
+      comb_in_data   = saved_data[beat_index % 2];
+      comb_in_scale  = saved_scale[beat_index % 2];
+      comb_in_weight = saved_weight[beat_index % 2] ^ 16'h8000;
+    end else begin
+      for (int j = 0; j < 64; j++)
+        comb_in_data[8*j +: 8] = negative_zeros ? 8'h80 : random_e4m3(block.mode == COMBINE_SPECIAL);
+      if (second && !chance(10)) begin
+        comb_in_scale  = previous_scale;
+        comb_in_weight = previous_weight;
+      end else if (block.mode == COMBINE_SPECIAL) begin
+        comb_in_scale  = special_scale();
+        comb_in_weight = special_weight();
+      end else begin
+        comb_in_scale  = 8'(random_range(118, 136));
+        comb_in_weight = negative_zeros ? 16'h3F80 : random_bf16(127, 4);
+      end
+    end
+
+    previous_scale               = comb_in_scale;
+    previous_weight              = comb_in_weight;
+    saved_data[beat_index % 2]   = comb_in_data;
+    saved_scale[beat_index % 2]  = comb_in_scale;
+    saved_weight[beat_index % 2] = comb_in_weight;
+
+    // comb_in_last on a first beat must be ignored
+    if (second)
+      comb_in_last = beat_index == 2 * block.contributions - 1;
+    else
+      comb_in_last = block.mode == COMBINE_SPECIAL && chance(20);
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Accumulation of accepted beats
+  // ----------------------------------------------------------------
+
+  function automatic void take_beat();
+    int            half;
+    logic [31:0]   product;
+    combine_beat_t result;
+
+    if (tdq_pkg::COMBINE_ADDERS == 4 && taken_edge == cycle - 1)
+      fail("combine input taken in two consecutive cycles with four adders");
+    taken_edge = cycle;
+    if (combine_first_edge < 0)
+      combine_first_edge = cycle;
+    combine_last_edge = cycle;
+    combine_beats_taken++;
+
+    half = taken_index % 2;
+    for (int j = 0; j < 64; j++) begin
+      product = combine_product(comb_in_data[8*j +: 8], comb_in_scale, comb_in_weight);
+      if (taken_index < 2)
+        accumulator[64*half + j] = product;
+      else
+        accumulator[64*half + j] = fp32_add(accumulator[64*half + j], product);
+    end
+    taken_index++;
+
+    if (comb_in_last && half == 1) begin
+      for (int beat = 0; beat < 2; beat++) begin
+        for (int j = 0; j < 64; j++)
+          result.data[16*j +: 16] = to_bf16(accumulator[64*beat + j]);
+        result.last = beat == 1;
+        combine_expected.push_back(result);
+      end
+      taken_index = 0;
+    end
+  endfunction
+
+  function automatic void check_output();
+    combine_beat_t expected;
+    string         text;
+
+    expected = combine_expected.pop_front();
+    text     = "";
+    if (comb_out_data !== expected.data) begin
+      for (int j = 0; j < 64; j++) begin
+        if (comb_out_data[16*j +: 16] !== expected.data[16*j +: 16]) begin
+          text = {text, $sformatf(" element %0d %h/%h", j, comb_out_data[16*j +: 16], expected.data[16*j +: 16])};
+          break;
+        end
+      end
+    end
+    if (comb_out_last !== expected.last)
+      text = {text, $sformatf(" last %b/%b", comb_out_last, expected.last)};
+    if (text != "")
+      fail($sformatf("combine output differs (seen/expected):%s", text));
+    if (expected.last) begin
+      count_combined++;
+      total_combine_blocks++;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    int owed;
+
+    if (core_reset_low) begin
+      out_waiting = 0;
+    end else begin
+      if (out_waiting && (comb_out_valid !== 1'b1 || {comb_out_data, comb_out_last} !== out_held))
+        fail("combine output dropped or changed before its transfer");
+      out_waiting = comb_out_valid === 1'b1 && comb_out_ready !== 1'b1;
+      out_held    = {comb_out_data, comb_out_last};
+    end
+
+    if (judging && local_epoch == core_epoch) begin
+      owed = blocks_in - blocks_out;
+      if (comb_out_valid === 1'b1 && combine_expected.size() == 0)
+        fail("combine output valid with no block owed");
+      else if (comb_out_valid === 1'b1 && comb_out_ready === 1'b1) begin
+        if (comb_out_last === 1'b1)
+          blocks_out++;
+        check_output();
+      end
+
+      if (comb_in_valid === 1'b1 && comb_in_ready === 1'b1) begin
+        if (owed >= 3)
+          fail("combine beat taken while three blocks are owed");
+        if (comb_in_last && taken_index % 2 == 1)
+          blocks_in++;
+        take_beat();
+        accepted = 1;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Drivers
+  // ----------------------------------------------------------------
+
+  always @(negedge clk) begin
+    if (local_epoch != core_epoch) begin
+      local_epoch   = core_epoch;
+      active        = 0;
+      accepted      = 0;
+      comb_in_valid = 1'b0;
+      taken_index   = 0;
+      blocks_in     = 0;
+      blocks_out    = 0;
+    end
+
+    comb_out_ready = !comb_out_stall && chance(comb_out_ready_pct);
+
+    if (accepted) begin
+      accepted      = 0;
+      comb_in_valid = 1'b0;
+      beat_index++;
+      if (beat_index == 2 * block.contributions)
+        active = 0;
+    end
+
+    if (!comb_in_valid) begin
+      if (!active && combine_plan.size() > 0) begin
+        block          = combine_plan.pop_front();
+        active         = 1;
+        beat_index     = 0;
+        negative_zeros = block.mode == COMBINE_CANCEL && chance(25);
+      end
+      if (active && !chance(comb_gap_pct)) begin
+        make_beat();
+        comb_in_valid = 1'b1;
+      end
+    end
+    combine_active = active;
+  end
+
+endmodule
