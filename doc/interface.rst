@@ -270,7 +270,8 @@ are synchronized inside. The behaviour at the ports is:
   scheduler must drop every token, request and beat that was outstanding.
 - The AHB-Lite port goes on working. Reads return the last copy of STATUS and the counters until the
   core is out of reset, and their reset values afterwards. A CTRL write while the core is in reset
-  is stretched (section 8.2).
+  completes without wait states, and the core takes the written value when it has left reset
+  (section 8.2).
 
 7.3 Fabric reset
 ----------------
@@ -325,9 +326,11 @@ state. The responses are:
 
 - A read of a mapped register completes in its first data-phase cycle with OKAY.
 - A write completes in its first data-phase cycle with OKAY, except a write to CTRL while the
-  previous CTRL handshake is still open, or while either side of it is in reset or settling after
-  one. That write holds ``ahb_hreadyout`` low, with OKAY, until the handshake can take it, which
-  takes at most 16 ``hclk`` cycles when neither side has been reset.
+  previous CTRL handshake is still open. That write holds ``ahb_hreadyout`` low, with OKAY, until
+  the handshake can take it, which takes at most 16 ``hclk`` cycles.
+- A write to CTRL while either side of the crossing is in reset or settling after one completes in
+  its first data-phase cycle with OKAY. CTRL takes the new value at once, and the resend that
+  follows the reset carries it to the core. The bus is never held for the length of a core reset.
 - An offset that is not mapped (every offset from 0x020 and every offset whose bits [1:0] are not 0)
   and every ``ahb_hsize`` other than word give an ERROR response. In its first cycle
   ``ahb_hreadyout`` is low and ``ahb_hresp`` high, and in its second both are high. An ERROR write
@@ -462,8 +465,8 @@ timing.
 | CTRL write while the previous CTRL | The data phase is stretched until the handshake closes, then   |
 | handshake is open                  | CTRL takes the new value and a new handshake starts.           |
 +------------------------------------+----------------------------------------------------------------+
-| CTRL write while the core is in    | The data phase is stretched until the core has left reset and  |
-| reset                              | the handshake has settled.                                     |
+| CTRL write while the core is in    | The write completes without wait states. The core takes the    |
+| reset                              | written value in the resend that follows its reset.            |
 +------------------------------------+----------------------------------------------------------------+
 | ``route_first`` with tokens in     | Has no effect on earlier tokens, whose descriptors have all    |
 | flight                             | been sent when a routing beat is taken. The counters are       |

@@ -121,6 +121,10 @@ module sumbing_tdq
   logic egr0_valid_reg;
   logic egr1_valid_reg;
   logic comb_out_valid_reg;
+  logic desc_last_reg;
+  logic egr0_last_reg;
+  logic egr1_last_reg;
+  logic comb_out_last_reg;
 
   assign disp_ready     = disp_ready_reg & port_enable;
   assign route_ready    = route_ready_reg & port_enable;
@@ -131,6 +135,13 @@ module sumbing_tdq
   assign egr0_valid     = egr0_valid_reg & port_enable;
   assign egr1_valid     = egr1_valid_reg & port_enable;
   assign comb_out_valid = comb_out_valid_reg & port_enable;
+
+  // The last flags come from data registers without reset, so they are
+  // qualified by valid and never show an unknown value at the pins.
+  assign desc_last      = desc_last_reg & desc_valid;
+  assign egr0_last      = egr0_last_reg & egr0_valid;
+  assign egr1_last      = egr1_last_reg & egr1_valid;
+  assign comb_out_last  = comb_out_last_reg & comb_out_valid;
 
   // ----------------------------------------------------------------
   // Slice signals
@@ -182,6 +193,7 @@ module sumbing_tdq
   // ----------------------------------------------------------------
 
   logic                        ctrl_dispatch_hold;
+  logic                        ctrl_loaded;
   logic [SLOT_BITS:0]          stored_slots;
   logic [7:0]                  stored_tokens;
   logic [2:0]                  pending_tokens;
@@ -205,6 +217,7 @@ module sumbing_tdq
     .disp_data      (disp_data),
     .disp_last      (disp_last),
     .dispatch_hold  (ctrl_dispatch_hold),
+    .config_loaded  (ctrl_loaded),
     .slice_hold     (slice_hold[3]),
     .stored_slots   (stored_slots),
     .stored_tokens  (stored_tokens),
@@ -363,7 +376,7 @@ module sumbing_tdq
     .desc_tag        (desc_tag),
     .desc_experts    (desc_experts),
     .desc_weight     (desc_weight),
-    .desc_last       (desc_last),
+    .desc_last       (desc_last_reg),
     .head_base       (head_base),
     .head_count      (head_count),
     .head_tag        (head_tag),
@@ -394,7 +407,7 @@ module sumbing_tdq
     .egr_data       (egr0_data),
     .egr_scale      (egr0_scale),
     .egr_tag        (egr0_tag),
-    .egr_last       (egr0_last),
+    .egr_last       (egr0_last_reg),
     .return_valid   (return0_valid),
     .return_release (return0_release),
     .return_tag     (return0_tag)
@@ -417,7 +430,7 @@ module sumbing_tdq
     .egr_data       (egr1_data),
     .egr_scale      (egr1_scale),
     .egr_tag        (egr1_tag),
-    .egr_last       (egr1_last),
+    .egr_last       (egr1_last_reg),
     .return_valid   (return1_valid),
     .return_release (return1_release),
     .return_tag     (return1_tag)
@@ -446,7 +459,7 @@ module sumbing_tdq
     .comb_out_valid (comb_out_valid_reg),
     .comb_out_ready (comb_out_ready),
     .comb_out_data  (comb_out_data),
-    .comb_out_last  (comb_out_last),
+    .comb_out_last  (comb_out_last_reg),
     .slice_valid    (slice_comb_valid),
     .slice_beat     (slice_comb_beat),
     .slice_last     (slice_comb_last),
@@ -507,6 +520,7 @@ module sumbing_tdq
     .clk                (clk),
     .core_reset_n       (core_reset_n),
     .ctrl_dispatch_hold (ctrl_dispatch_hold),
+    .ctrl_loaded        (ctrl_loaded),
     .store_high         (status_store_high_q),
     .store_empty        (status_store_empty_q),
     .dispatch_idle      (status_dispatch_idle_q),

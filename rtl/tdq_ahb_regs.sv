@@ -22,6 +22,7 @@ module tdq_ahb_regs (
   input  logic        clk,
   input  logic        core_reset_n,
   output logic        ctrl_dispatch_hold,
+  output logic        ctrl_loaded,
 
   input  logic        store_high,
   input  logic        store_empty,
@@ -77,6 +78,7 @@ module tdq_ahb_regs (
   logic                      ctrl_write_done;
   logic                      ctrl_send;
   logic                      ctrl_send_data;
+  logic                      read_phase;
   logic                      read_enable;
   logic                      read_clk;
   logic [31:0]               read_value;
@@ -152,7 +154,10 @@ module tdq_ahb_regs (
     endcase
   end
 
-  assign read_enable = (address_phase & !address_error & !ahb_hwrite) | !hresetn;
+  // The read data register follows every bus cycle, so it shows zero in
+  // the data phase of anything but a read of a mapped register.
+  assign read_phase  = address_phase & !address_error & !ahb_hwrite;
+  assign read_enable = ahb_hready | !hresetn;
 
   tdq_clock_gate u_read_gate (
     .clk     (hclk),
@@ -165,7 +170,7 @@ module tdq_ahb_regs (
     if (!hresetn)
       ahb_hrdata <= '0;
     else
-      ahb_hrdata <= read_value;
+      ahb_hrdata <= read_phase ? read_value : '0;
   end
 
   // ------------------------------------------------------------------
@@ -187,7 +192,8 @@ module tdq_ahb_regs (
     .src_resend_wait (ctrl_resend_wait),
     .dst_clk         (clk),
     .dst_rst_n       (core_reset_n),
-    .dst_data        (ctrl_dispatch_hold)
+    .dst_data        (ctrl_dispatch_hold),
+    .dst_loaded      (ctrl_loaded)
   );
 
   // ------------------------------------------------------------------
@@ -251,7 +257,8 @@ module tdq_ahb_regs (
     .src_resend_wait (),
     .dst_clk         (hclk),
     .dst_rst_n       (hresetn),
-    .dst_data        (snapshot_copy)
+    .dst_data        (snapshot_copy),
+    .dst_loaded      ()
   );
 
 endmodule

@@ -20,7 +20,8 @@ module tdq_cdc_handshake #(
 
   input  logic             dst_clk,
   input  logic             dst_rst_n,
-  output logic [WIDTH-1:0] dst_data
+  output logic [WIDTH-1:0] dst_data,
+  output logic             dst_loaded
 );
 
   // A reset of either side closes the handshake on both sides. After its
@@ -175,6 +176,14 @@ module tdq_cdc_handshake #(
       dst_ack <= 1'b0;
     else if (dst_capture)
       dst_ack <= dst_req;
+  end
+
+  // a word has arrived since the destination's own reset
+  always_ff @(posedge dst_clk) begin
+    if (!dst_rst_n)
+      dst_loaded <= 1'b0;
+    else if (dst_capture)
+      dst_loaded <= 1'b1;
   end
 
   // captured word

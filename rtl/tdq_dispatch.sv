@@ -17,6 +17,7 @@ module tdq_dispatch
   input  logic                        disp_last,
 
   input  logic                        dispatch_hold,
+  input  logic                        config_loaded,
   input  logic                        slice_hold,
   input  logic [SLOT_BITS:0]          stored_slots,
   input  logic [7:0]                  stored_tokens,
@@ -52,6 +53,7 @@ module tdq_dispatch
   logic [TOKEN_TAG_BITS-1:0]   tag_q;
   logic [SLOT_BITS-1:0]        block_slot_q;
   logic                        hold_request_q;
+  logic                        loaded_q;
   logic                        slice_hold_q;
 
   logic transfer;
@@ -99,15 +101,19 @@ module tdq_dispatch
   // Ready for the next beat
   // ----------------------------------------------------------------
 
-  // Both hold inputs come from far registers, so they are captured
-  // before use. The rev-B hold therefore closes the port on the
-  // second edge after the slice raises it.
+  // The hold inputs and the configuration flag come from far registers,
+  // so they are captured before use. A token's first beat waits until
+  // CTRL has reached the core since its reset, so that a dispatch_hold
+  // set by software survives a reset of the core alone. The rev-B hold
+  // closes the port on the second edge after the slice raises it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_request_q <= 1'b0;
+      loaded_q       <= 1'b0;
       slice_hold_q   <= 1'b0;
     end else begin
       hold_request_q <= dispatch_hold;
+      loaded_q       <= config_loaded;
       slice_hold_q   <= slice_hold;
     end
   end
@@ -123,7 +129,8 @@ module tdq_dispatch
   assign slot_free   = stored_slots < (SLOT_BITS+1)'(SLOTS);
   assign token_space = (stored_tokens < 8'(MAX_STORED_TOKENS))
                      & (pending_tokens < 3'(PENDING_TOKENS))
-                     & !hold_request_q;
+                     & !hold_request_q
+                     & loaded_q;
   assign ready_next  = port_enable
                      & !slice_hold_q
                      & (next_beat1 | (slot_free & (!next_first | token_space)));
