@@ -22,6 +22,7 @@ TOP   := $(FLOW)/sumbing_tdq
 include tools/tools.mk
 include $(wildcard tools/sim_*.mk)
 include model/model.mk
+include signoff/checks/checks.mk
 
 # ------------------------------------------------------------------
 # Kit and sources

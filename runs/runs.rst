@@ -21,6 +21,8 @@ top_placement_1 after     sumbing_tdq  detailed placement  +43.1     0         -
 slice_placement_2 before  tdq_slice    detailed placement  -9.05     -30.5     +2.7       2         not run  54.05 x 246.24 um, 53.7 %
 slice_placement_2 after   tdq_slice    detailed placement  +20.3     0         +13.7      5         not run  54.05 x 246.24 um, 53.8 %
 slice_placement_2 top     sumbing_tdq  detailed placement  +88.8     0         -25.9      12        not run  540.38 x 273.51 um, 77 %
+own_checks_1              tdq_slice    routing                                                               54.05 x 246.24 um, 54.6 %
+own_checks_1              sumbing_tdq  detailed placement                                                    540.38 x 273.51 um, 76.5 %
 ========================  ===========  ==================  ========  ========  =========  ========  =======  ==========================
 
 Synthesis slacks come from the synthesis tool's report with ideal wires and no
