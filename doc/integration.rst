@@ -5,11 +5,12 @@ sumbing-tdq Integration Notes
 1 Block
 =======
 
-``sumbing_tdq`` is delivered as one hardened block of about 540 x 275 um, which contains eight
-copies of the hardened slice ``tdq_slice``. The die carries four instances, one for each scale-up
-port group. Each instance abuts its NoC port along its south edge and takes AHB-Lite, clocks, resets
-and scan on its west edge near the south corner. Its ports and protocols are specified in the
-Interface. The outline is to be set at RTL freeze and is given with the views.
+``sumbing_tdq`` is delivered as one hardened block of 540.38 x 273.51 um, which contains eight
+copies of the hardened slice ``tdq_slice`` of 54.05 x 246.24 um. These outlines are those at RTL
+freeze, from the first placement, and the LEF views carry them. The die carries four instances, one
+for each scale-up port group. Each instance abuts its NoC port along its south edge and takes
+AHB-Lite, clocks, resets and scan on its west edge near the south corner. Its ports and protocols are
+specified in the Interface.
 
 2 Clocks and resets
 ===================
@@ -99,18 +100,19 @@ typical  TT       0.70 V  25 C         power and IR drop
 
 The block has one supply (VDD) and one ground (VSS). Its M9 straps are its power pins, and M8 and M9
 form the top's mesh. The chip's bump array must reach every rail on those straps with bumps no more
-than 50 um apart over the whole block, because the block's static drop budget of 3% per rail (2.2%
-in the top and 0.8% in the slices) assumes it. The drop in the bumps and the package is the chip's
-own. The macros are taken at 3.0 mW for each 256x64 bank and 0.4 mW for each 64x21 scale macro,
-99.2 mW for the block. The standard-cell power of the workload is to be set with the first routed
-block.
+than 50 um apart over the whole block, at the strap and row positions of Specification, section 13,
+because the block's static drop budget of 3% per rail (2.2% in the top and 0.8% in the slices)
+assumes it. The drop in the bumps and the package is the chip's own. The macros are taken at 3.0 mW
+for each 256x64 bank and 0.4 mW for each 64x21 scale macro, 99.2 mW for the block. The standard-cell
+power of the workload is to be set with the first routed block.
 
 6 Scan
 ======
 
 The block has five scan chains. Each stays in one clock domain, and chains 0 to 3 pass through the
-eight slices before they take the top's flops. The chains are listed below. Their lengths are to be
-set at RTL freeze and are given in the scan list.
+eight slices before they take the top's flops. The chains are listed below. Their lengths and
+inversion at RTL freeze are given in Specification, section 10.3, and the scan list of each build
+gives them as built.
 
 ======  ========  =========================================================
 Chain   Clock     Path
@@ -163,9 +165,13 @@ Write against egress read on one bank  the write wins           while more than 
 Dispatch while the store is high       as below three quarters  held for about a dozen cycles after each write
                                                                 that loses its bank
 Egress while the store is high         reads wait for writes    reads wait only while a write queue is full
+Store latency while the store is high  13 edges, since writes   no bound of its own, a write waits while reads
+                                       never wait               of either port keep its bank busy
 Views                                  rev A set                rev B set, same pins and outline
 =====================================  =======================  ==============================================
 
 The port protocol, the data and every rule of the Interface are the same in both. An NI that works
-with rev A works with rev B, and rev B only changes when egress beats and dispatch holds happen
-while the store is more than three quarters full.
+with rev A works with rev B, and rev B only changes when egress beats, descriptors and dispatch
+holds happen while the store is more than three quarters full. In rev B an NI whose reads keep
+meeting a write's bank delays the descriptors of new tokens until its reads move on, but it cannot
+deadlock the block, because every read ends.

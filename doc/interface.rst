@@ -20,10 +20,11 @@ high. The rules below hold for every stream in both directions.
 - A source that raises valid keeps valid and the payload unchanged until the transfer. Only the core
   reset (section 7.2) takes a valid of the design down without a transfer, and the NI and the
   scheduler may do the same while ``rst_n`` is low.
-- valid never waits for ready. Every ready of the design is a register and does not depend on the
-  valid of the same port in the same cycle.
+- valid never waits for ready. Every ready of the design comes from registers and does not depend on
+  the valid of the same port in the same cycle.
 - A ready may rise and fall in any cycle, with or without valid.
-- The payload of a design output is undefined while its valid is low.
+- The payload of a design output is undefined while its valid is low, except the last flags
+  (``desc_last``, ``egr0_last``, ``egr1_last``, ``comb_out_last``), which are then low.
 
 2 Dispatch
 ==========
@@ -50,12 +51,13 @@ its block's beat 0 until it is freed. A token is pending from its first beat unt
 descriptor has been transferred. ``disp_ready`` is low in every cycle in which the next beat would
 break one of the rules below, and it can stay low for one more cycle after the cause has gone.
 
-- The core is in reset, or it has not yet taken CTRL again after ``rst_n`` (section 7.2).
-- The next beat is a token's first beat, and CTRL.dispatch_hold is set, four tokens are pending or
-  128 tokens are stored.
+- The core is in reset (section 7.2).
+- The next beat is a token's first beat, and CTRL.dispatch_hold is set, the core has not yet taken
+  CTRL since its reset (section 7.2), four tokens are pending or 128 tokens are stored.
 - The next beat is a beat 0 and all 512 slots are stored.
 - Rev B only, the store is more than three quarters full and a write to the store has lost its bank
-  to an egress read. Dispatch is then held for about a dozen cycles.
+  to an egress read. Dispatch is then held for about a dozen cycles, or longer while egress reads
+  keep that bank busy.
 
 The first block after reset takes slot 0, and each later block the next slot modulo 512. The first
 token after reset gets token tag 0, and each later token the next tag modulo 128. Without
@@ -137,8 +139,10 @@ Port                  Dir  Width  Meaning
 
 A request covers slots ``egr0_req_slot`` to ``egr0_req_slot`` + ``egr0_req_count``, modulo 512,
 which must all belong to one stored token that has had its descriptors. It is usually the whole
-token (``desc_base`` and ``desc_count``). ``egr0_req_ready`` is low while the port holds two
-requests that are not yet issued in full, or four release requests whose slots are not yet freed.
+token (``desc_base`` and ``desc_count``). The port holds two requests, one being issued and one
+waiting, and up to four release requests whose slots are not yet freed. ``egr0_req_ready`` is low
+while the waiting entry is occupied, which includes the cycle after every accepted request, or while
+four release requests are held.
 
 5.2 Data
 --------
@@ -209,9 +213,9 @@ of a block is the sum over its contributions of element x 2^(scale - 127) x weig
 order, with the rounding of Specification, section 2.2.
 
 ``comb_in_ready`` is low while three blocks are owed. A block is owed from the edge that takes its
-last beat until the edge that transfers its output beat with ``comb_out_last``. With
-``COMBINE_ADDERS`` = 4 the port takes a beat at most every second cycle, so no two input transfers
-fall on consecutive edges. With 8 it can take a beat every cycle.
+last beat until the edge that transfers its output beat with ``comb_out_last``. The port can take a
+beat every cycle, but blocks of one or two contributions are taken at a lower rate (Specification,
+section 8.2).
 
 6.2 Output
 ----------
@@ -256,12 +260,12 @@ Port          Dir  Width  Clock      Meaning
 ``rst_n`` must be low for at least 8 ``clk`` cycles and may fall and rise at any time. Both edges
 are synchronized inside. The behaviour at the ports is:
 
-- All ready and valid outputs on ``clk`` are low after the fifth ``clk`` edge that follows the fall
-  of ``rst_n``. Transfers at earlier edges are taken as usual and then lost with the rest of the
-  core state.
-- They stay low until after the seventh edge that follows the rise of ``rst_n``, so the first
-  transfer can happen at the eighth edge at the earliest. Every ready that has no other reason to be
-  low is high by the twelfth edge.
+- All ready and valid outputs on ``clk`` fall at the third ``clk`` edge that follows the fall of
+  ``rst_n``, or at the fourth when its synchronizer needs an extra edge to resolve. Transfers at
+  earlier edges are taken as usual and then lost with the rest of the core state.
+- They can rise again at the seventh edge that follows the rise of ``rst_n``, or at the eighth with
+  the extra edge, so the first transfer can happen at the eighth edge at the earliest.
+  ``egr0_req_ready``, ``egr1_req_ready`` and ``comb_in_ready`` rise at that edge.
 - ``disp_ready`` also waits until the core has taken CTRL again from the AHB-Lite side, which
   happens within 40 ``clk`` cycles after ``rst_n`` rises while ``hresetn`` is high. While
   ``hresetn`` is low it waits until ``hresetn`` has risen.
@@ -429,9 +433,10 @@ timing.
 +------------------------------------+----------------------------------------------------------------+
 | Store write and egress read on one | While more than 384 slots are stored the read wins and the     |
 | bank, rev B                        | write waits, unless the slice's write queue is full, in which  |
-|                                    | case the write wins. Dispatch is held while two or more words  |
-|                                    | wait. At 384 slots or fewer the write wins as in rev A. Data   |
-|                                    | is unchanged.                                                  |
+|                                    | case the write wins. Dispatch is held while a word waits, and  |
+|                                    | a word can wait for as long as reads keep its bank busy. At    |
+|                                    | 384 slots or fewer the write wins as in rev A. Data is         |
+|                                    | unchanged.                                                     |
 +------------------------------------+----------------------------------------------------------------+
 | Write and read of the same slot    | Cannot happen when the NI keeps the rules of section 5.3,      |
 |                                    | because a slot is read only between its token's descriptor and |

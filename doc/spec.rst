@@ -42,6 +42,7 @@ top    ``tdq_store_ctrl``    ring, token table, release tracking, store_high, eg
 top    ``tdq_token_queue``   pending tokens and their commit counts
 top    ``tdq_descriptor``    routing port, rank prefix sum, descriptor port
 top    ``tdq_egress_out``    two-entry output stage of each egress port
+                             (``tdq_output_stage``), returned request ends
 top    ``tdq_combine_dist``  combine input port, output reservation, slice distribution,
                              combine output stage
 slice  ``tdq_quantizer``     beat-0 hold, exponent maximum, scale wait, E4M3 rounding,
@@ -58,8 +59,8 @@ is the only module that the ECO changes.
 
 The slices run in lock-step. They receive the same control in the same cycle, make the same bank
 decisions and raise their control outputs in the same cycle. The top reads all eight ``exp_max``
-values but takes ``commit``, the push pulses, ``hold`` and ``comb_push`` from ``u_slice3`` alone,
-which stands nearest the middle of the strip.
+values but takes ``exp_valid``, ``commit``, the push pulses, ``hold`` and ``comb_push`` from
+``u_slice3`` alone, which stands nearest the middle of the strip.
 
 1.2 Names and parameters
 ------------------------
@@ -100,7 +101,7 @@ Parameter              Value  Meaning
 ``EGR_FIFO_DEPTH``     8      credit FIFO entries and credits per egress port (section 5.2)
 ``CMD_QUEUE_DEPTH``    8      read commands per port in a slice
 ``WQ_DEPTH``           4      write queue entries (section 6.3)
-``HOLD_LEVEL``         2      write queue level that raises hold
+``HOLD_LEVEL``         1      write queue level that raises hold
 ``COMBINE_ADDERS``     8      FP32 adders per slice, 4 or 8 (section 8.1)
 ``COMBINE_OUT_BEATS``  4      slice output buffer in beats (section 8.2)
 =====================  =====  =============================================================
@@ -133,12 +134,12 @@ Port                                          Dir      Width    Meaning
                                                                 elements of this slice (section 2.1)
 ``scale_valid``                               in       1        the scale of the oldest block waiting for one
 ``scale_value``                               in       8        UE8M0 scale
-``commit``                                    out      1        pulse at the edge that writes a block's word
-                                                                1, blocks in order
+``commit``                                    out      1        set at the edge that writes a block's word 1,
+                                                                blocks in order
 ``cmd0_valid``, ``cmd0_slot``, ``cmd0_beat``  in       1, 9, 1  read command of port 0 (``cmd1_`` alike)
 ``cmd_store_high``                            in       1        store_high, with the latency of the commands
-``egr0_push``                                 out      1        pulse at the edge after a beat was written
-                                                                into port 0's credit FIFO (``egr1_`` alike)
+``egr0_push``                                 out      1        set at the edge that writes a beat into port
+                                                                0's credit FIFO (``egr1_`` alike)
 ``egr0_pop``                                  in       1        pops port 0's FIFO head, which advances at the
                                                                 edge that samples it
 ``egr0_data``                                 out      64       FIFO head data
@@ -151,7 +152,7 @@ Port                                          Dir      Width    Meaning
 ``comb_last``                                 in       1        second beat of the block's last contribution
 ``comb_data``                                 in       64       E4M3 elements 8s to 8s+7 of the beat
 ``comb_scale``, ``comb_weight``               in       8, 16    UE8M0 scale and BF16 gate weight of the beat
-``comb_push``                                 out      1        pulse at the edge after a BF16 beat entered
+``comb_push``                                 out      1        set at the edge that writes a BF16 beat into
                                                                 the output buffer
 ``comb_pop``                                  in       1        pops the output buffer head, which advances at
                                                                 the edge that samples it
@@ -216,7 +217,7 @@ slot and tag. A slot is allocated from the ring at each block's beat 0, and a to
 gives it the next token tag (section 4.3). A slice keeps the eight BF16 elements of beat 0 until
 beat 1 arrives and then sends the largest biased exponent of its 16 elements. The top takes the
 maximum over the eight slices, forms the scale and returns it to every slice. Blocks are answered in
-order, so each slice keeps the data of up to three blocks while their scales are on the way. The
+order, and each slice keeps the data of up to four blocks while their scales are on the way. The
 slice then quantizes, writes word 0 and word 1 through its write queue and pulses ``commit`` when
 word 1 is written. The owning slice writes the scale entry at the edge after it samples
 ``scale_valid``.
@@ -231,9 +232,9 @@ A block's data and scale must be in the store at most 14 cycles after its last b
 observed at the ports as ``store_latency_cycles``, the number of clock edges from the edge that
 takes beat 1 of a one-block token to the edge that transfers the token's first descriptor, with the
 routing beat already waiting, ``desc_ready`` high and no other traffic. A descriptor leaves only
-after the block has committed, so data and scale are in the store no later than the figure says. The
-bound is 14 edges and the design aims for 13. The budget is given below, counted from edge 0 at
-which the port registers take beat 1.
+after the block has committed, so data and scale are in the store no later than the figure says.
+The bound is 14 edges. The pipeline is given below, counted from edge 0 at which the port registers
+take beat 1.
 
 ====  ======================================================================  ========================
 Edge  Event                                                                   Place
@@ -243,22 +244,28 @@ Edge  Event                                                                   Pl
 2     exponent maximum of the slice's 16 elements (``exp_max``)               slice
 3     capture of the eight exponents                                          top, middle of the strip
 4     eight-way maximum and scale register                                    top
-5     scale register (``scale_valid``)                                        slice
-6     quantizer register (align and round), scale entry written by the owner  slice
-7     word 0 enters the write queue (saturate and pack on the way)            slice
-8     word 0 written to its bank                                              slice
+5     scale register (``scale_valid``), beat 0 read from the block queue      slice
+6     align to the scale, scale entry written by the owner                    slice
+7     word register: round, saturate and pack word 0                          slice
+8     word 0 written to its bank through the empty write queue                slice
 9     word 1 written, ``commit`` register set                                 slice
-10    ``commit`` captured                                                     top
-11    ``route_ready`` register set                                            top
-12    routing beat taken                                                      top
-13    first descriptor register (``desc_valid``)                              top
-14    first descriptor transferred                                            port
+10    ``route_ready`` register set from ``commit`` directly                   top
+11    routing beat taken                                                      top
+12    first descriptor register (``desc_valid``)                              top
+13    first descriptor transferred                                            port
 ====  ======================================================================  ========================
 
-The quantizer has one register stage of its own, and the entry of the write queue is its second. The
-figure drops to 13 if word 0 goes from that stage to its bank at edge 7. Every step after edge 0
-ends in a register, so layout can lengthen only the paths within a cycle and not the count (section
-14.4).
+The pipeline takes 13 edges, one under the bound, and ``+test=latency`` measures 13. Word 0 is
+written in the cycle in which it reaches the write queue, because an empty queue passes a word that
+wins its bank straight to the bank (section 6.1).
+
+Every step ends in a register, so layout can lengthen only the paths within a cycle and not the
+count. The one exception is at edge 10. The ``commit`` output of ``u_slice3`` feeds the
+``route_ready`` register through a few gates of the token queue, beside its own capture register, so
+a token's last commit is counted a cycle before its capture. This saves one edge. It is allowed
+because slice 3 stands next to the middle of the strip, where that logic is placed, and the path
+must fit the strip's share of a slice output (section 14.4). Commits on consecutive cycles use the
+captured count instead.
 
 3.3 Flow control
 ----------------
@@ -266,26 +273,27 @@ ends in a register, so layout can lengthen only the paths within a cycle and not
 ``disp_ready`` is a register. It is low in any cycle in which the next beat would break one of the
 rules below, and it can stay low for one cycle after the cause has gone.
 
-- The port enable is low (section 10.2), or the core has not yet reloaded CTRL after ``rst_n``.
-- The next beat is a token's first beat, and CTRL.dispatch_hold is set, the pending-token queue
-  holds four tokens, or 128 tokens are stored.
+- The port enable is low (section 10.2).
+- The next beat is a token's first beat, and CTRL.dispatch_hold is set, CTRL has not reached the
+  core since the core's reset (``ctrl_loaded`` is low), the pending-token queue holds four tokens,
+  or 128 tokens are stored.
 - The next beat is a beat 0 and all 512 slots are stored.
 - Rev B only, the top's copy of ``hold`` from ``u_slice3`` is set (section 6.3).
 
-The later beats of a token are not held by dispatch_hold, the pending-token queue or the token
-limit. They can be held only for a free slot or by the rev-B hold. The CTRL reload rule keeps a
+The later beats of a token are not held by CTRL, the pending-token queue or the token limit. They
+can be held only for a free slot or by the rev-B hold. The ``ctrl_loaded`` rule keeps a
 dispatch_hold that software set from being lost when the core alone is reset.
 
 3.4 Throughput
 --------------
 
 Dispatch sustains one block every two cycles, that is one beat a cycle, for tokens bound for two
-ranks, measured as ``dispatch_cycles_per_block`` (section 15.3). In that workload every block is
-read twice, so each egress port must also run at one beat a cycle. A port starts its next request
-without a gap (section 5.1), and its credit FIFO covers the loop at that rate (section 5.2). The
-write stream and the two read streams each move on by one bank a cycle. Once a conflict has shifted
-one stream by a cycle they use different banks and stay apart, and the scale macro accesses settle
-in the same way. The 512 slots absorb what is left.
+ranks, and ``+test=workload`` measures ``dispatch_cycles_per_block`` as 2.000. In that workload
+every block is read twice, so each egress port must also run at one beat a cycle. A port starts its
+next request without a gap (section 5.1), and its credit FIFO covers the loop at that rate (section
+5.2). The write stream and the two read streams each move on by one bank a cycle. Once a conflict
+has shifted one stream by a cycle they use different banks and stay apart, and the scale macro
+accesses settle in the same way. The 512 slots absorb what is left.
 
 4 Store
 =======
@@ -323,9 +331,9 @@ The NI marks the last request that it issues for a token with ``release``. The r
 once its last beat, and the last beat of every request accepted before it or in the same cycle on
 either port, have been transferred at the egress ports. The controller counts accepted requests and
 returned last beats per port for this. The token named by the tag of the release request's beats is
-then marked released. The ring tail advances over released tokens in allocation order, one token a
-cycle, and the slots that it passes become free. A released token that is younger than an unreleased
-one keeps its slots until the older one is released.
+then marked released. The ring tail advances over released tokens in allocation order, one token
+every second cycle at most, and the slots that it passes become free. A released token that is
+younger than an unreleased one keeps its slots until the older one is released.
 
 The NI must assert ``release`` only on a token's last request, and only after every other request of
 that token has been accepted on either port. A request accepted on the other port in the same cycle
@@ -355,9 +363,10 @@ A request names a base slot, a block count less one and the release flag. It bec
 beat reads, read i being slot base + i/2 (mod 512) and beat i mod 2. Each port holds two requests,
 one being issued and one waiting, so that the next request follows without a gap. Each port also
 tracks up to four release requests that wait for their beats. Its ``egr_req_ready`` register is low
-while both request entries or all four release entries are in use. The store controller issues at
-most one read a cycle for each port, and only with a credit, and broadcasts the commands with
-``store_high`` to all eight slices from registers of equal latency.
+while the waiting entry is occupied, which includes the cycle after every accepted request, or while
+all four release entries are in use. The store controller issues at most one read a cycle for each
+port, and only with a credit, and broadcasts the commands with ``store_high`` to all eight slices
+from registers of equal latency.
 
 In a slice a command enters its port's command queue. A read that loses its bank stays at the head
 and tries again in the next cycle. Read data leaves the bank through the port's 4:1 multiplexer and
@@ -375,20 +384,21 @@ Every register on the loop is counted below, from the edge that loads the top's 
 Edge  Register                                                  Place
 ====  ========================================================  ==========
 0     command register, credit taken                            top
-1     command register                                          slice
-2     bank read (SRAM clock)                                    slice
-3     FIFO entry written                                        slice
-4     push register (``egr0_push``)                             slice
+1     command input register                                    slice
+2     command queue head register                               slice
+3     bank read (SRAM clock), read stage register               slice
+4     FIFO entry written, push register (``egr0_push``)         slice
 5     push captured                                             top
 6     pop register (``egr0_pop``)                               top
 7     FIFO head advanced, output stage loaded, credit returned  slice, top
 8     next command on the returned credit                       top
 ====  ========================================================  ==========
 
-The loop is eight cycles long, so eight entries sustain one beat a cycle. The count holds only if
-the bank read follows the slice command register directly. A command that finds its queue empty
-therefore goes to the arbiter straight from the slice command register, and its scale entry passes
-the scale queue in the same way. Each further register on the loop would cost one more entry.
+The loop is eight cycles long, so eight entries sustain one beat a cycle. A command always passes
+the head register of its command queue, which an empty queue loads straight from the input register.
+The FIFO entry and the push register are loaded at the same edge. The owner's scale read starts from
+the command input register, not from the queue, so the scale entry is queued ahead of its beats.
+Each further register on the loop would cost one more entry.
 
 A read that loses its bank slips by a cycle, and the reads behind it on that port slip with it. The
 port loses that cycle whatever the depth, because it reads at most one beat a cycle, and the loop is
@@ -423,8 +433,8 @@ alone.
 The top holds two entries for each port, loaded at the edge at which the slices advance their FIFO
 heads. The state of the stage is registered, so ``egr_ready`` fans out to only a few flops.
 ``egr_scale`` and ``egr_tag`` come from the scale entry, and ``egr_last`` marks the last beat of a
-request. Without contention the first beat of a request is ready about nine cycles after the request
-is accepted.
+request. On an idle port without contention ``egr_valid`` of a request's first beat rises at the
+ninth edge after the edge that accepts the request.
 
 6 Bank arbitration
 ==================
@@ -433,21 +443,25 @@ is accepted.
 ---------
 
 Each bank has one port. In a cycle a slice has at most three candidates for its banks: the head of
-the write queue and the heads of the two command queues. Reads on different banks proceed together.
-Two reads on one bank are served by alternate priority. A toggle, cleared by reset so that port 0
-wins the first conflict, flips each time one of two conflicting reads is served, so a read that lost
-to the write keeps its turn. In rev A a write always wins against a read, and the read tries again
-in the next cycle. A word enters the write queue at one edge and is written at the next, so in rev A
-the queue level stays at 1 or below and ``hold`` stays low.
+the write queue, or the word that reaches it while it is empty, and the heads of the two command
+queues. Reads on different banks proceed together. Two reads on one bank are served by alternate
+priority. A toggle, cleared by reset so that port 0 wins the first conflict, flips each time one of
+two conflicting reads is served, so a read that lost to the write keeps its turn. In rev A a write
+always wins against a read, and the read tries again in the next cycle.
+
+A word that reaches an empty write queue is offered to its bank in its arrival cycle. When it wins,
+it is written in that cycle and never stored. Otherwise it is stored, and words leave the queue in
+order. In rev A every write wins, so the queue stays empty and ``hold`` stays low.
 
 6.2 Rev B
 ---------
 
 Rev B changes only the rule between a write and a read. While ``cmd_store_high`` is set a read wins
-and the write waits in the write queue, unless the queue is full, in which case the write wins.
-Without ``cmd_store_high`` the write wins as in rev A. The flag reaches the slices as a bit of the
-command word at the command's latency, so all slices change the rule in the same cycle and keep
-making the same decisions.
+and the write waits in the write queue, unless the queue is full, in which case the write wins. The
+full condition is taken from the live level register, not from a registered copy of it. Without
+``cmd_store_high`` the write wins as in rev A. The flag reaches the slices as a bit of the command
+word at the command's latency, so all slices change the rule in the same cycle and keep making the
+same decisions.
 
 Rev A already contains everything that rev B uses outside the grant logic: the store_high flag and
 its slice register, the write queue at full depth, its level counter, the hold output and the top's
@@ -459,14 +473,15 @@ would ship rev B inside rev A.
 6.3 Write queue and hold loop
 -----------------------------
 
-A slice raises ``hold`` while its write queue holds ``HOLD_LEVEL`` (2) or more words, and the top
-keeps ``disp_ready`` low while its copy of ``u_slice3.hold`` is set. Rev A does not reach level 2,
-so ``hold`` rises only after a lost write. The loop from the level to the port is given below.
+A slice raises ``hold`` while its write queue holds ``HOLD_LEVEL`` (1) or more words, and the top
+keeps ``disp_ready`` low while its copy of ``u_slice3.hold`` is set. Rev A never stores a word, so
+``hold`` rises only in rev B, after the first write that loses its bank. The loop from the level to
+the port is given below.
 
 ========  ========================================  =====
 Edge      Event                                     Place
 ========  ========================================  =====
-0         write queue level reaches 2               slice
+0         write queue level reaches 1               slice
 1         ``hold`` register                         slice
 2         ``hold`` captured                         top
 3         ``disp_ready`` register low               top
@@ -475,16 +490,25 @@ about 12  the gap in beats reaches the write queue  slice
 ========  ========================================  =====
 
 Beats taken up to edge 3 and those already in the quantizer keep arriving at up to one word a cycle
-for about eleven cycles after the level reached 2, and writes may keep losing during that time. The
-hold alone therefore cannot bound the level. The bound comes from the full-queue rule. A word can
-arrive in each cycle, but in a cycle in which the queue is full its head is written, so the level
-never exceeds ``WQ_DEPTH`` (4), whatever the delay of the hold loop. The depth leaves two entries
-above the hold level. A write can lose once to each read stream before both have moved past its
-bank, which takes the level to 3, and the fourth entry covers a read stream that slips back onto the
-write's bank.
+for about eleven cycles after the level reached 1, and writes may keep losing during that time. The
+hold loop therefore does not bound the level. The bank arbiter model shows that without the
+full-queue rule the level reaches ``HOLD_LEVEL`` + 3 + the delay from port to queue (about 8 edges),
+about a dozen in this design. The bound comes from the full-queue rule alone. In a cycle in which
+the queue is full its head is written, so a word can be stored in the same cycle and the level never
+exceeds ``WQ_DEPTH`` (4), whatever the delay of the hold loop. The model checks this at a delay of
+two edges from port to queue, and it shows that the rule must read the live level.
+
+No bound exists on how long a word waits in rev B. While ``cmd_store_high`` is set and the queue is
+not full, the head write loses in every cycle in which a read of either port names its bank. Two
+ports that read one-block tokens in even slots one cycle apart keep bank 0 busy in every cycle.
+Dispatch is held meanwhile, no new words arrive and the queue does not fill, so the write waits
+until the reads move off its bank. This cannot deadlock, because every request ends and no read
+waits for a write, but the block commits late. Rev B therefore has no store latency bound of its
+own, and the bound of section 3.2 holds only without contention. A read never loses more than two
+cycles in a row in either revision.
 
 Each hold lasts until the words in flight have been written, about a dozen cycles, so in rev B
-dispatch gives up several blocks for each lost write while the store is high. The rev-B bench
+dispatch gives up several blocks for each lost write while the store is high. The rev-B bench run
 measures it (section 16).
 
 7 Routing and descriptors
@@ -524,12 +548,24 @@ the two beats. The first contribution of a block loads the accumulators. When th
 are rounded to BF16 and written into the slice output buffer as two beats.
 
 ``COMBINE_ADDERS`` sets the FP32 adders per slice. With 8 a slice takes one beat a cycle, and each
-accumulator is updated every second cycle, so the adder and the accumulator write must fit in two
-cycles. With 4 the top accepts a beat at most every second cycle, each adder serves two lanes, and
-each accumulator is updated every fourth cycle. Values 5 to 7 would run at the rate of 4 with idle
-adders, so they are not used. The package starts at 8. The value is to be set at RTL freeze from the
-trial synthesis, as the one of the two that brings the whole design nearer 250,000 placed cells
-while the accumulation loop meets 1.0 GHz, and the outline follows it (section 12).
+accumulator is updated every second cycle. The product register, the adder's middle register and the
+accumulator are loaded at edges 2, 3 and 4 after the top takes a beat, so the add and the
+accumulator write fit the two cycles. With 4 the top would accept a beat at most every second cycle
+and each accumulator would be updated every fourth cycle. Values 5 to 7 would run at the rate of 4
+with idle adders, so they are not used.
+
+The value is 8, chosen at the first synthesis as the one of the two that brings the whole design
+nearer 250,000 placed cells while the accumulation loop meets 1.0 GHz. The counts are given below.
+Four adders would take the design further from 250,000, and the outline follows from 8 (section 12).
+
+==============================  ============================
+Quantity                        Cells
+==============================  ============================
+Slice at synthesis              19,729
+Top at synthesis, slices boxed  25,192
+Whole design at synthesis       about 183,000
+Whole design placed             about 207,000 to 217,000
+==============================  ============================
 
 8.2 Output reservation
 ----------------------
@@ -539,30 +575,31 @@ output stage two beats, one block. Output space therefore exists for three block
 block as owed from the edge that takes its last beat until the edge that transfers its second output
 beat, and its ``comb_in_ready`` register is low while three blocks are owed. Space is thus reserved
 when a block's last beat is accepted, and a block already in the pipeline always finds room in the
-buffer. The reservation loop is counted below for ``COMBINE_ADDERS`` = 8 with ``comb_out_ready``
-high.
+buffer. The reservation loop is counted below with ``comb_out_ready`` high.
 
 ====  ====================================================
 Edge  Event
 ====  ====================================================
 0     last beat taken, block owed
 1     slice input register
-2, 3  product and conversion to FP32
-4, 5  accumulation
-6     BF16 rounding, output buffer written
-7     push register (``comb_push``)
-8     push captured
-9     pop register (``comb_pop``)
-10    buffer head advanced, output stage loaded
-11    second output beat transferred, block no longer owed
-12    earliest next beat on the freed space
+2     product register
+3     adder stage register
+4     last accumulator write
+5     beat 0 rounded into the output buffer (``comb_push``)
+6     beat 1 into the buffer, push of beat 0 captured
+7     pop register (``comb_pop``) of beat 0
+8     output stage loaded with beat 0
+9     beat 0 transferred
+10    beat 1 transferred, block no longer owed
+11    earliest next beat on the freed space
 ====  ====================================================
 
-Three blocks of space per loop of about 12 cycles let combine take one beat a cycle for blocks of
-two or more contributions. Blocks of a single contribution are taken at about one beat every second
-cycle. Full rate for them would need ten output beats per slice, some 768 more flops in every slice,
-which is not planned because a returned block of a top-8 token normally has several contributions.
-Blocks leave ``comb_out`` in the order in which they arrived.
+Three blocks of space per loop of 11 cycles let combine take one beat a cycle for blocks of three or
+more contributions. Blocks of two contributions are taken at about six beats in seven cycles, and
+blocks of one contribution at about one beat every second cycle. This is a known limit of the
+four-beat buffer. Full rate for single contributions would need ten output beats per slice, some 768
+more flops in every slice, which is not planned because a returned block of a top-8 token normally
+has several contributions. Blocks leave ``comb_out`` in the order in which they arrived.
 
 9 Registers
 ===========
@@ -590,6 +627,12 @@ counters are sampled on ``clk`` and returned by a second handshake that runs con
 returns the latest copy. Each side of a handshake sees the other side's reset through a
 synchronizer. A reset of either side closes the handshake on both sides, and after both have left
 reset and settled for a few cycles the source sends its held word again (section 10.2).
+
+A CTRL write waits with HREADYOUT low only while the previous CTRL handshake is open. A CTRL write
+while either side is in reset or settling after one completes without wait states, CTRL takes the
+value at once, and the resend carries it to the core. The core sets ``ctrl_loaded`` when the first
+CTRL word after its own reset arrives, and a token's first beat waits for it (section 3.3). The read
+data register is zero in every data phase except that of a read of a mapped register.
 
 10 Clocks, resets, scan and clock gating
 ========================================
@@ -626,20 +669,26 @@ token table are.
 every port handshake changes only from ``clk`` registers and never while a neighbour samples it. The
 sequence is given below, counted from the edge at which the synchronizer output changes.
 
-====  =====================================================================  ====================================
+====  =====================================================================  ======================================
 Edge  Assertion                                                              Release
-====  =====================================================================  ====================================
+====  =====================================================================  ======================================
 0     synchronizer output low                                                synchronizer output high
-1     port enable low                                                        core reset register released
+1     port enable low, every ready and valid pin low                         core reset register released
 2     every core ready and valid register low, core reset register asserted  slice reset registers released
 3     slice reset registers asserted, top logic reset                        slice input reset registers released
 4     slice input reset registers asserted                                   port enable high
-5     slice logic reset                                                      ready and valid registers may rise
-====  =====================================================================  ====================================
+5     slice logic reset                                                      ready and valid registers and pins may
+                                                                             rise
+====  =====================================================================  ======================================
 
-The ports thus close before the logic behind them is reset and open only after it has left reset, so
-no port takes a transfer while its logic is in reset. After the release ``disp_ready`` also waits
-until the core has reloaded CTRL (section 3.3).
+Every ready and valid pin is its unit's register ANDed with the port enable, so the pins close at
+edge 1, one edge before the registers. In that cycle a unit may count a transfer that its port did
+not show, which the core reset at the next edge clears. The ports thus close before the logic behind
+them is reset and open only after it has left reset, so no port takes a transfer while its logic is
+in reset. The synchronizer output changes at the second ``clk`` edge after ``rst_n`` changes, or at
+the third when it needs an extra edge to resolve, and the port-level counts follow in Interface,
+section 7.2. After the release a token's first beat also waits until the core has taken CTRL again
+(section 3.3).
 
 ``hresetn`` is deasserted synchronously to ``hclk`` by the fabric. The AHB-Lite block uses it
 directly as a synchronous reset, timed as an ``hclk`` input, so a transfer in the first ``hclk``
@@ -667,13 +716,13 @@ transfers. What each reset does alone is given below.
 +------------------+------------------------------------------+------------------------------------------+
 
 ``rst_n`` must be low for at least 8 ``clk`` cycles. The synchronizer may shorten a pulse by one
-edge, so the core reset register then stays asserted for at least seven edges (7 ns). The hclk side
-of each handshake sees the core reset through a two-flop synchronizer and needs it for more than two
-``hclk`` periods (5 ns) to close the handshake and resend CTRL afterwards. The reset pipeline itself
-needs only one edge at each stage. ``hresetn`` must be low for at least 2 ``hclk`` cycles. One edge
-clears every hclk register, but the core side of each handshake sees ``hresetn`` through a
-synchronizer on ``clk`` and needs it for more than two ``clk`` periods, which two ``hclk`` cycles (5
-ns) provide.
+edge, and the core reset register asserts two edges after the synchronizer output and releases one
+edge after it, so it stays asserted for at least six edges (6 ns). The hclk side of each handshake
+sees the core reset through a two-flop synchronizer and needs it for more than two ``hclk`` periods
+(5 ns) to close the handshake and resend CTRL afterwards. The reset pipeline itself needs only one
+edge at each stage. ``hresetn`` must be low for at least 2 ``hclk`` cycles. One edge clears every
+hclk register, but the core side of each handshake sees ``hresetn`` through a synchronizer on
+``clk`` and needs it for more than two ``clk`` periods, which two ``hclk`` cycles (5 ns) provide.
 
 10.3 Scan
 ---------
@@ -689,8 +738,20 @@ domain, and none ends on the first stage of a synchronizer.
 
 In shift mode ``scan_en`` is 1, both clocks run at 10 ns and all clock gates are held open. The
 ASAP7 scan flop has only an inverted output, so each chain's inversion parity is listed with its
-length. The chain lengths are to be set at RTL freeze, once the first synthesis gives the flop
-count.
+length. The chains at RTL freeze, from the first placement, are given below.
+
+=====  ===========  ========  ==============  =========
+Level  Chain        Clock     Flops           Inverting
+=====  ===========  ========  ==============  =========
+slice  0 to 3       ``clk``   1,416 each      no
+top    0            ``clk``   13,556          no
+top    1            ``clk``   13,559          yes
+top    2            ``clk``   13,558          no
+top    3            ``clk``   13,556          no
+top    4            ``hclk``  234             no
+=====  ===========  ========  ==============  =========
+
+Each of the top's chains 0 to 3 holds 11,328 flops in the slices and about 2,230 of the top's own.
 
 10.4 Clock gating
 -----------------
@@ -725,78 +786,79 @@ long edge. The hold requirement is met by buffers on each input in the channel b
 ------------------
 
 The slice outline comes from a starting utilization of 52%, counted as standard cells and macros
-over the core area after scan insertion. The derivation is given below. The cell count is the
-planned one, and the outline is to be set at RTL freeze from the first synthesis.
+over the core area after scan insertion. The width holds two banks and the store channel between
+their pin edges, and the height follows from the area. The derivation is given below with the
+values at RTL freeze, from the first synthesis and placement.
 
-=================================  =================
+=================================  ====================================================
 Quantity                           Value
-=================================  =================
-Standard cells                     about 29,000
-Average cell area with scan flops  about 0.14 um2
-Cell area                          about 4,100 um2
+=================================  ====================================================
+Standard cells at synthesis        19,729
+Cell area after scan               3,658 um2
 Macro area (4 x 702.24 + 61.71)    2,871 um2
-Core area at 52%                   about 13,400 um2
-Outline                            about 54 x 248 um
-=================================  =================
+Core area at 52%                   12,555 um2
+Core width                         2 x 16.72 (banks) + 18.0 (channel) = 51.46 um
+Core height                        12,555 / 51.46, rounded up to whole rows = 244.08 um
+Core margins                       1.30 um west and east, 1.08 um south and north
+Outline                            54.05 x 246.24 um
+=================================  ====================================================
 
-With ``COMBINE_ADDERS`` = 4 a slice needs about 11,200 um2 and narrows to about 50 x 222 um.
+The first placement reached 53.8% with buffers and taps.
 
 12.2 Slice arrangement
 ----------------------
 
 A slice is arranged in three bands from south to north, following the data from the pins to the
-store and on to combine. The bands are listed below with their planned contents and the cell
-utilization of the area that the macros leave.
+store and on to combine. The bands are listed below with their contents and the cell fill of the
+area that the macros leave, as read at the first placement.
 
-+----------+--------+----------------------------------------+--------------+----------------+
-| Band     | Height | Contents                               | Cells        | Utilization    |
-+==========+========+========================================+==============+================+
-| south    | 35 um  | quantizer, credit FIFOs and their read | about 7,100  | about 53% of   |
-|          |        | multiplexers, slice control            |              | 1,890 um2      |
-+----------+--------+----------------------------------------+--------------+----------------+
-| store    | 84 um  | banks, arbiter, write and command      | about 4,900  | about 40% of   |
-|          |        | queues, egress multiplexers, scale     |              | 1,727 um2      |
-|          |        | queues                                 |              |                |
-+----------+--------+----------------------------------------+--------------+----------------+
-| combine  | 129 um | combine datapath and output buffer,    | about 17,000 | about 34% of   |
-|          |        | scale macro at its foot                |              | 6,904 um2      |
-+----------+--------+----------------------------------------+--------------+----------------+
++----------+-----------+----------------------------------------+--------+
+| Band     | Height    | Contents                               | Fill   |
++==========+===========+========================================+========+
+| south    | 35 um     | quantizer, credit FIFOs and their read | 52%    |
+|          |           | multiplexers, slice control            |        |
++----------+-----------+----------------------------------------+--------+
+| store    | 84 um     | banks, arbiter, write and command      | 49%    |
+|          |           | queues, egress multiplexers, scale     |        |
+|          |           | queues                                 |        |
++----------+-----------+----------------------------------------+--------+
+| combine  | about     | combine datapath and output buffer,    | 34%    |
+|          | 125 um    | scale macro at its foot                |        |
++----------+-----------+----------------------------------------+--------+
 
 In the store band banks 0 and 1 stand on the west edge, bank 0 south of bank 1, mirrored so that
 their pins face east. Banks 2 and 3 stand on the east edge with their pins facing west. The channel
-between the pin edges is 20.6 um wide, of which about 18 um can take cells beside the macro halos.
-It holds the arbiter, the queues and the 4:1 egress multiplexers next to the bank pins, and keeps
-room for the ECO's cells. The scale macro stands north of bank 1 with its pins facing east.
+between the pin edges is 18.0 um wide, of which 15.9 um can take cells beside the 1.08 um macro
+halos. It holds the arbiter, the queues and the 4:1 egress multiplexers next to the bank pins, and
+keeps room for the ECO's cells. The scale macro stands north of bank 1 with its pins facing east.
 Combine's 64 input and 128 output bits cross the store band on M5 and M6 over the banks.
 
-The south band holds most of the slice's flops, some 1,400 in the credit FIFOs alone, and a scan
-flop has about 2.6 times the average cell area. Its real density is therefore higher than the table
-shows, and the floorplan check reads it from the first placement. With four adders the channel
-narrows to 16.6 um.
+The south band holds most of the slice's flops, some 1,400 in the credit FIFOs alone, which makes it
+the fullest band. The floorplan check reads the fill of each band from the placed slice.
 
 12.3 Top and die
 ----------------
 
 The eight slices stand side by side in one row, ``u_slice0`` at the west end, with plain channels of
-12 um between them. A strip of 25 um along the south edge holds the port registers under each slice
+at most 12 um between them. A strip along the south edge holds the port registers under each slice
 and the shared logic in its middle. Its west end holds the AHB-Lite block and the crossings next to
-their pins. The die sizes follow.
+their pins. The die sizes at RTL freeze, from the first placement, are given below.
 
-=====================  =====================================================
+=====================  ==========================================================
 Quantity               Value
-=====================  =====================================================
-Slice row              8 x 54 + 7 x 12 = 516 um
-West and east margins  12 um each
-Die width              540 um
-Die height             25 (strip) + 248 (slices) + 2 (north margin) = 275 um
-Aspect ratio           1.96
-Slice pitch            66 um
-=====================  =====================================================
+=====================  ==========================================================
+Slice pitch            54.05 + 11.99 (channel) = 66.04 um
+Slice row              7 x 66.04 + 54.05 = 516.35 um
+West and east margins  11.99 um and 12.04 um
+Die width              540.38 um
+Die height             25.11 (strip) + 246.24 (slices) + 2.16 (north) = 273.51 um
+Aspect ratio           1.98
+=====================  ==========================================================
 
-The strip is sized by its horizontal routing rather than its cells. The top's 18,000 planned cells,
-about 2,500 um2, fill about a fifth of it, while its 25 um give about 900 tracks on M4 and M6 for
-the shared pins' routes to the middle and the buses to the slices. With ``COMBINE_ADDERS`` = 4 the
-die becomes about 508 x 249 um. The outline and the bus order are frozen at RTL freeze.
+The strip is sized by its horizontal routing rather than its cells. The top's cells and taps, about
+5,100 um2 at the first placement, fill about two fifths of it, while its 25 um give about 900 tracks
+on M4 and M6 for the shared pins' routes to the middle and the buses to the slices. The outline and
+the bus order are frozen at RTL freeze.
 
 12.4 Pins
 ---------
@@ -829,9 +891,11 @@ slice, M7 straps over the slices and an M8 and M9 mesh in the top.
 13 Power grid and IR drop
 =========================
 
-Every rail is fed on M9 from the die's bump array, with each rail's bumps 50 um apart. The static
-drop limit of 3% per rail is shared between the levels, because their drops add. The split is given
-below.
+Every rail is fed on M9 from the die's bump array, with each rail's bumps 50 um apart. At RTL
+freeze, from the first placement, the M9 straps of VDD lie at x = 25.5 + 50k um and those of VSS at
+x = 50.5 + 50k um (k = 0, 1, 2 and so on), and the bumps stand on them in rows at y = 25, 75, 125,
+175 and 225 um. The static drop limit of 3% per rail is shared between the levels, because their
+drops add. The split is given below.
 
 =====  ================================================  =================
 Level  Grid                                              Static drop limit
@@ -880,11 +944,14 @@ shared logic, and leaves the slice the rest for the short path to the register n
 14.3 Boundary registers
 -----------------------
 
-Every top port goes straight to, or comes straight from, a register in the strip under its pin.
-Every slice pin is registered next to it inside the slice, with its partner register in the strip,
-so each boundary path between the levels runs over about 30 um of wire. The exceptions are the
-egress data and entry outputs and ``comb_out_data`` of the slice, which leave from FIFO registers
-through the read multiplexer.
+Every top port goes straight to, or comes straight from, a register in the strip under its pin. Each
+ready and valid output then passes one AND gate with the port enable, and each last flag
+(``desc_last``, ``egr0_last``, ``egr1_last``, ``comb_out_last``) one AND gate with its valid, so
+that no control output is unknown after reset. Every slice pin is registered next to it inside the
+slice, with its partner register in the strip, so each boundary path between the levels runs over
+about 30 um of wire. The egress data and entry outputs and ``comb_out_data`` of the slice leave from
+FIFO registers through the read multiplexer instead. The ``commit`` pin of ``u_slice3`` also feeds
+the ``route_ready`` register through logic, beside its partner register (section 3.2).
 
 14.4 Tightest paths
 -------------------
@@ -902,7 +969,12 @@ The known tight paths are listed below. Each must fit one 1.0 ns cycle at the sl
 | trip           | to 270 um away, eight-way maximum and    | register at each end of each long wire   |
 |                | scale, scale back to all slices          |                                          |
 +----------------+------------------------------------------+------------------------------------------+
-| accumulation   | FP32 add and accumulator write           | two cycles with 8 adders, four with 4    |
+| accumulation   | FP32 add and accumulator write           | two cycles, split by the adder's middle  |
+|                |                                          | register                                 |
++----------------+------------------------------------------+------------------------------------------+
+| early commit   | ``u_slice3.commit`` through the token    | the strip's 600 ps share of a slice      |
+|                | queue's done logic to the                | output                                   |
+|                | ``route_ready`` register                 |                                          |
 +----------------+------------------------------------------+------------------------------------------+
 | descriptor     | routing registers to rank decode, lowest | one cycle                                |
 |                | rank, counter read and descriptor        |                                          |
@@ -932,24 +1004,29 @@ and read by the unit benches and the testbench.
 15.2 Protocol models
 --------------------
 
-The slot protocol and the bank arbiter are model-checked in Murphi before the store RTL is written.
-``make model`` runs both outside CI. Each counterexample becomes a bench test, and what a model
-leaves out is recorded with it. The two models are:
+The slot protocol and the bank arbiter are model-checked in Murphi. ``make model`` runs both outside
+CI. Each counterexample becomes a bench test, of ``+test=store_full`` for the slot protocol and of
+``+test=revb`` for the arbiter, and what a model leaves out is recorded with it. The two models are:
 
 - The slot protocol model, a model of the messages from dispatch to release: allocation, commit,
   descriptors, requests on both ports with acceptance on one or both in a cycle, beat return,
-  release and the ring tail. It runs at three slots, two stored tokens with two tags, tokens of one
-  or two blocks for one or two ranks, and two credits a port, and a message that a state does not
-  expect is an error. It checks that no slot is rewritten while a read of it is outstanding, that no
-  new token takes a stored token's tag, that every beat carries its token's data and tag in order,
-  that commits come in order, and that the protocol cannot deadlock. Switches select the NI rule and
-  whether the other port's acceptance in the same cycle counts, so the variants without the release
-  rule of section 4.2 show their failing traces. It abstracts data to token and block numbers and
-  leaves bank timing to the second model.
-- The bank arbiter model, a cycle-by-cycle model of one slice's write queue, command queue heads and
-  arbiter, in both revisions, with the queue of four, the hold level of two, two read streams and a
-  hold loop of any delay. It checks that the write queue never overflows, that every write and every
-  read is served in the end, and that two reads on one bank alternate.
+  release and the ring tail. It runs at three slots, two stored tokens with two tags, two pending
+  tokens, tokens of one or two blocks for one or two ranks, and two credits a port, and a message
+  that a state does not expect is an error. It checks that no slot is rewritten while a read of it
+  is outstanding, that no new token takes a stored token's tag, that every beat carries its token's
+  data and tag in order, that commits come in order, and that the protocol cannot deadlock. Switches
+  select the NI rule and whether the other port's acceptance in the same cycle counts, so the
+  variants without the release rule of section 4.2 show their failing traces. It abstracts data to
+  token and block numbers and leaves bank timing to the second model.
+- The bank arbiter model, a cycle-by-cycle model of one slice's write queue, command queues, arbiter
+  and credit FIFOs, in both revisions, with the queue of four, two read streams, two credits and a
+  command queue of two a port, and two edges from port to queue. It has no fall-through, so every
+  word spends a cycle in the queue, and its hold level of two matches the hold after one lost write
+  of section 6.3. It checks that no queue or FIFO overflows, that no word or read is lost, repeated
+  or reordered, that no bank sees two accesses in a cycle, that a read never loses more than two
+  cycles in a row, and that the pipeline can always drain. In rev A the level must stay at 1 with
+  ``hold`` low. A variant without the full-queue rule overflows. Its findings on the hold loop and
+  on rev B are given in section 6.3.
 
 15.3 Testbench runs
 -------------------
@@ -957,8 +1034,8 @@ leaves out is recorded with it. The two models are:
 The self-checking top-level testbench is written from this specification and the Interface by
 someone other than the RTL's author. It checks the outputs against the reference model and the port
 rules, and SVA in the RTL checks the queue bounds and the single access of each scale macro in every
-run. Its runs are listed below. All together take under 40 s in Verilator, and two run slots are
-kept for the rev-B bench.
+run. Its runs are listed below. The first ten apply to both revisions and together take under 40 s
+in Verilator. The rev-B patch adds ``+test=revb``, which runs on rev B only.
 
 ====================  ==============================================================
 Run                   Covers
@@ -980,6 +1057,9 @@ Run                   Covers
                       in each cycle of a crossing handshake
 ``+test=ahb``         registers, error responses, a write during an open handshake
 ``+test=wrap``        tag wrap at 128 tokens, rank counter wrap at 65,536, ring wrap
+``+test=revb``        rev B with the store above three quarters full and reads on the
+                      write's bank, the full-queue case and the starvation case of the
+                      bank arbiter model
 ====================  ==============================================================
 
 15.4 Unit benches, mutants and coverage
@@ -997,33 +1077,41 @@ routed netlist equal to its RTL with ``scan_en`` held at 0. Sign-off runs at bot
 revisions, and ``make signoff`` rebuilds everything from a clean checkout. Scripts of the project
 cover what the sign-off command does not measure: a scan shift simulation through every chain, a
 short four-state simulation in which no control output is unknown after reset, flat timing across
-the hierarchy, the SLVT share, and a floorplan check of region utilization, keep-outs, pin sides and
-density, macro orientation, chains and routing layers.
+the hierarchy, the SLVT share and the other targets (``make own-checks``), and a floorplan check of
+region utilization, keep-outs, pin sides and density, macro orientation, chains and routing layers
+(``make check-floorplan`` and ``make check-floorplan-top``).
 
 16 ECO (rev B)
 ==============
 
 After netlist freeze one functional change is made in the slice's bank arbiter (section 6.2). It
 awaits the NI owner's approval, so both revisions ship. The frozen design's RTL and scripts stay as
-they are, so that make rebuilds rev A. Rev B is an RTL patch to ``tdq_bank_arbiter``, which make
-applies to a copy, and a script on the routed slice database that changes the grant logic in place.
-The top's netlist does not change. It takes the new slice views and is timed and merged again. The
-limits of the change are given below.
+they are, so that make rebuilds rev A. Rev B is a patch that make applies to a copy, holding the
+change to ``tdq_bank_arbiter`` and the ``+test=revb`` run, and a script on the routed slice database
+that changes the grant logic in place. The top's netlist does not change. It takes the new slice
+views and is timed and merged again. The limits of the change are given below.
 
 ====================  ============================================================
 Item                  Limit
 ====================  ============================================================
 Logic                 about 40 to 80 gates and at most two flops on the banks'
                       enable and address paths, measured on the rev A netlist
-Cells added or moved  under 1% of the slice's cells, about 290
+Cells added or moved  under 1% of the slice's cells, about 230 of the 23,178 of
+                      the first routed slice
 New flops             join existing clock leaves and scan chains
 Frozen                macros, power grid, clock tree and all other placement
 Proof                 routed rev B slice equal to the patched RTL
 Sign-off              a separate configuration with the same limits, a [frozen]
                       table and separate targets
-Bench                 rev-B runs with the store above three quarters full and read
-                      conflicts on the banks
+Bench                 ``+test=revb`` and the ten runs of section 15.3 on rev B
 ====================  ============================================================
 
-The store_high register and the queue level already exist in rev A, so the change is expected to
-need no new flop. Any flop that it does add joins an existing clock leaf and scan chain.
+The store_high register, the queue level and the hold path already exist in rev A, so the change
+is expected to need no new flop. It adds the full-queue comparison on the live level and the new
+write priority, and it changes the bank enables and addresses through the grants. Any flop that it
+does add joins an existing clock leaf and scan chain.
+
+The change has two consequences that rev A does not have, both derived in section 6.3. Dispatch is
+held for about a dozen cycles after each write that loses its bank while the store is high, and a
+write can wait for as long as both ports keep its bank busy, so rev B has no store latency bound of
+its own. Neither can deadlock, and the write queue stays within four words.
