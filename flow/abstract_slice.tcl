@@ -4,15 +4,41 @@
 # ------------------------------------------------------------------
 
 source flow/libraries.tcl
-open_stage 5_detail_place
+read_db $work_dir/10_final.odb
 
-# Every layer the slice uses is blocked over its whole outline, so the top
-# routes over it on M7 only.
+# ------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------
+
+# The model is written from the functional constraints without their
+# driving cells. A driver on the clock port would be counted into every
+# arc of the model, and the top would read hold through the slice some
+# 25 ps better than flat timing does.
+set views_sdc $work_dir/views.$corner.sdc
+set source [open constraints/$design.func.sdc]
+set target [open $views_sdc w]
+foreach line [split [read $source] \n] {
+  if {![string match set_driving_cell* [string trim $line]]} {
+    puts $target $line
+  }
+}
+close $source
+close $target
+
+set ::clock_tree_built 1
+read_constraints $views_sdc
+set_propagated_clock [all_clocks]
+read_spef $work_dir/10_final.spef
+
+# ------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------
+
+# Every layer that the slice uses is blocked over its whole outline, so
+# the top routes over it on M7 only.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $work_dir/$design.lef
 }
 
-# The model comes from the placed slice with an ideal clock, so the top's
-# figures through it are estimates until the slice is routed.
-estimate_parasitics -placement
+report_clock_latency
 write_timing_model -library_name $design -cell_name $design $work_dir/$design.$corner.lib

@@ -93,8 +93,8 @@ set core_right  [expr {$margin_left + $core_width}]
 if {$store_band < 2 * $bank_height} {
   error "floorplan: a store band of $store_band um cannot hold two banks of $bank_height um"
 }
-set store_south [expr {$margin_bottom + [snap_up $south_band $row_height]}]
-set store_north [expr {$margin_bottom + [snap_up [expr {$south_band + $store_band - $bank_height}] $row_height]}]
+set store_south [snap_up [expr {$margin_bottom + $south_band}] $macro_grid_y]
+set store_north [snap_up [expr {$margin_bottom + $south_band + $store_band - $bank_height}] $macro_grid_y]
 
 foreach bank $banks {
   if {![regexp {g_bank\\?\[(\d)} $bank -> index]} {
@@ -110,7 +110,7 @@ foreach bank $banks {
 
 # The scale macro stands north of bank 1, its pins facing the channel.
 lassign $macro_halo halo_x halo_y
-set scale_y [expr {$margin_bottom + [snap_up [expr {$store_north - $margin_bottom + $bank_height + $halo_y}] $row_height]}]
+set scale_y [snap_up [expr {$store_north + $bank_height + $halo_y}] $macro_grid_y]
 place_macro -macro_name [lindex $scale_rams 0] -location [list $core_left $scale_y] -orientation MY -exact
 
 foreach inst [$block getInsts] {

@@ -38,9 +38,19 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The SRAM supply pins are M4 bars across the whole macro, which the M5
 # straps overhead reach by vias.
 lassign $macro_halo halo_x halo_y
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macros \
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram_256x64 \
   -halo [list $halo_x $halo_y $halo_x $halo_y]
-add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M4 M5}
+
+# The scale macro is about one strap pitch wide, so the core grid would
+# feed it from a single pair of straps at its edge. It gets M5 straps of
+# its own, tied to the M6 straps above.
+lassign $scale_macro_strap width spacing pitch offset
+define_pdn_grid -name scale_macro -voltage_domains CORE -macro -cells fakeram7_64x21 \
+  -halo [list $halo_x $halo_y $halo_x $halo_y]
+add_pdn_stripe -grid scale_macro -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+add_pdn_connect -grid scale_macro -layers {M4 M5}
+add_pdn_connect -grid scale_macro -layers {M5 M6}
 
 pdngen
 

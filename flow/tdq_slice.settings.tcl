@@ -30,6 +30,11 @@ set south_band         35.0
 set store_band         84.0
 
 set macro_halo         {1.08 0.54}
+
+# The SRAM pins are M4 squares of one track's width. A macro's pins meet
+# the M4 tracks, and its edge a row boundary, only where it stands on a
+# multiple of 2.16 um.
+set macro_grid_y       2.16
 set tap_distance       20
 set tap_cell           TAPCELL_ASAP7_75t_L
 
@@ -46,6 +51,9 @@ set strap_spacing      {0.072 0.096}
 set strap_pitch        {5.4 5.4}
 set strap_offset       {0.3 0.513}
 set supply_pin_layer   M6
+
+# M5 straps over the scale macro: width, spacing, pitch and offset
+set scale_macro_strap  {0.12 0.072 1.35 0.3}
 
 # ------------------------------------------------------------------
 # Scan
@@ -73,3 +81,50 @@ set slew_margin        10
 set cap_margin         10
 set max_displacement   {20 5}
 set layer_adjustment   0.25
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# Times in ps. The flops' own threshold gives the tree's buffers, and the
+# slew aim at the slow corner keeps every clock pin under the typical
+# corner's 60 ps.
+set clock_wire_layer   M5
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_max_slew     60
+set clock_max_skew     30
+set scan_enable        scan_en
+
+# ------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------
+
+# The top reads hold inside a slice a few ps worse than the slice alone,
+# so hold is repaired with a margin at both corners.
+set repair_corners     {slow fast}
+set setup_margin       10
+set hold_margin        10
+
+# ------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------
+
+# Capacity held back on each signal layer for the detailed router
+set route_adjustments  {M2 0.5 M3 0.15 M4 0.25 M5 0.15 M6 0.25}
+
+# ------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------
+
+# Routing runs on eight threads, and starts only with setup on the global
+# routes within this slack.
+set route_threads      8
+set route_start_slack  -10
+
+# ------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------
+
+# Each gap takes fill of its neighbours' threshold, so every threshold in
+# use needs its own filler cells.
+set filler_cells       {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,59 @@
+# ------------------------------------------------------------------
+# finish.tcl
+# Fill, final database, netlist and extracted timing
+# ------------------------------------------------------------------
+
+source flow/libraries.tcl
+source flow/corners.tcl
+
+set ::clock_tree_built 1
+open_stage 9_detail_route
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------
+
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+check_supplies
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# ------------------------------------------------------------------
+# Final views
+# ------------------------------------------------------------------
+
+# The database and the DEF are written ahead of extraction, which drops
+# the router's patches.
+write_db      $work_dir/10_final.odb
+write_def     $work_dir/10_final.def
+write_verilog -remove_cells [concat $filler_cells $tap_cell] $work_dir/10_final.v
+
+# ------------------------------------------------------------------
+# Extracted timing
+# ------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $work_dir/10_final.spef
+
+# Each corner reads the file for itself. Read once for all corners, the
+# fast corner's hold came out a few ps off sign-off's.
+foreach scene $repair_corners {
+  read_spef -corner $scene $work_dir/10_final.spef
+}
+
+foreach scene $repair_corners {
+  report_checks -path_delay max -scenes $scene -group_path_count 10 -format end > $work_dir/10_final.$scene.rpt
+  report_checks -path_delay min -scenes $scene -group_path_count 10 -format end >> $work_dir/10_final.$scene.rpt
+  report_checks -path_delay max -scenes $scene -fields {slew cap fanout} -digits 1 >> $work_dir/10_final.$scene.rpt
+  report_checks -path_delay min -scenes $scene -fields {slew cap fanout} -digits 1 >> $work_dir/10_final.$scene.rpt
+  report_clock_skew -scenes $scene >> $work_dir/10_final.$scene.rpt
+}
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_clock_latency
+report_design_area
