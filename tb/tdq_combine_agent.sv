@@ -32,6 +32,11 @@ module tdq_combine_agent (
   logic [511:0]   saved_data   [2];
   logic [7:0]     saved_scale  [2];
   logic [15:0]    saved_weight [2];
+  int             gap_kind;
+  logic [7:0]     gap_scale    [2];
+  logic [511:0]   large_data   [2];
+  logic [7:0]     large_scale  [2];
+  logic [15:0]    large_weight [2];
   int             local_epoch  = 0;
 
   logic [31:0]    accumulator  [128];
@@ -97,6 +102,41 @@ module tdq_combine_agent (
     endcase
   endfunction
 
+  // Products 8 to 30 or 60 to 92 binades apart meet in the accumulator,
+  // the large one first (kind 0) or second (kind 1), and the large one
+  // is then taken away again, so the rounding of the first sum and any
+  // part of the small one kept show in the result. Kind 2 adds three
+  // products near the top of the FP32 range, so some sums overflow.
+  function automatic void make_gap_beat(int contribution);
+    bit large_product;
+    int half;
+
+    half          = beat_index % 2;
+    large_product = gap_kind == 2 || contribution == 2 || (contribution == 0) == (gap_kind == 0);
+
+    if (contribution == 2 && gap_kind != 2) begin
+      comb_in_data   = large_data[half];
+      comb_in_scale  = large_scale[half];
+      comb_in_weight = large_weight[half] ^ 16'h8000;
+      return;
+    end
+
+    for (int j = 0; j < 64; j++)
+      comb_in_data[8*j +: 8] = random_e4m3(0);
+    if (half == 1) begin
+      comb_in_scale  = previous_scale;
+      comb_in_weight = previous_weight;
+    end else begin
+      comb_in_scale  = gap_scale[large_product ? 0 : 1];
+      comb_in_weight = {gap_kind == 2 ? 1'b0 : 1'($urandom), 8'(random_range(125, 129)), 7'($urandom)};
+    end
+    if (large_product) begin
+      large_data[half]   = comb_in_data;
+      large_scale[half]  = comb_in_scale;
+      large_weight[half] = comb_in_weight;
+    end
+  endfunction
+
   function automatic void make_beat();
     int contribution;
     bit second;
@@ -104,7 +144,9 @@ module tdq_combine_agent (
     contribution = beat_index / 2;
     second       = beat_index % 2 == 1;
 
-    if (block.mode == COMBINE_CANCEL && contribution % 2 == 1 && !negative_zeros) begin
+    if (block.mode == COMBINE_GAP) begin
+      make_gap_beat(contribution);
+    end else if (block.mode == COMBINE_CANCEL && contribution % 2 == 1 && !negative_zeros) begin
       // the same contribution again with the opposite weight
       comb_in_data   = saved_data[beat_index % 2];
       comb_in_scale  = saved_scale[beat_index % 2];
@@ -263,6 +305,11 @@ module tdq_combine_agent (
         active         = 1;
         beat_index     = 0;
         negative_zeros = block.mode == COMBINE_CANCEL && chance(25);
+        if (block.mode == COMBINE_GAP) begin
+          gap_kind     = random_range(0, 2);
+          gap_scale[0] = 8'((gap_kind == 2) ? random_range(245, 254) : random_range(150, 200));
+          gap_scale[1] = gap_scale[0] - 8'(chance(50) ? random_range(60, 92) : random_range(8, 30));
+        end
       end
       if (active && !chance(comb_gap_pct)) begin
         make_beat();

@@ -329,8 +329,15 @@ module tdq_ni_model (
       end
     end
 
-    while (ni_inbox.size() > 0 && ni_inbox[0].token <= ni_token_limit)
-      plan_descriptor(ni_inbox.pop_front());
+    // parked tokens keep their place, later tokens go ahead of them
+    for (int i = 0; i < ni_inbox.size() && ni_inbox[i].token <= ni_token_limit; ) begin
+      if (ni_inbox[i].token >= ni_park_first && ni_inbox[i].token <= ni_park_last) begin
+        i++;
+      end else begin
+        plan_descriptor(ni_inbox[i]);
+        ni_inbox.delete(i);
+      end
+    end
 
     for (int p = 0; p < 2; p++) begin
       beat_ready[p] = !egr_stall[p] && chance(egr_ready_pct[p]);

@@ -578,6 +578,8 @@ module tdq_tb;
     window_cycles = first_edge_log[18] - first_edge_log[4];
     window_blocks = 14 * 56;
     $display("FIGURE dispatch_cycles_per_block %0.3f", real'(window_cycles) / real'(window_blocks));
+    if (window_cycles > 2 * window_blocks)
+      fail($sformatf("dispatch took %0d cycles for %0d blocks", window_cycles, window_blocks));
 
     background_ahb = 0;
     finish_test();
@@ -597,8 +599,24 @@ module tdq_tb;
     if (latency_count != 24)
       fail($sformatf("latency measured on %0d of 24 tokens", latency_count));
     $display("FIGURE store_latency_cycles %0d", latency_max);
+    if (latency_max > 14)
+      fail($sformatf("store latency of %0d cycles, above 14", latency_max));
 
     finish_test();
+  endtask
+
+  // comb_out is held until three blocks are owed, so the slice output
+  // buffers and the output stage are full, and is then released.
+  task automatic fill_combine_output(int rounds);
+    for (int r = 0; r < rounds; r++) begin
+      comb_out_stall     = 1;
+      comb_out_ready_pct = (r % 2 == 0) ? 100 : 40;
+      for (int b = 0; b < 4; b++)
+        plan_combine(random_range(1, 3), COMBINE_RANDOM);
+      cycles(80);
+      comb_out_stall = 0;
+      wait_quiet();
+    end
   endtask
 
   task automatic test_combine();
@@ -640,6 +658,15 @@ module tdq_tb;
     for (int b = 0; b < 40; b++)
       plan_combine(random_range(1, 4), random_range(1, 2));
 
+    // products far apart, then cancelled, and sums that overflow
+    for (int b = 0; b < 36; b++)
+      plan_combine(3, COMBINE_GAP);
+    wait_quiet();
+
+    // every output buffer full
+    comb_gap_pct = 0;
+    fill_combine_output(6);
+
     finish_test();
   endtask
 
@@ -668,6 +695,7 @@ module tdq_tb;
     plan_token(spec);
     plan_token(make_token(64, 1, DATA_WIDE));
     plan_tokens(12, 4, 1, DATA_WIDE);
+    plan_tokens(10, 4, 2, DATA_GAP);
 
     finish_test();
   endtask
@@ -791,6 +819,27 @@ module tdq_tb;
     end
   endtask
 
+  // The eight reads of each stored one-block token wait until a write
+  // stream of long tokens runs at full rate. Both ports then read the
+  // same two banks while the writes take them in turn, so reads lose
+  // their banks often and the command queues fill.
+  task automatic egress_backlog(int tokens_held);
+    int slots;
+
+    desc_ready_pct = 100;
+    ni_token_limit = -1;
+    for (int t = 0; t < tokens_held; t++)
+      plan_token(make_token(1, 8, DATA_LIGHT));
+    wait_tokens(count_tokens + tokens_held, 2000, "held one-block tokens not taken");
+
+    slots = count_slots;
+    for (int t = 0; t < 6; t++)
+      plan_token(make_token(56, 2, DATA_RANDOM));
+    wait_slots(slots + 8, 200, "write stream did not start");
+    ni_token_limit = 32'h7FFF_FFFF;
+    wait_quiet();
+  endtask
+
   task automatic test_eight_rank();
     watchdog_edges = 20000;
     startup();
@@ -805,6 +854,9 @@ module tdq_tb;
       plan_token(make_token(1, 8, DATA_LIGHT));
     wait_quiet();
     status_monitor = 0;
+
+    // both ports on the same banks under the write stream
+    egress_backlog(40);
 
     finish_test();
   endtask
@@ -1104,6 +1156,35 @@ module tdq_tb;
     finish_test();
   endtask
 
+  // The older 64 of 128 one-block tokens are parked in the network
+  // interface until the younger 64 are released. The tail then passes
+  // each older tag while the flag of the tag 64 later is already set.
+  task automatic release_younger_first(string what);
+    int     first;
+    int     releases;
+    longint start;
+
+    first         = token_count;
+    releases      = count_releases;
+    ni_park_first = first;
+    ni_park_last  = first + 63;
+    for (int t = 0; t < 128; t++)
+      plan_token(make_token(1, 1, DATA_LIGHT));
+
+    start = cycle;
+    while (count_releases < releases + 64 && cycle - start < 4000)
+      @(negedge clk);
+    if (count_releases != releases + 64 || count_tokens != first + 128)
+      fail($sformatf("%s: %0d tokens taken and %0d released with the older 64 parked",
+                     what, count_tokens - first, count_releases - releases));
+
+    // the tail passes at most one token every second cycle
+    ni_park_last = first - 1;
+    wait_quiet();
+    cycles(2 * 128 + 40);
+    u_ahb.read_check(REG_STATUS, STATUS_IDLE);
+  endtask
+
   task automatic test_wrap();
     token_spec_t spec;
     int          rank;
@@ -1129,6 +1210,12 @@ module tdq_tb;
     for (int t = 0; t < 10; t++)
       plan_token(make_token(60, 2, DATA_LIGHT));
     wait_quiet();
+
+    // tags released out of order, both halves of the tag range
+    release_younger_first("first tag half");
+    plan_tokens(64, 1, 1, DATA_LIGHT);
+    wait_quiet();
+    release_younger_first("second tag half");
 
     // one rank counter past 65535
     rank   = 21;

@@ -56,6 +56,10 @@ package tdq_tb_pkg;
   int comb_out_ready_pct   = 100;
   bit comb_out_stall       = 0;
 
+  // descriptors of these tokens wait in the network interface
+  int ni_park_first        = 0;
+  int ni_park_last         = -1;
+
   localparam int PORT_ALTERNATE = 0;
   localparam int PORT_RANDOM    = 1;
   localparam int PORT_REVERSED  = 2;
@@ -68,6 +72,7 @@ package tdq_tb_pkg;
   localparam int DATA_WIDE   = 1;
   localparam int DATA_CORNER = 2;
   localparam int DATA_LIGHT  = 3;
+  localparam int DATA_GAP    = 4;
 
   typedef struct {
     int           blocks;
@@ -192,6 +197,7 @@ package tdq_tb_pkg;
   localparam int COMBINE_RANDOM  = 0;
   localparam int COMBINE_SPECIAL = 1;
   localparam int COMBINE_CANCEL  = 2;
+  localparam int COMBINE_GAP     = 3;
 
   typedef struct {
     int contributions;
@@ -410,6 +416,12 @@ package tdq_tb_pkg;
               block[16*i +: 16] = {1'($urandom), 8'(random_range(8, 9)), 7'($urandom)};
           end
         endcase
+      end
+      DATA_GAP: begin
+        top = random_range(30, 254);
+        for (int i = 0; i < 128; i++)
+          block[16*i +: 16] = {1'($urandom), 8'(random_range(1, top)), 7'($urandom)};
+        block[16*random_range(0, 127) +: 16] = {1'($urandom), 8'(top), 7'($urandom)};
       end
       default: begin
         center = random_range(110, 140);
