@@ -1250,6 +1250,16 @@ module tdq_tb;
       test = "workload";
     $display("run %s, clk %0.3f ns, hclk %0.3f ns", test, period_ns, 2.5 * period_ns);
 
+    // The design's own assertions are armed once the first reset has
+    // acted, because its registers may power up in any state.
+    $assertoff;
+    fork
+      begin
+        wait (window_open == 0);
+        $asserton;
+      end
+    join_none
+
     case (test)
       "workload":   test_workload();
       "latency":    test_latency();
