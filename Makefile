@@ -23,6 +23,7 @@ include tools/tools.mk
 include $(wildcard tools/sim_*.mk)
 include model/model.mk
 include signoff/checks/checks.mk
+include eco/eco.mk
 
 # ------------------------------------------------------------------
 # Kit and sources
@@ -159,6 +160,28 @@ $(TOP)/5_detail_place.png: $(TOP)/5_detail_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=0.4 EXTRA_LEFS=$(SLICE)/tdq_slice.lef \
 	  openroad -exit -no_init -no_splash -log $(TOP)/picture.log flow/picture.tcl > /dev/null 2>&1
 
+$(eval $(call layout_stage,sumbing_tdq,6_clock_tree,flow/clock_tree.tcl,$(TOP)/5_detail_place.odb))
+$(eval $(call layout_stage,sumbing_tdq,7_timing_repair,flow/timing_repair.tcl,$(TOP)/6_clock_tree.odb,flow/corners.tcl))
+$(eval $(call layout_stage,sumbing_tdq,8_global_route,flow/global_route.tcl,$(TOP)/7_timing_repair.odb,flow/corners.tcl))
+$(eval $(call layout_stage,sumbing_tdq,9_detail_route,flow/detail_route.tcl,$(TOP)/8_global_route.odb,flow/corners.tcl))
+$(eval $(call layout_stage,sumbing_tdq,10_final,flow/finish.tcl,$(TOP)/9_detail_route.odb,flow/corners.tcl))
+
+$(TOP)/10_final.def $(TOP)/10_final.v $(TOP)/10_final.spef: $(TOP)/10_final.odb ;
+
+# The slices enter the top's GDS as their own routed layout, in place of
+# the abstract that the top was placed and routed around.
+$(TOP)/10_final.gds: $(TOP)/10_final.def $(SLICE)/10_final.gds flow/merge_gds.py
+	@echo "layout sumbing_tdq GDS"
+	@klayout -zz -r flow/merge_gds.py -rd design=$< -rd gds=$@ -rd tech=$(KIT)/KLayout/asap7.lyt \
+	  -rd lefs="$(KIT_LEFS) $(abspath $(SLICE)/tdq_slice.lef)" -rd cells="$(KIT_GDS) $(SLICE)/10_final.gds" \
+	  -rd allow_empty='fakeram.*' > $(TOP)/10_final.gds.log 2>&1 \
+	  || { tail -20 $(TOP)/10_final.gds.log; exit 1; }
+
+# about 1,000 pixels across the die
+$(TOP)/10_final.png: $(TOP)/10_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=0.54 EXTRA_LEFS=$(SLICE)/tdq_slice.lef \
+	  openroad -exit -no_init -no_splash -log $(TOP)/10_final.picture.log flow/picture.tcl > /dev/null 2>&1
+
 # ------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------
@@ -184,6 +207,7 @@ $(TOP)/equiv/report.json: $(TOP)/equiv.key
 
 .PHONY: synth-slice synth-top place-slice picture-slice equiv-slice place-top picture-top equiv-top
 .PHONY: route-slice picture-slice-routed views-slice signoff-slice
+.PHONY: route-top picture-top-routed signoff-top
 .PHONY: function-slice function-top early-slice early-top check-floorplan check-floorplan-top ci clean
 
 synth-slice:   $(SLICE)/synth/tdq_slice.v
@@ -197,6 +221,8 @@ equiv-slice:   $(SLICE)/equiv/report.json
 place-top:     $(TOP)/5_detail_place.def
 picture-top:   $(TOP)/5_detail_place.png
 equiv-top:     $(TOP)/equiv/report.json
+route-top:     $(TOP)/10_final.gds
+picture-top-routed: $(TOP)/10_final.png
 
 # Sign-off checks of the sources and the testbench
 FUNCTION_CHECKS := lock,design,bench
@@ -210,6 +236,10 @@ function-top:
 # Whole sign-off of the routed slice
 signoff-slice: $(SLICE)/10_final.def $(SLICE)/10_final.gds
 	signoff run signoff/tdq_slice.toml
+
+# Whole sign-off of the routed top, after the slice's own
+signoff-top: $(TOP)/10_final.def $(TOP)/10_final.gds
+	signoff run signoff/sumbing_tdq.toml
 
 # Constraints and taps before routing
 early-slice: $(SLICE)/5_detail_place.def

@@ -18,11 +18,14 @@ set_const = sed 's/^\( *$(1) *:\) *[0-9]*;/\1 $(2);/'
 # ------------------------------------------------------------------
 
 MODEL_PASS := slot_protocol slot_same_cycle arbiter_rev_b arbiter_rev_a
-MODEL_FAIL := slot_no_rule slot_no_same_cycle arbiter_no_full_wins
+MODEL_FAIL := slot_no_rule slot_no_same_cycle arbiter_no_full_wins arbiter_late_full
 
-EXPECT_slot_no_rule         := read of a slot that holds no stored block
+# With four threads the verifier reports whichever error a thread meets
+# first, so a variant may name any of the faults that its trace leads to.
+EXPECT_slot_no_rule         := read of a slot that holds no stored block|descriptor carries a tag the NI still holds
 EXPECT_slot_no_same_cycle   := read of a slot that holds no stored block
 EXPECT_arbiter_no_full_wins := write queue overflow
+EXPECT_arbiter_late_full    := write queue overflow
 
 $(MODEL_BUILD)/slot_protocol.m: $(MURPHI_DIR)/slot_protocol.m
 	mkdir -p $(@D)
@@ -52,6 +55,10 @@ $(MODEL_BUILD)/arbiter_no_full_wins.m: $(MURPHI_DIR)/bank_arbiter.m
 	mkdir -p $(@D)
 	$(call set_const,FULL_WINS,0) $< > $@
 
+$(MODEL_BUILD)/arbiter_late_full.m: $(MURPHI_DIR)/bank_arbiter.m
+	mkdir -p $(@D)
+	$(call set_const,LATE_FULL,1) $< > $@
+
 # ------------------------------------------------------------------
 # Build and run
 # ------------------------------------------------------------------
@@ -72,7 +79,7 @@ $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.verifier model-force
 # a configuration without a decided rule must fail, and for the expected reason
 $(MODEL_BUILD)/%.fail: $(MODEL_BUILD)/%.verifier model-force
 	if ./$< > $(MODEL_BUILD)/$*.log 2>&1; then echo "$*: no counterexample"; exit 1; fi
-	grep -q "$(EXPECT_$*)" $(MODEL_BUILD)/$*.log || { tail -40 $(MODEL_BUILD)/$*.log; exit 1; }
+	grep -q -E "$(EXPECT_$*)" $(MODEL_BUILD)/$*.log || { tail -40 $(MODEL_BUILD)/$*.log; exit 1; }
 	echo "$*: counterexample as expected ($(EXPECT_$*))"
 	touch $@
 

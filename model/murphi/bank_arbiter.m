@@ -6,9 +6,10 @@
 const
   REV         : 1;      -- 0 rev A (write wins), 1 rev B (read wins while store_high)
   FULL_WINS   : 1;      -- rev B: the write wins while the write queue is full
+  LATE_FULL   : 0;      -- 1: the full-queue rule reads a registered copy of the level
   BANKS       : 4;
   WQ_DEPTH    : 4;
-  HOLD_LEVEL  : 2;
+  HOLD_LEVEL  : 1;
   DELAY       : 2;      -- dispatch beat taken to word at the write queue, in edges
   CREDITS     : 2;      -- credit FIFO entries per port
   CMD_QUEUE   : 2;      -- command queue entries per port
@@ -42,9 +43,11 @@ var
   issue_bank     : array [port_t] of bank_t;
 
   -- slice: write queue, entry 0 is the head, tag counts the words ahead
-  -- words visit banks 0, 1, 2 and 3 in turn, so one counter gives the head's bank
+  -- words visit banks 0, 1, 2 and 3 in turn, so one counter gives the bank
+  -- of the head, or of the arriving word while the queue is empty
   wq_entry       : array [0..WQ_DEPTH-1] of word_tag_t;
   wq_level       : level_t;
+  level_copy     : level_t;
   write_bank     : bank_t;
   slice_hold     : boolean;
 
@@ -68,8 +71,13 @@ begin
   if REV = 0 then
     return false;
   end;
-  if FULL_WINS = 1 & level = WQ_DEPTH then
+  if FULL_WINS = 1 & LATE_FULL = 0 & level = WQ_DEPTH then
     return false;
+  end;
+  if FULL_WINS = 1 & LATE_FULL = 1 then
+    if level_copy = WQ_DEPTH then
+      return false;
+    end;
   end;
   return high;
 end;
@@ -115,9 +123,11 @@ ruleset disp_valid : boolean; issue0 : issue_t; issue1 : issue_t;
     pop[0] := pop0;
     pop[1] := pop1;
     level := wq_level;
+    arrival := pipeline[DELAY-1];
 
-    -- bank arbitration on the current heads
-    has_write := level > 0;
+    -- bank arbitration on the current heads, where a word that reaches an
+    -- empty queue competes in its arrival cycle
+    has_write := level > 0 | arrival;
     for port : port_t do
       has_read[port] := cmd_count[port] > 0;
       grant_read[port] := has_read[port];
@@ -184,18 +194,20 @@ ruleset disp_valid : boolean; issue0 : issue_t; issue1 : issue_t;
       end;
     end;
 
-    -- write queue head to its bank
+    -- write queue head, or the arriving word, to its bank
     if grant_write then
-      if wq_entry[0] != 0 then
-        error "word lost or duplicated in the write queue";
-      end;
-      for k := 0 to WQ_DEPTH-2 do
-        if k + 1 < wq_level then
-          wq_entry[k] := wq_entry[k + 1] - 1;
+      if level > 0 then
+        if wq_entry[0] != 0 then
+          error "word lost or duplicated in the write queue";
         end;
+        for k := 0 to WQ_DEPTH-2 do
+          if k + 1 < wq_level then
+            wq_entry[k] := wq_entry[k + 1] - 1;
+          end;
+        end;
+        wq_level := wq_level - 1;
+        undefine wq_entry[wq_level];
       end;
-      wq_level := wq_level - 1;
-      undefine wq_entry[wq_level];
       write_bank := (write_bank + 1) % BANKS;
     end;
 
@@ -242,9 +254,9 @@ ruleset disp_valid : boolean; issue0 : issue_t; issue1 : issue_t;
       end;
     end;
 
-    -- word from the dispatch pipeline enters the write queue
-    arrival := pipeline[DELAY-1];
-    if arrival then
+    -- word from the dispatch pipeline enters the write queue unless it
+    -- was written in its arrival cycle
+    if arrival & !(level = 0 & grant_write) then
       if wq_level = WQ_DEPTH then
         error "write queue overflow";
       end;
@@ -283,6 +295,9 @@ ruleset disp_valid : boolean; issue0 : issue_t; issue1 : issue_t;
     disp_ready := !top_hold;
     top_hold := slice_hold;
     slice_hold := level >= HOLD_LEVEL;
+    if LATE_FULL = 1 then
+      level_copy := level;
+    end;
   end;
 end;
 
@@ -309,14 +324,19 @@ begin
   end;
   undefine wq_entry;
   wq_level := 0;
+  if LATE_FULL = 1 then
+    level_copy := 0;
+  else
+    undefine level_copy;
+  end;
   write_bank := 0;
   slice_hold := false;
   store_high := false;
   toggle := 0;
 end;
 
-invariant "rev A keeps the write queue at one word"
-  REV != 0 | (wq_level <= 1 & !slice_hold);
+invariant "rev A keeps the write queue empty"
+  REV != 0 | (wq_level = 0 & !slice_hold);
 
 invariant "credits match reads in flight"
   forall port : port_t do
