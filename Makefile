@@ -208,7 +208,7 @@ $(TOP)/equiv/report.json: $(TOP)/equiv.key
 .PHONY: synth-slice synth-top place-slice picture-slice equiv-slice place-top picture-top equiv-top
 .PHONY: route-slice picture-slice-routed views-slice signoff-slice
 .PHONY: route-top picture-top-routed signoff-top
-.PHONY: function-slice function-top early-slice early-top check-floorplan check-floorplan-top ci clean
+.PHONY: function-slice function-top early-slice early-top check-floorplan check-floorplan-top ci clean signoff
 
 synth-slice:   $(SLICE)/synth/tdq_slice.v
 synth-top:     $(TOP)/synth/sumbing_tdq.v
@@ -230,8 +230,10 @@ FUNCTION_CHECKS := lock,design,bench
 function-slice:
 	signoff run signoff/tdq_slice.toml --only $(FUNCTION_CHECKS)
 
+# The top's run adds coverage and mutants, which the slice shares
+# because the slice is tested where it stands.
 function-top:
-	signoff run signoff/sumbing_tdq.toml --only $(FUNCTION_CHECKS)
+	signoff run signoff/sumbing_tdq.toml --only $(FUNCTION_CHECKS),coverage,mutants -j 8
 
 # Whole sign-off of the routed slice
 signoff-slice: $(SLICE)/10_final.def $(SLICE)/10_final.gds
@@ -240,6 +242,19 @@ signoff-slice: $(SLICE)/10_final.def $(SLICE)/10_final.gds
 # Whole sign-off of the routed top, after the slice's own
 signoff-top: $(TOP)/10_final.def $(TOP)/10_final.gds
 	signoff run signoff/sumbing_tdq.toml
+
+# Every level from the RTL to GDS, the rev-B patch, the whole sign-off
+# of each level and the own checks; each step runs even after another
+# has failed.
+SIGNOFF_STEPS := route-slice signoff-slice route-top signoff-top eco-revb-bench own-checks
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
 
 # Constraints and taps before routing
 early-slice: $(SLICE)/5_detail_place.def

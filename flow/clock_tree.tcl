@@ -87,7 +87,11 @@ foreach chain $scan_chains {
 
   # walk the chain as stitched
   set flops {}
-  set source [[$block findBTerm $start] getNet]
+  set start_pin [$block findBTerm $start]
+  if {$start_pin eq "NULL"} {
+    set start_pin [$block findITerm $start]
+  }
+  set source [$start_pin getNet]
   set net $source
   while 1 {
     set loads [chain_loads $net]

@@ -24,6 +24,15 @@ foreach scene $repair_corners {
   foreach macro $macros {
     lappend files $lib_dir/$macro.lib
   }
+
+  # hardened blocks of this level, in their own view of the corner
+  if {[info exists block_libs]} {
+    set block_lib [dict get $block_libs $scene]
+    if {$scene ne $corner} {
+      read_liberty $block_lib
+    }
+    lappend files $block_lib
+  }
   dict set scene_libraries $scene $files
 }
 dict for {scene files} $scene_libraries {

@@ -38,8 +38,8 @@ write_verilog -remove_cells [concat $filler_cells $tap_cell] $work_dir/10_final.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $work_dir/10_final.spef
 
-# Each corner reads the file for itself. Read once for all corners, the
-# fast corner's hold came out a few ps off sign-off's.
+# Each corner reads the file for itself, since one reading for both
+# corners leaves the fast corner's hold a few ps off sign-off's.
 foreach scene $repair_corners {
   read_spef -corner $scene $work_dir/10_final.spef
 }

@@ -15,6 +15,11 @@ link_design $design
 read_constraints constraints/$design.func.sdc
 check_constraints
 
+# Setup repair in placement took the input buffers off two AHB-Lite
+# address bits, which then met logic at the pin. The setting is kept in
+# the database for every later stage.
+set_opt_config -keep_port_buffers 1
+
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -30,6 +35,10 @@ proc snap {value grid} {
   expr {round($value / $grid) * $grid}
 }
 
+proc snap_down {value grid} {
+  expr {floor($value / $grid + 1e-6) * $grid}
+}
+
 # ------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------
@@ -40,7 +49,7 @@ proc snap {value grid} {
 set slice_master [$db findMaster $blocks]
 set slice_width  [expr {[$slice_master getWidth] / double($dbu)}]
 set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
-set slice_pitch  [snap [expr {$slice_width + $slice_channel}] $site_width]
+set slice_pitch  [snap_down [expr {$slice_width + $slice_channel}] $slice_grid]
 
 lassign $core_margin margin_bottom margin_top margin_left margin_right
 set die_width  [snap_up [expr {2 * $side_margin + ($slices - 1) * $slice_pitch + $slice_width}] $site_width]
@@ -59,7 +68,7 @@ puts [format "floorplan: die %.3f x %.3f um, slice pitch %.3f um, channels %.3f 
 # Slice row
 # ------------------------------------------------------------------
 
-set slice_x0 [expr {$margin_left + [snap [expr {$side_margin - $margin_left}] $site_width]}]
+set slice_x0 [snap $side_margin $slice_grid]
 for {set s 0} {$s < $slices} {incr s} {
   set x [expr {$slice_x0 + $s * $slice_pitch}]
   place_macro -macro_name u_slice$s -location [list $x $slice_y] -orientation R0 -exact

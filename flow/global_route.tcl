@@ -12,6 +12,10 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 unset_case_analysis [get_ports $scan_enable]
 
+# Repair leaves every port's net as timing repair left it, so that each
+# port keeps a buffer of its own.
+set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+
 # ------------------------------------------------------------------
 # Global routes
 # ------------------------------------------------------------------

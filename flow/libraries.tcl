@@ -65,6 +65,11 @@ foreach vt [lrange $vts 1 end] {
 }
 set_dont_use $barred
 
+# A level may free some of them for its own repair.
+if {[info exists repair_cells]} {
+  unset_dont_use $repair_cells
+}
+
 # ------------------------------------------------------------------
 # Strict constraints
 # ------------------------------------------------------------------
@@ -97,9 +102,26 @@ proc read_constraints {file} {
 }
 
 # Every endpoint must be timed and every input and output must have a delay.
+# An input that nothing reads is listed as an untimed endpoint once its
+# delay refers to a register's clock pin behind the tree, so such inputs
+# alone do not fail the check.
 proc check_constraints {} {
-  if {![check_setup -verbose]} {
-    error "constraints leave paths or ports untimed"
+  with_output_to_variable report {set clean [check_setup -verbose]}
+  puts -nonewline $report
+  if {$clean} {
+    return
+  }
+  set unread {}
+  foreach port [all_inputs] {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] == 0} {
+      lappend unread [get_full_name $port]
+    }
+  }
+  foreach line [split $report \n] {
+    if {[string match "  *" $line] && [string trim $line] ni $unread} {
+      error "constraints leave paths or ports untimed"
+    }
   }
 }
 

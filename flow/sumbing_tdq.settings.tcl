@@ -14,16 +14,26 @@ set threads            4
 set signal_layers      M2-M7
 set clock_layers       M4-M7
 
-# The slice's abstract and timing model from its own flow
+# The routed slice's abstract and timing models from its own flow, one
+# file a corner. BLOCK_DIR may name a folder that holds a copy of them.
 set blocks             tdq_slice
-set block_views        [list build/flow/tdq_slice/tdq_slice.lef build/flow/tdq_slice/tdq_slice.$corner.lib]
+set block_dir          [expr {[info exists ::env(BLOCK_DIR)] ? $::env(BLOCK_DIR) : "build/flow/tdq_slice"}]
+set block_libs         [dict create]
+foreach view_corner {slow typical fast} {
+  dict set block_libs $view_corner $block_dir/tdq_slice.$view_corner.lib
+}
+set block_views        [list $block_dir/tdq_slice.lef [dict get $block_libs $corner]]
 
 # ------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------
 
+# The slice's pins on M3 and M5 meet the top's tracks only where the
+# slice stands on a multiple of both pitches (0.036 and 0.048 um), so
+# its position and pitch are rounded down to that grid.
 set slices             8
 set slice_channel      12.0
+set slice_grid         0.144
 set side_margin        12.0
 set south_strip        25.0
 set north_margin       2.0
@@ -42,12 +52,14 @@ set pin_file           flow/sumbing_tdq.pins
 # Power grid
 # ------------------------------------------------------------------
 
+# The M8 straps repeat every 25 um per rail, so that both rails cross the
+# strip. With them 50 um apart, VSS had none there and dropped 9.9 %.
 set rail_width         0.018
 set strap_layers       {M5 M6 M7 M8 M9}
 set strap_width        {0.12 0.288 0.544 1.6 1.6}
-set strap_spacing      {0.072 0.096 4.856 23.4 23.4}
-set strap_pitch        {5.4 5.4 10.8 50.0 50.0}
-set strap_offset       {0.3 0.513 2.428 24.2 24.2}
+set strap_spacing      {0.072 0.096 4.856 10.9 23.4}
+set strap_pitch        {5.4 5.4 10.8 25.0 50.0}
+set strap_offset       {0.3 0.513 2.428 5.4 24.2}
 
 # Vias between strap layers, with the cut pitches that keep the decks'
 # via spacing above M6
@@ -85,3 +97,55 @@ set slew_margin        10
 set cap_margin         10
 set max_displacement   {20 5}
 set layer_adjustment   0.25
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# Times in ps. Each slice clock pin is a sink whose model gives the
+# slice's own insertion delay, which the tree balances against the top's
+# registers.
+set clock_wire_layer   M5
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_max_slew     60
+set clock_max_skew     30
+set scan_enable        scan_en
+
+# ------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------
+
+# Every input port needs about 45 ps of hold delay at the fast corner,
+# which the 5% derates open between the port's reference register and
+# its own, so the kit's hold buffers are freed. Sign-off reads the top's
+# hold as the flow does, and a larger margin only stacks buffers where
+# two input paths meet ahead of a register.
+set repair_corners     {slow fast}
+set setup_margin       10
+set hold_margin        3
+set repair_cells       {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------
+
+# Capacity held back on each signal layer for the detailed router
+set route_adjustments  {M2 0.5 M3 0.15 M4 0.25 M5 0.15 M6 0.25 M7 0.15}
+
+# ------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------
+
+# The bound from rst_n to its synchronizer misses whatever the layout (by
+# up to 250 ps on the global routes and about 90 ps at sign-off), because
+# its input delay counts from a register's clock arrival and the bound
+# ignores latency. Routing therefore starts with up to 250 ps of setup
+# missing, and the clock groups are read from the stage's reports.
+set route_threads      8
+set route_start_slack  -250
+
+# ------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------
+
+set filler_cells       {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

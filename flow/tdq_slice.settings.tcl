@@ -25,9 +25,10 @@ set utilization        0.52
 set store_channel      18.0
 set core_margin        {1.08 1.08 1.296 1.296}
 
-# bands from south to north
+# Bands from south to north. The store band holds both bank rows on the
+# macro grid below, with 1.2 um between them.
 set south_band         35.0
-set store_band         84.0
+set store_band         85.84
 
 set macro_halo         {1.08 0.54}
 
@@ -104,12 +105,16 @@ set scan_enable        scan_en
 set repair_corners     {slow fast}
 set setup_margin       10
 set hold_margin        10
+set port_buffer        BUFx2_ASAP7_75t_L
 
 # ------------------------------------------------------------------
 # Global routing
 # ------------------------------------------------------------------
 
-# Capacity held back on each signal layer for the detailed router
+# Capacity held back on each signal layer for the detailed router. The
+# congestion lies in the store channel and is vertical, where M3 and M5
+# carry the traffic past the banks, so those two keep more of their
+# tracks. M2 is held back for access to the cells' pins.
 set route_adjustments  {M2 0.5 M3 0.15 M4 0.25 M5 0.15 M6 0.25}
 
 # ------------------------------------------------------------------

@@ -18,6 +18,20 @@ check_constraints
 # flops get their hold repair in the same pass as the functional ones.
 unset_case_analysis [get_ports $scan_enable]
 
+# Every port keeps a buffer of its own. Setup repair at placement can
+# leave logic on an input's net beside its buffer, so on a level that
+# names a port buffer such a net gets one in front of all its loads.
+# Repair then leaves the port nets alone.
+if {[info exists port_buffer]} {
+  foreach port [all_inputs -no_clocks] {
+    set net [get_nets -of_objects $port]
+    if {[llength [get_pins -of_objects $net]] > 1} {
+      insert_buffer -buffer_cell $port_buffer -net $net
+    }
+  }
+}
+set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+
 # ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------

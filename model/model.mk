@@ -90,6 +90,13 @@ model-force:
 
 model: $(MODEL_PASS:%=$(MODEL_BUILD)/%.pass) $(MODEL_FAIL:%=$(MODEL_BUILD)/%.fail)
 
+# the model checker comes from Debian's rumur package
+$(MODEL_PASS:%=$(MODEL_BUILD)/%.pass) $(MODEL_FAIL:%=$(MODEL_BUILD)/%.fail): | model-checker
+
+.PHONY: model-checker
+model-checker:
+	@command -v $(RUMUR) > /dev/null || { apt-get update -qq && DEBIAN_FRONTEND=noninteractive apt-get install -y -qq rumur; }
+
 model-unit:
 	cd $(MODEL_DIR) && python3 -m unittest test_tdq_model
 

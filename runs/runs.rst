@@ -23,6 +23,18 @@ slice_placement_2 after   tdq_slice    detailed placement  +20.3     0         +
 slice_placement_2 top     sumbing_tdq  detailed placement  +88.8     0         -25.9      12        not run  540.38 x 273.51 um, 77 %
 own_checks_1              tdq_slice    routing                                                               54.05 x 246.24 um, 54.6 %
 own_checks_1              sumbing_tdq  detailed placement                                                    540.38 x 273.51 um, 76.5 %
+slice_route_1             tdq_slice    global routing      +28.7     0         +10.5      0         not run  54.05 x 246.24 um, 55 %
+slice_route_2 before      tdq_slice    timing repair       +36.0     0         +10.0      not run   not run  54.05 x 246.24 um, 57 %
+slice_route_2 after       tdq_slice    timing repair       +33.4     0         +10.0      not run   not run  54.05 x 246.24 um, 55 %
+slice_route_3 before      tdq_slice    sign-off            +41.1     0         +9.3       0         0        54.05 x 246.24 um, 55 %
+slice_route_3 after       tdq_slice    final               +9.2      0         +9.3       0         0        54.05 x 246.24 um, 55 %
+slice_signoff_1 run 1     tdq_slice    sign-off            +19.7     0         +8.9       0         0        54.05 x 246.24 um, 54.8 %
+slice_signoff_1 run 2     tdq_slice    sign-off            +12.2     0         +8.5       0         0        54.05 x 246.24 um, 54.8 %
+top_route_1 run 1         sumbing_tdq  final               +8.45     0         +9.3       0         0        539.73 x 273.51 um, 77 %
+top_route_1 run 2         sumbing_tdq  final               -79.0     -105.8    +10.1      0         0        539.73 x 273.51 um, 77 %
+top_route_1 run 3         sumbing_tdq  final               +19.3     0         +7.6       0         0        539.73 x 273.51 um, 77 %
+top_route_1 run 4         sumbing_tdq  final               +45.9     0         +8.4       0         0        539.73 x 273.51 um, 77 %
+top_route_1 run 5         sumbing_tdq  final               +42.6     0         +8.1       0         0        539.73 x 273.51 um, 77 %
 ========================  ===========  ==================  ========  ========  =========  ========  =======  ==========================
 
 Synthesis slacks come from the synthesis tool's report with ideal wires and no
@@ -30,3 +42,15 @@ repair. The top's placements time the slices by models of the placed
 slice, so their figures are estimates. The records of the runs are in
 ``first_synthesis.rst``, ``slice_placement_1.rst``, ``top_placement_1.rst``,
 ``slice_placement_2.rst`` and ``flow_stops.rst``.
+
+From the clock tree on, setup and hold are taken at both corners with the tree
+propagated, hold at the fast corner. Rows of the flow use its own estimates or
+extraction, and sign-off rows the sign-off command's figures. The router left
+a few gcell edges (2 to 8) over the capacity that its layer adjustments hold
+back, all with free tracks, which it counts as no overflow. The routed slice's
+records are ``slice_route_1.rst`` to ``slice_route_3.rst`` and
+``slice_signoff_1.rst``.
+
+The top's routed rows give the clock groups alone. In every run the bound
+from ``rst_n`` to its synchronizer missed by a further 82 to 100 ps, which
+the constraints cause (``top_route_1.rst``, section 4).

@@ -8,8 +8,8 @@ design  = "designs/sumbing_tdq.json"
 
 [files]
 synth = "build/flow/sumbing_tdq/synth/sumbing_tdq.v"
-def   = "build/flow/sumbing_tdq/6_final.def"
-gds   = "build/flow/sumbing_tdq/6_final.gds"
+def   = "build/flow/sumbing_tdq/10_final.def"
+gds   = "build/flow/sumbing_tdq/10_final.gds"
 
 # ------------------------------------------------------------------
 # Modes
@@ -56,11 +56,12 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_64x21"
 
-# The slice's views come from its own flow. They are written from the
-# placed slice until it is routed, and it has no GDS yet.
+# The slice's abstract, timing models and GDS come from its own routed
+# flow.
 [[macro]]
 name = "tdq_slice"
 lef  = "build/flow/tdq_slice/tdq_slice.lef"
+gds  = "build/flow/tdq_slice/10_final.gds"
 lib  = { slow = "build/flow/tdq_slice/tdq_slice.slow.lib", typical = "build/flow/tdq_slice/tdq_slice.typical.lib", fast = "build/flow/tdq_slice/tdq_slice.fast.lib" }
 
 # ------------------------------------------------------------------
@@ -73,6 +74,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and the top's own chain segments are added in layout; the RTL ties scan_out low"
 
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]", "ahb_hwdata[1]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "CTRL is the only writable register and holds one bit, so a word write reads ahb_hwdata[0] alone; the slave tells transfers from IDLE and BUSY by ahb_htrans[1] and treats NONSEQ and SEQ alike"
+
 # ------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------
@@ -82,12 +88,6 @@ scheme = "synchroniser"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "rst_n is asynchronous and enters the reset controller's two-flop synchronizer"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["shift"]
-reason = "in scan shift the synchronizer flops take their data from the chain, and rst_n is held by the tester"
 
 [[crossing]]
 scheme = "synchroniser"
