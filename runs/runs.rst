@@ -35,6 +35,7 @@ top_route_1 run 2         sumbing_tdq  final               -79.0     -105.8    +
 top_route_1 run 3         sumbing_tdq  final               +19.3     0         +7.6       0         0        539.73 x 273.51 um, 77 %
 top_route_1 run 4         sumbing_tdq  final               +45.9     0         +8.4       0         0        539.73 x 273.51 um, 77 %
 top_route_1 run 5         sumbing_tdq  final               +42.6     0         +8.1       0         0        539.73 x 273.51 um, 77 %
+top_signoff run 5         sumbing_tdq  sign-off            +44.9     0         +7.7       0         0        539.73 x 273.51 um, 77 %
 ========================  ===========  ==================  ========  ========  =========  ========  =======  ==========================
 
 Synthesis slacks come from the synthesis tool's report with ideal wires and no

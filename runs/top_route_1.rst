@@ -11,7 +11,9 @@ models, written one corner a session from the functional constraints
 without driving cells. Five runs were made. The first three used views
 written from the slice routed at 00:14, and the last two used the slice
 routed again at 01:25 together with its own views. The LEF abstract was the
-same in both. Layout used 4 threads and detailed routing 8.
+same in both. The GDS of run 5 was merged with the slice's GDS streamed
+again at 02:22, whose abstract and models equal those of 01:25. Layout used
+4 threads and detailed routing 8.
 
 2 Cause and fix
 ---------------
@@ -151,17 +153,34 @@ The timing sign-off of run 1 (``slack``, ``electrical`` and ``clocks``, in
 The clocks check failed only on its open pending row. Every other setup and
 hold check passed, with hold at +10.0 ps at the fast corner.
 
+The whole sign-off of run 5 took 22 min 27 s. It ended SIGNOFF FAIL only
+because pending rows remained for checks that now pass, and those rows have
+been removed. Two checks stay open::
+
+  fail setup/func/SS: -0.093824 ns (at least 0), rst_n to u_reset_ctrl.u_reset_sync.stage1$_DFF_P_/D
+  fail tdq_slice: no run of its own has judged this GDS
+  drop/VDD 1.0487 % (at most 2.2), drop/VSS 0.90529 % (at most 2.2)
+  port_skew/func/SS/clk 0.014603 ns (at most 0.05), slew/func/TT 37.655 ps (at most 60)
+
+The worst clock-group setup at sign-off is +44.9 ps (``desc_ready`` to the
+pending token counter) and the worst hold +7.7 ps. The router's checker,
+DRC (303 of 1,512 windows, no rule beyond the stock blocks'), LVS, the
+grid, power (14.05 mW in the top's own cells at TT) and the
+netlist simulations passed.
+
 4 Not checked
 -------------
 
-The bound of 1,000 ps from ``rst_n`` to its synchronizer misses by about
+The bound of 1,000 ps from ``rst_n`` to its synchronizer misses by 82 to
 100 ps in every run and at sign-off. The input delay of ``rst_n`` counts
 from a register's clock arrival (about 540 ps), while the bound ignores
-clock latency, so it cannot be met by any layout. The functional
+clock latency, so it cannot be met by any layout. The functional and shift
 constraints need a fix, and detailed routing was let start with up to
-250 ps missing on that account. The whole sign-off of run 4 is recorded in
-``signoff/pending``. Flat timing across the levels and equivalence of the
-routed top were not run. Runs 1 to 4 were started stage by stage with the
-same commands as make, from copies of the slice views, and the slice's
-folder has moved on since with a taller store band, so the top must be
-placed again once the slice's outline changes.
+250 ps missing on that account. The ``levels`` check stays open until the
+slice's own whole run judges the slice GDS that the top was merged with.
+Flat timing across the levels was not run. The runs were started stage by
+stage with the same commands as make, from a copy of the slice views in
+the top's folder, because the slice's stage keys were out of date while its
+owner worked on it, and make would have rebuilt the slice first. The top's
+hold cells (15,599, a third of its cells) come from the input ports' hold
+requirement and were not reduced.
