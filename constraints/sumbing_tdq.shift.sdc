@@ -99,12 +99,12 @@ set_output_delay {*}$fabric -min 0   [get_ports {scan_out[4]}]
 # Asynchronous reset and clock crossings
 # ------------------------------------------------------------------
 
-# rst_n is asynchronous and enters a two-flop synchronizer, so its path
-# keeps the functional bound of 1000 ps and has no hold check. The input
-# delay only starts the path at the port; the bound replaces its clocked
-# check.
-set_input_delay  {*}$core -max 500 [get_ports rst_n]
-set_input_delay  {*}$core -min 0   [get_ports rst_n]
+# rst_n is asynchronous and enters a two-flop synchronizer, so its path is
+# bounded to one core period and has no hold check. Its input delay is zero
+# against the ideal clock, because the bound ignores clock latency and a
+# delay taken from a register's clock arrival would count that latency twice.
+set_input_delay  -clock clk -max 0 [get_ports rst_n]
+set_input_delay  -clock clk -min 0 [get_ports rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

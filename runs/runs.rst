@@ -36,6 +36,7 @@ top_route_1 run 3         sumbing_tdq  final               +19.3     0         +
 top_route_1 run 4         sumbing_tdq  final               +45.9     0         +8.4       0         0        539.73 x 273.51 um, 77 %
 top_route_1 run 5         sumbing_tdq  final               +42.6     0         +8.1       0         0        539.73 x 273.51 um, 77 %
 top_signoff run 5         sumbing_tdq  sign-off            +44.9     0         +7.7       0         0        539.73 x 273.51 um, 77 %
+top_rst_n_bound           sumbing_tdq  sign-off, slack     +44.9     0         +7.7       0         not run  539.73 x 273.51 um, 77 %
 ========================  ===========  ==================  ========  ========  =========  ========  =======  ==========================
 
 Synthesis slacks come from the synthesis tool's report with ideal wires and no
