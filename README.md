@@ -13,14 +13,16 @@ weights them, accumulates them in FP32 and emits BF16. Eight identical slices
 
 ![The routed top with its eight slices](doc/sumbing_tdq.png)
 
-**Status: not signed off.** Both levels are routed to GDS. The slice's last
-whole sign-off run had 25 checks passing and two failing (gate-level
-simulation and mutants); both were then fixed in the testbench and pass in
-runs of those checks alone, but the whole run has not been repeated. The top's
-whole sign-off has not passed; its open items are listed in `signoff/pending`.
-The late ECO (rev B) exists as an RTL and testbench patch with its own bench
-run; the routed ECO and its sign-off are not done. RTL freeze is not declared
-yet. Every open item, with its figure and cause, is in `signoff/pending`.
+**Status: not signed off.** Both levels are routed to GDS and have had a
+whole sign-off run. The slice's first whole run had 25 checks passing and two
+failing (gate-level simulation and mutants), both since fixed in the
+testbench. The top's whole run failed slack on the asynchronous reset's bound
+alone, a constraint fault that is fixed and passes in a run of the timing
+checks; the top's `levels` check waits for a passing whole run of the slice on
+the GDS that the top merges. The late ECO (rev B) exists as an RTL and
+testbench patch with its own bench run; the routed ECO and its sign-off are
+not done, and RTL freeze is not declared yet. Every open item, with its figure
+and cause, is in `signoff/pending`.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the notes for chip integration in
@@ -30,16 +32,16 @@ decided something has a record in [runs/](runs/runs.rst).
 
 ## Targets and results
 
-The figures below were measured on the sources of commit 73b1a6f (layout) and
-of the later testbench commits named in the last column's records. Figures
-from the flow's own timing and power-grid reports, not from the sign-off
-command, are marked as such. The SRAMs have typical Liberty only, so every
+The layout figures below were measured on the sources of commit 73b1a6f, and
+the top's slack again after the reset constraint of commit 64dec30; the
+testbench figures come from the bench of commit 64dec30. The last column names
+the run record. The SRAMs have typical Liberty only, so every
 timing figure that rests on them is an estimate.
 
 | Target | Limit | Slice | Top | Source |
 |---|---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | >= 0 | +12.2 ps | +42.6 ps (flow report) | runs/slice_signoff_1, runs/top_route_1 run 5 |
-| Hold at FF, 8 ps | >= 0 | +8.5 ps | +8.1 ps (flow report) | same |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | >= 0 | +12.2 ps | +44.9 ps | runs/slice_signoff_1, runs/top_route_1 and runs/top_rst_n_bound |
+| Hold at FF, 8 ps | >= 0 | +8.5 ps | +7.7 ps | same |
 | Fabric clock 400 MHz, 75 ps | >= 0 | no hclk | within the top's figures | runs/top_route_1 |
 | Modes | func, shift | both timed | both timed | constraints/ |
 | Dispatch, two-rank tokens | <= 2.0 cycles a block | | 2.000 | bench run workload |
@@ -49,8 +51,8 @@ timing figure that rests on them is an estimate.
 | Outline | about 2:1 | 54.05 x 246.24 um | 539.73 x 273.51 um (1.97:1) | runs/top_route_1 |
 | Channels between slices | <= 12 um | | 11.90 um | runs/top_route_1 |
 | Signal layers | slice M1-M6, top M1-M7 | M2-M6 | M1-M7 | runs/slice_signoff_1 |
-| Static IR drop | 0.8% slice, 2.2% top | 0.49% | 1.05% VDD, 0.91% VSS (flow report) | runs/slice_route_3, runs/top_route_1 |
-| DRC and router markers | 0 | 0 | 0 (router) | runs/slice_signoff_1, runs/top_route_1 |
+| Static IR drop | 0.8% slice, 2.2% top | 0.49% | 1.05% VDD, 0.91% VSS | runs/slice_route_3, runs/top_route_1 |
+| DRC, router markers, LVS | 0, 0, clean | 0, 0, clean | 0, 0, clean | runs/slice_signoff_1, runs/top_route_1 |
 | Placed cells, all levels | about 250,000 | 22,904 each | 43,659 | 226,891 in all (-9%) |
 | Mutants caught | 85% / 70% | 27 of 30, 19 of 20 | | bench with the top's draw |
 | Line and branch coverage | 90% | 98.8%, 97.8% | | same run |
