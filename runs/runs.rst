@@ -30,6 +30,7 @@ slice_route_3 before      tdq_slice    sign-off            +41.1     0         +
 slice_route_3 after       tdq_slice    final               +9.2      0         +9.3       0         0        54.05 x 246.24 um, 55 %
 slice_signoff_1 run 1     tdq_slice    sign-off            +19.7     0         +8.9       0         0        54.05 x 246.24 um, 54.8 %
 slice_signoff_1 run 2     tdq_slice    sign-off            +12.2     0         +8.5       0         0        54.05 x 246.24 um, 54.8 %
+slice_signoff_2           tdq_slice    sign-off, PASS      +12.2     0         +8.5       0         0        54.05 x 246.24 um, 54.8 %
 top_route_1 run 1         sumbing_tdq  final               +8.45     0         +9.3       0         0        539.73 x 273.51 um, 77 %
 top_route_1 run 2         sumbing_tdq  final               -79.0     -105.8    +10.1      0         0        539.73 x 273.51 um, 77 %
 top_route_1 run 3         sumbing_tdq  final               +19.3     0         +7.6       0         0        539.73 x 273.51 um, 77 %

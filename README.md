@@ -13,13 +13,13 @@ weights them, accumulates them in FP32 and emits BF16. Eight identical slices
 
 ![The routed top with its eight slices](doc/sumbing_tdq.png)
 
-**Status: not signed off.** Both levels are routed to GDS and have had a
-whole sign-off run. The slice's first whole run had 25 checks passing and two
-failing (gate-level simulation and mutants), both since fixed in the
-testbench. The top's whole run failed slack on the asynchronous reset's bound
-alone, a constraint fault that is fixed and passes in a run of the timing
-checks; the top's `levels` check waits for a passing whole run of the slice on
-the GDS that the top merges. The late ECO (rev B) exists as an RTL and
+**Status: not signed off as a whole.** The slice (`tdq_slice`) is signed off:
+its whole run gave SIGNOFF PASS on the sources of commit 64dec30
+(runs/slice_signoff_2). The top is routed to GDS around the eight routed
+slices. Its whole run failed slack on the asynchronous reset's bound alone, a
+constraint fault that is fixed and passes in a run of the timing checks, and
+its `levels` check has not yet seen the slice's passing run, because the top's
+whole run has not been repeated. The late ECO (rev B) exists as an RTL and
 testbench patch with its own bench run; the routed ECO and its sign-off are
 not done, and RTL freeze is not declared yet. Every open item, with its figure
 and cause, is in `signoff/pending`.
@@ -54,8 +54,8 @@ timing figure that rests on them is an estimate.
 | Static IR drop | 0.8% slice, 2.2% top | 0.49% | 1.05% VDD, 0.91% VSS | runs/slice_route_3, runs/top_route_1 |
 | DRC, router markers, LVS | 0, 0, clean | 0, 0, clean | 0, 0, clean | runs/slice_signoff_1, runs/top_route_1 |
 | Placed cells, all levels | about 250,000 | 22,904 each | 43,659 | 226,891 in all (-9%) |
-| Mutants caught | 85% / 70% | 27 of 30, 19 of 20 | | bench with the top's draw |
-| Line and branch coverage | 90% | 98.8%, 97.8% | | same run |
+| Mutants caught | 85% / 70% | 86.7% (slice draw) | 27 of 30, 19 of 20 | runs/slice_signoff_2, CI |
+| Line and branch coverage | 90% | 97.2%, 95.1% | 98.8%, 97.8% | same runs |
 | ECO size in the slice | < 1% of cells | 2 gates more in the arbiter, 1 flop | | runs/eco_rev_b_rtl (synthesis only) |
 
 The top's cell count includes about 15,600 hold buffers on its input ports
