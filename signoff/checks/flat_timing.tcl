@@ -149,13 +149,58 @@ proc worst_path {side} {
   return [expr {$worst eq "" ? "no path" : $worst}]
 }
 
-# Drivers without parasitics, as a note; each level's own sign-off
-# judges its annotation.
-with_output_to_variable text {report_parasitic_annotation}
-set unannotated [expr {[regexp {Found (\d+) unannotated drivers} $text -> count] ? $count : "an unknown number of"}]
-puts "flat timing $mode $corner: $unannotated drivers without parasitics"
+# Drivers without parasitics. Those that drive nothing (unread input
+# ports, full adders' unused carry outputs) are counted as a note; one
+# that drives a load fails the check, since its delay would be a guess.
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+set failed     0
+set idle       0
+set loaded     {}
+set listed     0
+foreach line [split $text \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  incr listed
+  set object [get_ports -quiet $name]
+  if {[llength $object] == 0} {
+    set object [get_pins -quiet $name]
+  }
+  if {[llength $object] == 0} {
+    puts "FAIL  flat timing $mode $corner: cannot find the unannotated driver $name"
+    incr failed
+    continue
+  }
+  set loads 0
+  foreach net [get_nets -quiet -of_objects $object] {
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] eq "input"} {
+        incr loads
+      }
+    }
+  }
+  if {$loads > 0} {
+    lappend loaded $name
+  } else {
+    incr idle
+  }
+}
+set counts [regexp -all -inline {Found (\d+) (?:partially )?unannotated drivers} $text]
+set count  0
+foreach {whole number} $counts {
+  incr count $number
+}
+if {[llength $counts] != 4 || $count != $listed} {
+  puts "FAIL  flat timing $mode $corner: the annotation report cannot be read"
+  incr failed
+}
+puts "flat timing $mode $corner: $idle drivers without parasitics drive nothing"
+if {[llength $loaded] > 0} {
+  puts "FAIL  flat timing $mode $corner: [llength $loaded] drivers with loads have no parasitics, first [lindex $loaded 0]"
+  incr failed
+}
 
-set failed 0
 foreach side {max min} check {setup hold} {
   set slack [worst $side]
   set text  "flat timing $mode $corner $check: worst slack $slack ps at [worst_path $side]"
