@@ -272,7 +272,7 @@ check-floorplan-top: $(TOP)/5_detail_place.def
 
 # Everything that runs on every landing; each step runs even after another
 # has failed, and the last line counts them.
-CI_STEPS := function-slice function-top place-slice equiv-slice early-slice early-top check-floorplan
+CI_STEPS := check-freeze function-slice function-top place-slice equiv-slice early-slice early-top check-floorplan
 
 ci:
 	@passed=0; failed=0; \

@@ -800,10 +800,13 @@ Core area at 52%                   12,555 um2
 Core width                         2 x 16.72 (banks) + 18.0 (channel) = 51.46 um
 Core height                        12,555 / 51.46, rounded up to whole rows = 244.08 um
 Core margins                       1.30 um west and east, 1.08 um south and north
-Outline                            54.05 x 246.24 um
+Outline                            54.054 x 246.24 um (1:4.56)
+Die area                           54.054 x 246.24 = 13,310.3 um2
 =================================  ====================================================
 
-The first placement reached 53.8% with buffers and taps.
+The first placement reached 53.8% with buffers and taps. The slice is long and narrow because its
+width is set by two banks and the store channel. The requirement of about 2:1 is met by the die
+that the slices make up together (section 12.3).
 
 12.2 Slice arrangement
 ----------------------
@@ -842,17 +845,20 @@ the fullest band. The floorplan check reads the fill of each band from the place
 The eight slices stand side by side in one row, ``u_slice0`` at the west end, with plain channels of
 at most 12 um between them. A strip along the south edge holds the port registers under each slice
 and the shared logic in its middle. Its west end holds the AHB-Lite block and the crossings next to
-their pins. The die sizes at RTL freeze, from the first placement, are given below.
+their pins. The die sizes, frozen at RTL freeze (section 17), are given below. Each slice stands
+on a grid of 0.144 um in x, a common multiple of the M3 and M5 track pitches, so that the slices'
+pins lie on the top's tracks; the 12 um channel of the plan is rounded down to that grid.
 
 =====================  ==========================================================
 Quantity               Value
 =====================  ==========================================================
-Slice pitch            54.05 + 11.99 (channel) = 66.04 um
-Slice row              7 x 66.04 + 54.05 = 516.35 um
-West and east margins  11.99 um and 12.04 um
-Die width              540.38 um
+Slice pitch            54.054 + 11.898 (channel) = 65.952 um
+Slice row              7 x 65.952 + 54.054 = 515.718 um
+West and east margins  11.952 um and 12.060 um
+Die width              539.730 um
 Die height             25.11 (strip) + 246.24 (slices) + 2.16 (north) = 273.51 um
-Aspect ratio           1.98
+Aspect ratio           1.97
+Die area               539.730 x 273.51 = 147,621.6 um2
 =====================  ==========================================================
 
 The strip is sized by its horizontal routing rather than its cells. The top's cells and taps, about
@@ -1115,3 +1121,21 @@ The change has two consequences that rev A does not have, both derived in sectio
 held for about a dozen cycles after each write that loses its bank while the store is high, and a
 write can wait for as long as both ports keep its bank busy, so rev B has no store latency bound of
 its own. Neither can deadlock, and the write queue stays within four words.
+
+17 RTL freeze
+=============
+
+RTL freeze is declared on the RTL of the signed-off slice. From it on, three things are frozen:
+
+- the RTL, every file under ``rtl/``, as it stands in the commit "Read data zero outside reads, CTRL
+  reload before dispatch, known last flags";
+- the bus order of both levels, the pin lists of section 12.4 in the lane-major order of Interface,
+  section 10;
+- the outline of both levels, the die sizes of sections 12.1 and 12.3: the slice 54.054 x 246.24 um
+  (13,310.3 um2), the top 539.730 x 273.51 um (147,621.6 um2).
+
+The check ``make check-freeze``, part of CI, compares the RTL and the pin lists with a manifest of
+their SHA-256 sums, and each level's sign-off configuration bounds its die width, height and area as
+goals. A later change to any of them needs a reason from a report, a review finding or a failing
+test, given in its commit message and in a record under ``runs/``, and renews the manifest in the
+same commit. Rev B (section 16) leaves the frozen RTL as it is: it is a patch applied to a copy.

@@ -221,3 +221,19 @@ sources.VSS = [
   ["M9", 450.496, 217.0], ["M9", 450.496, 221.0], ["M9", 450.496, 225.0], ["M9", 450.496, 229.0], ["M9", 450.496, 233.0],
   ["M9", 500.496, 217.0], ["M9", 500.496, 221.0], ["M9", 500.496, 225.0], ["M9", 500.496, 229.0], ["M9", 500.496, 233.0],
 ]
+
+# Outline frozen at RTL freeze
+[[goal]]
+figure = "die_width_um"
+min    = 539.729
+max    = 539.731
+
+[[goal]]
+figure = "die_height_um"
+min    = 273.509
+max    = 273.511
+
+[[goal]]
+figure = "die_area_um2"
+min    = 147621.1
+max    = 147622.1

@@ -67,3 +67,19 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the plain ones after the floorplan and the four chains are stitched by location after global placement; the RTL ties scan_out low"
+
+# Outline frozen at RTL freeze
+[[goal]]
+figure = "die_width_um"
+min    = 54.053
+max    = 54.055
+
+[[goal]]
+figure = "die_height_um"
+min    = 246.239
+max    = 246.241
+
+[[goal]]
+figure = "die_area_um2"
+min    = 13309.8
+max    = 13310.8
