@@ -912,7 +912,21 @@ total                                                    3.0%
 =====  ================================================  =================
 
 The top takes the larger share because its current comes through the thin M9 from bumps 50 um apart,
-while a slice carries it only from its M6 straps down to the rails nearby. The analysis takes 3.0 mW
+while a slice carries it only from its M6 straps down to the rails nearby. The top's straps are given
+below. The slices draw about nine tenths of the die's current, all of it through their M6 supply
+pins, so the straps over the slices are the densest.
+
+=====  ==============  ========================  ===============================================
+Layer  Width           Pitch per rail            Extent
+=====  ==============  ========================  ===============================================
+M5     0.12 um         5.4 um                    strip
+M6     0.288 um        5.4 um                    strip
+M7     0.544 um        10.8 um in the strip,     whole die, joined to each slice's M6 pins
+                       5.4 um over the slices
+M8     2.0 um          12.5 um                   whole die
+M9     2.0 um          50 um                     whole die, the supply pins under the bumps
+=====  ==============  ========================  ===============================================
+ The analysis takes 3.0 mW
 for each 256x64 macro and 0.4 mW for each 64x21 macro, which is 12.4 mW per slice and 99.2 mW for
 the die, and the standard-cell power from the activity of the workload run. The macro figures rest
 on typical models and are estimates.

@@ -19,10 +19,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ------------------------------------------------------------------
 
-# M1 and M2 rails and M5 and M6 straps feed the strip's cells. M7 straps
-# run over the whole die and meet each slice's M6 supply pins. The M8 and
-# M9 mesh repeats every 50 um per rail under the bumps, and its M9 straps
-# are the die's supply pins.
+# M1 and M2 rails and M5 and M6 straps feed the strip's cells, and M7
+# straps run up to the slices. The M8 straps cross the whole die, and the
+# M9 straps under the bumps are the die's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -43,8 +42,14 @@ foreach connection $strap_connections {
 # Slices
 # ------------------------------------------------------------------
 
+# Over each slice its own M7 straps, twice as dense as the strip's, take
+# the place of the core grid's and meet the slice's M6 supply pins.
+lassign $slice_strap layer width spacing pitch offset
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $blocks -halo [list 0 0 0 0]
+add_pdn_stripe -grid slices -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset \
+  -starts_with POWER
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M7 M8}
 
 pdngen
 

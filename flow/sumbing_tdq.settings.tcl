@@ -52,14 +52,17 @@ set pin_file           flow/sumbing_tdq.pins
 # Power grid
 # ------------------------------------------------------------------
 
-# The M8 straps repeat every 25 um per rail, so that both rails cross the
-# strip. With them 50 um apart, VSS had none there and dropped 9.9 %.
+# The slices draw nine tenths of the die's current through their M6 pins.
+# M8 straps 2 um wide every 12.5 um per rail, with M7 straps every 5.4 um
+# per rail over the slices, keep the drop between the bumps and the slices'
+# pins near half of the top's share.
 set rail_width         0.018
 set strap_layers       {M5 M6 M7 M8 M9}
-set strap_width        {0.12 0.288 0.544 1.6 1.6}
-set strap_spacing      {0.072 0.096 4.856 10.9 23.4}
-set strap_pitch        {5.4 5.4 10.8 25.0 50.0}
-set strap_offset       {0.3 0.513 2.428 5.4 24.2}
+set strap_width        {0.12 0.288 0.544 2.0 2.0}
+set strap_spacing      {0.072 0.096 4.856 4.25 23.0}
+set strap_pitch        {5.4 5.4 10.8 12.5 50.0}
+set strap_offset       {0.3 0.513 2.428 5.2 24.0}
+set slice_strap        {M7 0.544 2.156 5.4 2.428}
 
 # Vias between strap layers, with the cut pitches that keep the decks'
 # via spacing above M6

@@ -38,6 +38,9 @@ top_route_1 run 4         sumbing_tdq  final               +45.9     0         +
 top_route_1 run 5         sumbing_tdq  final               +42.6     0         +8.1       0         0        539.73 x 273.51 um, 77 %
 top_signoff run 5         sumbing_tdq  sign-off            +44.9     0         +7.7       0         0        539.73 x 273.51 um, 77 %
 top_rst_n_bound           sumbing_tdq  sign-off, slack     +44.9     0         +7.7       0         not run  539.73 x 273.51 um, 77 %
+top_ir_1 before           sumbing_tdq  sign-off            +5.7      0         +6.9       0         0        539.73 x 273.51 um, 77 %
+top_ir_1 after            sumbing_tdq  sign-off            +45.3     0         +7.7       0         0        539.73 x 273.51 um, 77 %
+flat_timing_1             both         sign-off, flat      +10.5     0         +7.7       not run   not run  as top_ir_1 after
 ========================  ===========  ==================  ========  ========  =========  ========  =======  ==========================
 
 Synthesis slacks come from the synthesis tool's report with ideal wires and no
@@ -57,3 +60,8 @@ records are ``slice_route_1.rst`` to ``slice_route_3.rst`` and
 The top's routed rows give the clock groups alone. In every run the bound
 from ``rst_n`` to its synchronizer missed by a further 82 to 100 ps, which
 the constraints cause (``top_route_1.rst``, section 4).
+
+The top's whole run after the slice had passed counted the slices' current
+for the first time and failed its IR drop share, which a denser M8 and M7 grid
+fixed (``top_ir_1.rst``). Flat timing of both routed levels together is in
+``flat_timing_1.rst``.

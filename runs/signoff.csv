@@ -1,16 +1,16 @@
 name,figure,value
 sumbing_tdq,bench_dispatch_cycles_per_block,2
 sumbing_tdq,bench_store_latency_cycles,13
-sumbing_tdq,cell_area_um2,6126.46
+sumbing_tdq,cell_area_um2,5830.24
 sumbing_tdq,core_area_um2,12327.3
 sumbing_tdq,die_area_um2,147622
 sumbing_tdq,excepted_endpoints,744
 sumbing_tdq,exceptions,14
-sumbing_tdq,hold_slack_ns,0.007696
+sumbing_tdq,hold_slack_ns,0.007718
 sumbing_tdq,max_delays_ns,1
 sumbing_tdq,period_ns,1
-sumbing_tdq,power_mw,14.0519
-sumbing_tdq,setup_slack_ns,-0.093824
+sumbing_tdq,power_mw,315.451
+sumbing_tdq,setup_slack_ns,0.045342
 sumbing_tdq,synth_cells,25160
 sumbing_tdq,timed_endpoints,46298
 sumbing_tdq,wire_length_um,349902

@@ -13,16 +13,22 @@ weights them, accumulates them in FP32 and emits BF16. Eight identical slices
 
 ![The routed top with its eight slices](doc/sumbing_tdq.png)
 
-**Status: not signed off as a whole.** The slice (`tdq_slice`) is signed off:
-its whole run gave SIGNOFF PASS on the sources of commit 64dec30
-(runs/slice_signoff_2). The top is routed to GDS around the eight routed
-slices. Its whole run failed slack on the asynchronous reset's bound alone, a
-constraint fault that is fixed and passes in a run of the timing checks, and
-its `levels` check has not yet seen the slice's passing run, because the top's
-whole run has not been repeated. The late ECO (rev B) exists as an RTL and
-testbench patch with its own bench run; the routed ECO and its sign-off are
-not done, and RTL freeze is not declared yet. Every open item, with its figure
-and cause, is in `signoff/pending`.
+**Status: both levels signed off; rev B not yet.** The slice (`tdq_slice`)
+gave SIGNOFF PASS in its whole run on the sources of commit 64dec30
+(runs/slice_signoff_2), and its RTL and layout scripts have not changed since.
+The top (`sumbing_tdq`) passed every check of its whole run on the sources of
+the commit that added runs/top_ir_1, with its figures then recorded
+(runs/top_ir_1). The project's own checks pass (`make own-checks`), including
+flat timing of both routed levels together (runs/flat_timing_1). The SDC sets
+no slew limit on clock paths, so no own clock-slew check applies; the sign-off
+command's own clock slew check passes at both levels.
+
+RTL freeze is declared (specification, section 17). The RTL, the bus order of
+both levels and the outline are frozen: `make check-freeze` in CI compares the
+RTL and pin lists with their manifest, and each level's sign-off bounds its die
+as goals. Rev B, the late ECO in the slice's bank arbiter, exists as an RTL and
+testbench patch with its own bench run; its routed form and its sign-off are
+not done. `signoff/pending` lists no open item.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the notes for chip integration in
@@ -32,40 +38,42 @@ decided something has a record in [runs/](runs/runs.rst).
 
 ## Targets and results
 
-The layout figures below were measured on the sources of commit 73b1a6f, and
-the top's slack again after the reset constraint of commit 64dec30; the
-testbench figures come from the bench of commit 64dec30. The last column names
-the run record. The SRAMs have typical Liberty only, so every
-timing figure that rests on them is an estimate.
+The slice's figures come from its whole sign-off run on the sources of commit
+64dec30, the top's from its whole run after the grid change of runs/top_ir_1,
+and the testbench figures from the bench of commit 64dec30. The last column
+names the run record. The SRAMs have typical Liberty only, so every timing
+figure that rests on them is an estimate.
 
 | Target | Limit | Slice | Top | Source |
 |---|---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | >= 0 | +12.2 ps | +44.9 ps | runs/slice_signoff_1, runs/top_route_1 and runs/top_rst_n_bound |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | >= 0 | +12.2 ps | +45.3 ps | runs/slice_signoff_2, runs/top_ir_1 |
 | Hold at FF, 8 ps | >= 0 | +8.5 ps | +7.7 ps | same |
-| Fabric clock 400 MHz, 75 ps | >= 0 | no hclk | within the top's figures | runs/top_route_1 |
+| Flat timing, both levels | >= 0 | setup +10.5 ps, hold +7.7 ps | | runs/flat_timing_1 |
+| Fabric clock 400 MHz, 75 ps | >= 0 | no hclk | within the top's figures | runs/top_ir_1 |
 | Modes | func, shift | both timed | both timed | constraints/ |
 | Dispatch, two-rank tokens | <= 2.0 cycles a block | | 2.000 | bench run workload |
 | Store latency without contention | <= 14 cycles | | 13 | bench run latency |
-| SLVT share | <= 28% | 15.0% | 0.7% (placed) | runs/slice_signoff_1, runs/own_checks_1 |
+| SLVT share | <= 28% | 15.0% | 1.9% (12.6% over all levels) | own checks on the routed levels |
 | Starting utilization of the slice | 52% | 51.98% | | runs/own_checks_1 |
-| Outline | about 2:1 | 54.05 x 246.24 um | 539.73 x 273.51 um (1.97:1) | runs/top_route_1 |
+| Outline, frozen | about 2:1 | 54.054 x 246.24 um | 539.73 x 273.51 um (1.97:1) | specification, section 12 |
+| die_area_um2 | | 13,310.3 | 147,621.6 | sign-off goals |
 | Channels between slices | <= 12 um | | 11.90 um | runs/top_route_1 |
 | Signal layers | slice M1-M6, top M1-M7 | M2-M6 | M1-M7 | runs/slice_signoff_1 |
-| Static IR drop | 0.8% slice, 2.2% top | 0.49% | 1.05% VDD, 0.91% VSS | runs/slice_route_3, runs/top_route_1 |
-| DRC, router markers, LVS | 0, 0, clean | 0, 0, clean | 0, 0, clean | runs/slice_signoff_1, runs/top_route_1 |
-| Placed cells, all levels | about 250,000 | 22,904 each | 43,659 | 226,891 in all (-9%) |
+| Static IR drop | 0.8% slice, 2.2% top, 3% both | 0.42% VDD, 0.49% VSS | 1.17% VDD, 1.16% VSS | runs/slice_signoff_2, runs/top_ir_1; both 1.59% and 1.65% |
+| DRC, router markers, LVS | 0, 0, clean | 0, 0, clean | 0, 0, clean | runs/slice_signoff_1, runs/top_ir_1 |
+| Placed cells, all levels | about 250,000 | 22,904 each | 40,160 | 223,392 in all (-10.6%), own checks |
 | Mutants caught | 85% / 70% | 86.7% (slice draw) | 27 of 30, 19 of 20 | runs/slice_signoff_2, CI |
 | Line and branch coverage | 90% | 97.2%, 95.1% | 98.8%, 97.8% | same runs |
 | ECO size in the slice | < 1% of cells | 2 gates more in the arbiter, 1 flop | | runs/eco_rev_b_rtl (synthesis only) |
 
-The top's cell count includes about 15,600 hold buffers on its input ports
-(runs/top_route_1), and `COMBINE_ADDERS` is 8 (runs/first_synthesis).
+The top's cell count includes 12,070 hold buffers, most of them on its input
+ports (runs/top_route_1), and `COMBINE_ADDERS` is 8 (runs/first_synthesis).
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, source and testbench checks on both levels with coverage and
-mutants on the top, the slice's synthesis and layout through placement, the
+The test command is `make ci`, which `.ci/run` calls. It runs the freeze
+check, the sign-off command's lock, source and testbench checks on both levels
+with coverage and mutants on the top, the slice's synthesis and layout through placement, the
 equivalence proof of the placed slice against the RTL, the early sign-off of
 both levels and the floorplan check. `make signoff` rebuilds every level from
 the RTL to GDS, runs the whole sign-off of each, the rev-B bench and the
