@@ -103,7 +103,7 @@ $(eval $(call layout_stage,tdq_slice,5_detail_place,flow/detail_place.tcl,$(SLIC
 $(SLICE)/5_detail_place.def $(SLICE)/5_detail_place.v: $(SLICE)/5_detail_place.odb ;
 
 $(SLICE)/5_detail_place.png: $(SLICE)/5_detail_place.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=0.08 \
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=0.25 \
 	  openroad -exit -no_init -no_splash -log $(SLICE)/picture.log flow/picture.tcl > /dev/null 2>&1
 
 $(eval $(call layout_stage,tdq_slice,6_clock_tree,flow/clock_tree.tcl,$(SLICE)/5_detail_place.odb))
@@ -127,8 +127,9 @@ $(SLICE)/10_final.gds: $(SLICE)/10_final.def flow/merge_gds.py
 	  -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" -rd allow_empty='fakeram.*' > $(SLICE)/10_final.gds.log 2>&1 \
 	  || { tail -20 $(SLICE)/10_final.gds.log; exit 1; }
 
+# about 1,000 pixels along the slice
 $(SLICE)/10_final.png: $(SLICE)/10_final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=0.08 \
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=0.25 \
 	  openroad -exit -no_init -no_splash -log $(SLICE)/10_final.picture.log flow/picture.tcl > /dev/null 2>&1
 
 # The slice's abstract and timing models, one corner a session, which the

@@ -839,6 +839,12 @@ Combine's 64 input and 128 output bits cross the store band on M5 and M6 over th
 The south band holds most of the slice's flops, some 1,400 in the credit FIFOs alone, which makes it
 the fullest band. The floorplan check reads the fill of each band from the placed slice.
 
+The routed slice is shown below, south at the bottom. The four banks stand in the middle of the
+store band with the channel between their pin edges, and the scale macro above bank 1.
+
+.. image:: tdq_slice.png
+   :width: 120px
+
 12.3 Top and die
 ----------------
 

@@ -41,6 +41,8 @@ top_rst_n_bound           sumbing_tdq  sign-off, slack     +44.9     0         +
 top_ir_1 before           sumbing_tdq  sign-off            +5.7      0         +6.9       0         0        539.73 x 273.51 um, 77 %
 top_ir_1 after            sumbing_tdq  sign-off            +45.3     0         +7.7       0         0        539.73 x 273.51 um, 77 %
 flat_timing_1             both         sign-off, flat      +10.5     0         +7.7       not run   not run  as top_ir_1 after
+signoff_clean_1           tdq_slice    sign-off, PASS      +12.2     0         +8.5       0         0        54.05 x 246.24 um, 54.8 %
+signoff_clean_1           sumbing_tdq  sign-off, PASS      +45.3     0         +7.7       0         0        539.73 x 273.51 um, 77 %
 ========================  ===========  ==================  ========  ========  =========  ========  =======  ==========================
 
 Synthesis slacks come from the synthesis tool's report with ideal wires and no
@@ -64,4 +66,5 @@ the constraints cause (``top_route_1.rst``, section 4).
 The top's whole run after the slice had passed counted the slices' current
 for the first time and failed its IR drop share, which a denser M8 and M7 grid
 fixed (``top_ir_1.rst``). Flat timing of both routed levels together is in
-``flat_timing_1.rst``.
+``flat_timing_1.rst``. ``make signoff`` on a
+clean checkout is recorded in ``signoff_clean_1.rst``.

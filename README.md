@@ -13,15 +13,14 @@ weights them, accumulates them in FP32 and emits BF16. Eight identical slices
 
 ![The routed top with its eight slices](doc/sumbing_tdq.png)
 
-**Status: both levels signed off; rev B not yet.** The slice (`tdq_slice`)
-gave SIGNOFF PASS in its whole run on the sources of commit 64dec30
-(runs/slice_signoff_2), and its RTL and layout scripts have not changed since.
-The top (`sumbing_tdq`) passed every check of its whole run on the sources of
-the commit that added runs/top_ir_1, with its figures then recorded
-(runs/top_ir_1). The project's own checks pass (`make own-checks`), including
-flat timing of both routed levels together (runs/flat_timing_1). The SDC sets
-no slew limit on clock paths, so no own clock-slew check applies; the sign-off
-command's own clock slew check passes at both levels.
+**Status: signed off at both levels (rev A); rev B not yet.** `make signoff`
+on a clean checkout of commit 0a88743 rebuilt both levels from the RTL to GDS
+and gave SIGNOFF PASS for the slice (`tdq_slice`) and for the top
+(`sumbing_tdq`) in whole runs; the rev-B testbench runs and all eight own
+checks passed too (runs/signoff_clean_1). The own checks include flat timing
+of both routed levels together (runs/flat_timing_1) and the IR-drop split. The
+SDC sets no slew limit on clock paths, so no own clock-slew check applies; the
+sign-off command's clock slew check passes at both levels.
 
 RTL freeze is declared (specification, section 17). The RTL, the bus order of
 both levels and the outline are frozen: `make check-freeze` in CI compares the
@@ -38,11 +37,11 @@ decided something has a record in [runs/](runs/runs.rst).
 
 ## Targets and results
 
-The slice's figures come from its whole sign-off run on the sources of commit
-64dec30, the top's from its whole run after the grid change of runs/top_ir_1,
-and the testbench figures from the bench of commit 64dec30. The last column
-names the run record. The SRAMs have typical Liberty only, so every timing
-figure that rests on them is an estimate.
+The figures below come from the sign-off runs of commit 0a88743
+(runs/signoff_clean_1), which equal those of the named records, and the
+testbench figures from the bench of the same commit. The last column names the
+run record. The SRAMs have typical Liberty only, so every timing figure that
+rests on them is an estimate.
 
 | Target | Limit | Slice | Top | Source |
 |---|---|---|---|---|
@@ -68,6 +67,24 @@ figure that rests on them is an estimate.
 
 The top's cell count includes 12,070 hold buffers, most of them on its input
 ports (runs/top_route_1), and `COMBINE_ADDERS` is 8 (runs/first_synthesis).
+
+## Open items and known limits
+
+- Rev B is not laid out or signed off. Its RTL change measures 2 gates and 1
+  flop on the rev-A netlist, below the 40 to 80 gates and two flops that were
+  expected, because synthesis drops the unread store-high register in rev A.
+- The SRAM models are typical only, so timing, power and IR drop through them
+  are estimates.
+- The sign-off DRC runs on a sample of windows (36 of 150 in the slice, 303 of
+  1,512 in the top), and LVS traces metal to the cells' pins only.
+- About 12,000 of the top's 40,160 cells are hold buffers, most of them on its
+  input ports, which the 5% derates against the ports' mean-arrival budgets
+  call for.
+- Blocks with a single contribution run through combine at about half rate,
+  because a slice's output buffer holds 4 beats.
+- The placer packs the slice's combine cells below about 205 um, so the north
+  40 um of each slice holds no logic.
+- The Murphi models of the store were written alongside its RTL, not before.
 
 ## Building and testing
 
