@@ -116,5 +116,7 @@ pins its thread counts.
 The run signs off rev A only. The routed rev-B ECO and its sign-off are not
 part of it. DRC ran on the windows that the sign-off command draws (36 of 150
 in the slice, 303 of 1,512 in the top), and its markers in the rules that
-stock blocks break too were not judged. LVS traced metal and vias to the
+stock blocks break too were not judged. Further draws of DRC alone, with seeds
+2 to 5 on the slice and seed 2 on the top, passed as well; a draw with seed 3
+on the top was stopped before it ended, to free the machine. LVS traced metal and vias to the
 cells' pins, since the kit has no LVS deck.
