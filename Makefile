@@ -244,10 +244,12 @@ signoff-slice: $(SLICE)/10_final.def $(SLICE)/10_final.gds
 signoff-top: $(TOP)/10_final.def $(TOP)/10_final.gds
 	signoff run signoff/sumbing_tdq.toml
 
-# Every level from the RTL to GDS, the rev-B patch, the whole sign-off
-# of each level and the own checks; each step runs even after another
-# has failed.
-SIGNOFF_STEPS := route-slice signoff-slice route-top signoff-top eco-revb-bench own-checks
+# Every level from the RTL to GDS, the rev-B patch of the routed slice
+# and top, the whole sign-off of each level in both revisions and the own
+# checks; each step runs even after another has failed. The rev-B top
+# follows the rev-B slice, whose run its levels check reads.
+SIGNOFF_STEPS := route-slice signoff-slice route-top signoff-top eco-revb-bench signoff-revb-slice \
+                 signoff-revb-top own-checks
 
 signoff:
 	@failed=""; \

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # eco.mk
-# Rev-B sources and testbench from the frozen design
+# Rev-B sources, testbench, routed patch and sign-off
 # ------------------------------------------------------------------
 
 ECO_BUILD   := build/eco
@@ -86,3 +86,123 @@ eco-revb-bench-rev-a: $(REVB)/bench_rev_a/verilator/tdq_tb
 	$(call eco_bench_runs,$(REVB)/bench_rev_a,$(REVB_RUNS),revb)
 
 include tools/eco.mk
+
+# ------------------------------------------------------------------
+# Rev-B descriptions for sign-off
+# ------------------------------------------------------------------
+
+# Sign-off reads a description's files from the project's root, so the
+# patched copy's descriptions are written again with their files under
+# that copy. Specification and model stay those of the project.
+REVB_DESIGNS := $(REVB)/designs
+
+$(REVB_DESIGNS)/%.json: $(REVB_SRC)/applied eco/eco.mk
+	@mkdir -p $(@D)
+	@python3 -c 'import json, sys; \
+	  source, root = sys.argv[1], sys.argv[2]; d = json.load(open(source)); \
+	  move = lambda files: [root + "/" + f for f in files]; \
+	  d["files"], d["inc"] = move(d["files"]), move(d["inc"]); \
+	  d["bench"]["files"], d["bench"]["inc"] = move(d["bench"]["files"]), move(d["bench"]["inc"]); \
+	  d["bench"]["data"] = move(d["bench"].get("data") or []); \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(REVB_SRC)/designs/$*.json $(REVB_SRC) $@
+
+# ------------------------------------------------------------------
+# Routed rev-B slice
+# ------------------------------------------------------------------
+
+REVB_SLICE := $(FLOW)/tdq_slice_revb
+REVB_TOP   := $(FLOW)/sumbing_tdq_revb
+
+# The functional patch of the routed rev-A netlist, from the rev-B
+# synthesis. Its signatures take 16,384 random words, since 2,048 let a
+# rare case through that a second simulation then caught.
+$(REVB_SLICE)/patch.key: $(SLICE)/10_final.v $(SLICE)/10_final.def $(ECO_SYNTH_REV_B)/tdq_slice.v FORCE
+	$(call content_key,eco/eco_patch.py eco/netlist_diff.py $(SLICE)/10_final.v $(SLICE)/10_final.def $(ECO_SYNTH_REV_B)/tdq_slice.v)
+
+$(REVB_SLICE)/patch.tcl: $(REVB_SLICE)/patch.key
+	@echo "eco patch tdq_slice rev B"
+	@python3 eco/eco_patch.py --width 16384 --liberty $(KIT_LIBS) \
+	  --routed $(SLICE)/10_final.v --def $(SLICE)/10_final.def --synth $(ECO_SYNTH_REV_B)/tdq_slice.v \
+	  --tcl $@.new --report $(REVB_SLICE)/patch.json > $(REVB_SLICE)/patch.log 2>&1 \
+	  || { tail -5 $(REVB_SLICE)/patch.log; exit 1; }
+	@tail -1 $(REVB_SLICE)/patch.log
+	@mv $@.new $@
+
+$(REVB_SLICE)/10_final.key: $(REVB_SLICE)/patch.tcl $(SLICE)/10_final.odb FORCE
+	$(call content_key,flow/eco_slice.tcl $(REVB_SLICE)/patch.tcl $(SLICE)/10_final.odb $(SLICE)/10_final.spef flow/libraries.tcl flow/corners.tcl flow/tdq_slice.settings.tcl constraints/tdq_slice.func.sdc)
+
+$(REVB_SLICE)/10_final.odb: $(REVB_SLICE)/10_final.key
+	@echo "layout tdq_slice rev B"
+	@start=$$(date +%s); ECO_START=$(SLICE)/10_final.odb ECO_PATCH=$(REVB_SLICE)/patch.tcl \
+	  $(call run_layout,tdq_slice,$(REVB_SLICE),flow/eco_slice.tcl,$(REVB_SLICE)/10_final.log) \
+	  && echo "  $$(( $$(date +%s) - start )) s"
+	@grep -h '^eco' $(REVB_SLICE)/10_final.log | sed 's/^/  /'
+
+$(REVB_SLICE)/10_final.def $(REVB_SLICE)/10_final.v $(REVB_SLICE)/10_final.spef: $(REVB_SLICE)/10_final.odb ;
+
+$(REVB_SLICE)/10_final.gds: $(REVB_SLICE)/10_final.def flow/merge_gds.py
+	@echo "layout tdq_slice rev B GDS"
+	@klayout -zz -r flow/merge_gds.py -rd design=$< -rd gds=$@ -rd tech=$(KIT)/KLayout/asap7.lyt \
+	  -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" -rd allow_empty='fakeram.*' > $(REVB_SLICE)/10_final.gds.log 2>&1 \
+	  || { tail -20 $(REVB_SLICE)/10_final.gds.log; exit 1; }
+
+$(REVB_SLICE)/11_abstract.key: $(REVB_SLICE)/10_final.odb FORCE
+	$(call content_key,flow/abstract_slice.tcl $(REVB_SLICE)/10_final.odb $(REVB_SLICE)/10_final.spef flow/libraries.tcl flow/tdq_slice.settings.tcl constraints/tdq_slice.func.sdc)
+
+$(REVB_SLICE)/tdq_slice.lef: $(REVB_SLICE)/11_abstract.key
+	@echo "layout tdq_slice rev B 11_abstract"
+	@for corner in slow typical fast; do \
+	  CORNER=$$corner $(call run_layout,tdq_slice,$(REVB_SLICE),flow/abstract_slice.tcl,$(REVB_SLICE)/11_abstract.$$corner.log) || exit 1; \
+	done
+
+REVB_SLICE_VIEWS := $(REVB_SLICE)/tdq_slice.lef $(foreach corner,slow typical fast,$(REVB_SLICE)/tdq_slice.$(corner).lib)
+$(filter %.lib,$(REVB_SLICE_VIEWS)): $(REVB_SLICE)/tdq_slice.lef ;
+
+# The routed netlist against the patched RTL
+$(REVB_SLICE)/equiv.key: $(REVB_SLICE)/10_final.v $(REVB_SRC)/applied FORCE
+	$(call content_key,$(REVB_SLICE)/10_final.v $(call eco_files,$(REVB_SRC),tdq_slice,files) tools/tools.mk tools/remove_port.py)
+
+$(REVB_SLICE)/equiv/report.json: $(REVB_SLICE)/equiv.key
+	@echo "equivalence tdq_slice rev B, routed netlist against the patched RTL"
+	@$(call run_equiv,tdq_slice,$(REVB_SLICE)/10_final.v,$(call eco_files,$(REVB_SRC),tdq_slice,files),$(REVB_SLICE)/equiv,$(ECO_SYNTH_REV_B)/stages)
+
+# ------------------------------------------------------------------
+# Rev-B top
+# ------------------------------------------------------------------
+
+# The top keeps its netlist and layout, and is timed again with the
+# patched slice's views.
+$(REVB_TOP)/10_final.key: $(TOP)/10_final.odb $(REVB_SLICE_VIEWS) FORCE
+	$(call content_key,flow/eco_top.tcl $(TOP)/10_final.odb $(TOP)/10_final.spef $(REVB_SLICE_VIEWS) flow/libraries.tcl flow/corners.tcl flow/sumbing_tdq.settings.tcl constraints/sumbing_tdq.func.sdc)
+
+$(REVB_TOP)/10_final.odb: $(REVB_TOP)/10_final.key
+	@echo "layout sumbing_tdq rev B"
+	@ECO_START=$(TOP)/10_final.odb BLOCK_DIR=$(REVB_SLICE) \
+	  $(call run_layout,sumbing_tdq,$(REVB_TOP),flow/eco_top.tcl,$(REVB_TOP)/10_final.log)
+	@grep -h '^eco' $(REVB_TOP)/10_final.log | sed 's/^/  /'
+
+$(REVB_TOP)/10_final.def $(REVB_TOP)/10_final.v $(REVB_TOP)/10_final.spef: $(REVB_TOP)/10_final.odb ;
+
+$(REVB_TOP)/10_final.gds: $(REVB_TOP)/10_final.def $(REVB_SLICE)/10_final.gds $(REVB_SLICE)/tdq_slice.lef flow/merge_gds.py
+	@echo "layout sumbing_tdq rev B GDS"
+	@klayout -zz -r flow/merge_gds.py -rd design=$< -rd gds=$@ -rd tech=$(KIT)/KLayout/asap7.lyt \
+	  -rd lefs="$(KIT_LEFS) $(abspath $(REVB_SLICE)/tdq_slice.lef)" -rd cells="$(KIT_GDS) $(REVB_SLICE)/10_final.gds" \
+	  -rd allow_empty='fakeram.*' > $(REVB_TOP)/10_final.gds.log 2>&1 \
+	  || { tail -20 $(REVB_TOP)/10_final.gds.log; exit 1; }
+
+# ------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------
+
+.PHONY: eco-revb-slice eco-revb-top signoff-revb-slice signoff-revb-top
+
+eco-revb-slice: $(REVB_SLICE)/10_final.gds $(REVB_SLICE_VIEWS) $(REVB_SLICE)/equiv/report.json
+
+eco-revb-top: $(REVB_TOP)/10_final.gds
+
+signoff-revb-slice: eco-revb-slice $(REVB_DESIGNS)/tdq_slice.json
+	signoff run signoff/tdq_slice_revb.toml --out build/signoff/tdq_slice_revb
+
+# after the slice's own run, which the top's levels check reads
+signoff-revb-top: eco-revb-top $(REVB_DESIGNS)/sumbing_tdq.json
+	signoff run signoff/sumbing_tdq_revb.toml --out build/signoff/sumbing_tdq_revb

@@ -43,6 +43,8 @@ top_ir_1 after            sumbing_tdq  sign-off            +45.3     0         +
 flat_timing_1             both         sign-off, flat      +10.5     0         +7.7       not run   not run  as top_ir_1 after
 signoff_clean_1           tdq_slice    sign-off, PASS      +12.2     0         +8.5       0         0        54.05 x 246.24 um, 54.8 %
 signoff_clean_1           sumbing_tdq  sign-off, PASS      +45.3     0         +7.7       0         0        539.73 x 273.51 um, 77 %
+eco_rev_b_routed          tdq_slice    rev B, PASS         +12.2     0         +7.9       0         0        54.05 x 246.24 um, 54.8 %
+eco_rev_b_routed          sumbing_tdq  rev B, PASS         +26.5     0         +7.7       0         0        539.73 x 273.51 um, 77 %
 ========================  ===========  ==================  ========  ========  =========  ========  =======  ==========================
 
 Synthesis slacks come from the synthesis tool's report with ideal wires and no
@@ -67,4 +69,5 @@ The top's whole run after the slice had passed counted the slices' current
 for the first time and failed its IR drop share, which a denser M8 and M7 grid
 fixed (``top_ir_1.rst``). Flat timing of both routed levels together is in
 ``flat_timing_1.rst``. ``make signoff`` on a
-clean checkout is recorded in ``signoff_clean_1.rst``.
+clean checkout is recorded in ``signoff_clean_1.rst``. The rev-B ECO on the
+routed slice and top is recorded in ``eco_rev_b_routed.rst``.
