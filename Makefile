@@ -249,7 +249,7 @@ signoff-top: $(TOP)/10_final.def $(TOP)/10_final.gds
 # checks; each step runs even after another has failed. The rev-B top
 # follows the rev-B slice, whose run its levels check reads.
 SIGNOFF_STEPS := route-slice signoff-slice route-top signoff-top eco-revb-bench signoff-revb-slice \
-                 signoff-revb-top own-checks
+                 signoff-revb-top own-checks own-checks-revb
 
 signoff:
 	@failed=""; \

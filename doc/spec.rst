@@ -1132,10 +1132,14 @@ Sign-off              a separate configuration with the same limits, a [frozen]
 Bench                 ``+test=revb`` and the ten runs of section 15.3 on rev B
 ====================  ============================================================
 
-The store_high register, the queue level and the hold path already exist in rev A, so the change
-is expected to need no new flop. It adds the full-queue comparison on the live level and the new
-write priority, and it changes the bank enables and addresses through the grants. Any flop that it
-does add joins an existing clock leaf and scan chain.
+The queue level and the hold path already exist in rev A. The store_high register is written in
+rev A's RTL too, but nothing reads it there, so synthesis removes it and the patch adds it back as
+one scan flop, on a clock leaf of the bank arbiter and in the nearest scan chain. The patch adds the
+new write priority and changes the bank enables and addresses, the command queues' pops and the
+write queue's pop and level through the grants. It is computed from the routed rev A netlist and
+the rev B synthesis by ``eco/eco_patch.py``, which reuses rev A's logic wherever a net already has
+the needed function, and is applied to the routed slice by ``flow/eco_slice.tcl``. The top takes
+the new slice views and is repaired only on paths that fail with them (``flow/eco_top.tcl``).
 
 The change has two consequences that rev A does not have, both derived in section 6.3. Dispatch is
 held for about a dozen cycles after each write that loses its bank while the store is high, and a

@@ -206,3 +206,18 @@ signoff-revb-slice: eco-revb-slice $(REVB_DESIGNS)/tdq_slice.json
 # after the slice's own run, which the top's levels check reads
 signoff-revb-top: eco-revb-top $(REVB_DESIGNS)/sumbing_tdq.json
 	signoff run signoff/sumbing_tdq_revb.toml --out build/signoff/sumbing_tdq_revb
+
+# ------------------------------------------------------------------
+# Own checks of rev B
+# ------------------------------------------------------------------
+
+# Scan shift of both routed levels, the IR split and flat timing, on the
+# rev-B layouts and their sign-off runs. The control outputs' run reads
+# the top's RTL, which rev B leaves as it is.
+own-checks-revb:
+	@$(MAKE) --no-print-directory -k check-scan-slice check-scan-top check-ir check-flat-timing \
+	  CHECKS=build/checks/rev_b \
+	  SCAN_SLICE_NETLIST=$(REVB_SLICE)/10_final.v SCAN_TOP_NETLIST=$(REVB_TOP)/10_final.v \
+	  SLICE_SIGNOFF=build/signoff/tdq_slice_revb TOP_SIGNOFF=build/signoff/sumbing_tdq_revb
+
+.PHONY: own-checks-revb

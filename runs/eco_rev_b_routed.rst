@@ -168,9 +168,11 @@ Power                  37.71 mW        37.72 mW        315.45 mW       315.58 mW
 The record's rows of both rev-B levels hold the figures of the 98-gate runs,
 which the 68-gate runs meet within the record's 2%. The [frozen] table of
 the slice names the 46 removed gates and the one moved gate one by one, so a
-rebuilt rev A with other gate names needs the list again. The project's own
-checks other than the slice's scan shift (flat timing, IR share, control
-outputs, the top's scan shift) have not been run on rev B. The merged GDS
+rebuilt rev A with other gate names needs the list again. The own checks that
+read the layout were run on rev B afterwards (``make own-checks-revb``) and
+passed: scan shift of both levels, the IR split (1.59% and 1.65% of 3%) and
+flat timing (setup +10.5 ps, hold +7.7 ps). The control outputs' run reads
+the top's RTL, which rev B does not change, and was not repeated. The merged GDS
 carries its date, so a rebuilt GDS needs a new slice run before the top's
 levels check accepts it, and ``make signoff`` runs the rev-B slice before the
 rev-B top for that reason.
