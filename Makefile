@@ -18,6 +18,7 @@ BUILD := build
 FLOW  := $(BUILD)/flow
 SLICE := $(FLOW)/tdq_slice
 TOP   := $(FLOW)/sumbing_tdq
+HANDOFF := $(BUILD)/handoff
 
 include tools/tools.mk
 include $(wildcard tools/sim_*.mk)
@@ -194,6 +195,45 @@ $(SLICE)/equiv/report.json: $(SLICE)/equiv.key
 	@echo "equivalence tdq_slice, placed netlist against RTL"
 	@$(call run_equiv,tdq_slice,$(SLICE)/5_detail_place.v,$(SLICE_RTL),$(SLICE)/equiv,$(SLICE)/synth/stages)
 
+# The top's abstract and timing models, one corner a session, for chip
+# integration
+$(TOP)/11_abstract.key: $(TOP)/10_final.odb $(SLICE_VIEWS) FORCE
+	$(call content_key,flow/abstract_top.tcl $(TOP)/10_final.odb $(TOP)/10_final.spef $(SLICE_VIEWS) flow/libraries.tcl flow/sumbing_tdq.settings.tcl constraints/sumbing_tdq.func.sdc)
+
+$(TOP)/sumbing_tdq.lef: $(TOP)/11_abstract.key
+	@echo "layout sumbing_tdq 11_abstract"
+	@for corner in slow typical fast; do \
+	  CORNER=$$corner $(call run_layout,sumbing_tdq,$(TOP),flow/abstract_top.tcl,$(TOP)/11_abstract.$$corner.log) || exit 1; \
+	done
+
+TOP_VIEWS := $(TOP)/sumbing_tdq.lef $(foreach corner,slow typical fast,$(TOP)/sumbing_tdq.$(corner).lib)
+$(filter %.lib,$(TOP_VIEWS)): $(TOP)/sumbing_tdq.lef ;
+
+# ------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------
+
+# $(call handoff,DIR,SLICE_DIR,TOP_DIR) gathers the merged GDS, both
+# levels' abstracts, timing models, netlists and parasitics, and the
+# constraints of both modes, with their SHA-256 sums.
+define handoff
+@rm -rf $(1) && mkdir -p $(1)
+@cp $(3)/10_final.gds $(1)/sumbing_tdq.gds
+@cp $(3)/sumbing_tdq.lef $(3)/sumbing_tdq.slow.lib $(3)/sumbing_tdq.typical.lib $(3)/sumbing_tdq.fast.lib $(1)/
+@cp $(3)/10_final.v $(1)/sumbing_tdq.v
+@cp $(3)/10_final.spef $(1)/sumbing_tdq.spef
+@cp $(2)/tdq_slice.lef $(2)/tdq_slice.slow.lib $(2)/tdq_slice.typical.lib $(2)/tdq_slice.fast.lib $(1)/
+@cp $(2)/10_final.v $(1)/tdq_slice.v
+@cp $(2)/10_final.spef $(1)/tdq_slice.spef
+@cp constraints/sumbing_tdq.func.sdc constraints/sumbing_tdq.shift.sdc $(1)/
+@cd $(1) && sha256sum $$(ls | grep -v '^MANIFEST') > MANIFEST.sha256
+@echo "hand-off views in $(1):"; ls $(1) | sed 's/^/  /'
+endef
+
+$(HANDOFF)/rev_a/MANIFEST.sha256: $(TOP)/10_final.gds $(TOP_VIEWS) $(TOP)/10_final.v $(TOP)/10_final.spef $(SLICE_HANDOFF) \
+                                  constraints/sumbing_tdq.func.sdc constraints/sumbing_tdq.shift.sdc
+	$(call handoff,$(HANDOFF)/rev_a,$(SLICE),$(TOP))
+
 # The top with the slices as boxes, outside CI
 $(TOP)/equiv.key: $(TOP)/5_detail_place.v FORCE
 	$(call content_key,$(TOP)/5_detail_place.v $(TOP_RTL) tools/tools.mk tools/remove_port.py)
@@ -208,7 +248,7 @@ $(TOP)/equiv/report.json: $(TOP)/equiv.key
 
 .PHONY: synth-slice synth-top place-slice picture-slice equiv-slice place-top picture-top equiv-top
 .PHONY: route-slice picture-slice-routed views-slice signoff-slice
-.PHONY: route-top picture-top-routed signoff-top
+.PHONY: route-top picture-top-routed signoff-top views-top handoff-rev-a
 .PHONY: function-slice function-top early-slice early-top check-floorplan check-floorplan-top ci clean signoff
 
 synth-slice:   $(SLICE)/synth/tdq_slice.v
@@ -223,6 +263,8 @@ place-top:     $(TOP)/5_detail_place.def
 picture-top:   $(TOP)/5_detail_place.png
 equiv-top:     $(TOP)/equiv/report.json
 route-top:     $(TOP)/10_final.gds
+views-top:     $(TOP_VIEWS)
+handoff-rev-a: $(HANDOFF)/rev_a/MANIFEST.sha256
 picture-top-routed: $(TOP)/10_final.png
 
 # Sign-off checks of the sources and the testbench
@@ -249,7 +291,7 @@ signoff-top: $(TOP)/10_final.def $(TOP)/10_final.gds
 # checks; each step runs even after another has failed. The rev-B top
 # follows the rev-B slice, whose run its levels check reads.
 SIGNOFF_STEPS := route-slice signoff-slice route-top signoff-top eco-revb-bench signoff-revb-slice \
-                 signoff-revb-top own-checks own-checks-revb
+                 signoff-revb-top own-checks own-checks-revb handoff
 
 signoff:
 	@failed=""; \

@@ -221,3 +221,31 @@ own-checks-revb:
 	  SLICE_SIGNOFF=build/signoff/tdq_slice_revb TOP_SIGNOFF=build/signoff/sumbing_tdq_revb
 
 .PHONY: own-checks-revb
+
+# ------------------------------------------------------------------
+# Rev-B hand-off
+# ------------------------------------------------------------------
+
+$(REVB_TOP)/11_abstract.key: $(REVB_TOP)/10_final.odb $(REVB_SLICE_VIEWS) FORCE
+	$(call content_key,flow/abstract_top.tcl $(REVB_TOP)/10_final.odb $(REVB_TOP)/10_final.spef $(REVB_SLICE_VIEWS) flow/libraries.tcl flow/sumbing_tdq.settings.tcl constraints/sumbing_tdq.func.sdc)
+
+$(REVB_TOP)/sumbing_tdq.lef: $(REVB_TOP)/11_abstract.key
+	@echo "layout sumbing_tdq rev B 11_abstract"
+	@for corner in slow typical fast; do \
+	  CORNER=$$corner BLOCK_DIR=$(REVB_SLICE) \
+	    $(call run_layout,sumbing_tdq,$(REVB_TOP),flow/abstract_top.tcl,$(REVB_TOP)/11_abstract.$$corner.log) || exit 1; \
+	done
+
+REVB_TOP_VIEWS := $(REVB_TOP)/sumbing_tdq.lef $(foreach corner,slow typical fast,$(REVB_TOP)/sumbing_tdq.$(corner).lib)
+$(filter %.lib,$(REVB_TOP_VIEWS)): $(REVB_TOP)/sumbing_tdq.lef ;
+
+$(HANDOFF)/rev_b/MANIFEST.sha256: $(REVB_TOP)/10_final.gds $(REVB_TOP_VIEWS) $(REVB_TOP)/10_final.v $(REVB_TOP)/10_final.spef \
+                                  $(REVB_SLICE)/10_final.gds $(REVB_SLICE_VIEWS) $(REVB_SLICE)/10_final.v $(REVB_SLICE)/10_final.spef \
+                                  constraints/sumbing_tdq.func.sdc constraints/sumbing_tdq.shift.sdc
+	$(call handoff,$(HANDOFF)/rev_b,$(REVB_SLICE),$(REVB_TOP))
+
+.PHONY: handoff-rev-b handoff
+
+handoff-rev-b: $(HANDOFF)/rev_b/MANIFEST.sha256
+
+handoff: handoff-rev-a handoff-rev-b
