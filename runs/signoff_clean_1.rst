@@ -110,11 +110,35 @@ pins its thread counts.
    figures: bench_dispatch_cycles_per_block=2 bench_store_latency_cycles=13 synth_cells=25160 die_area_um2=1.4762e+05 core_area_um2=12327 cell_area_um2=5830.2 wire_length_um=3.4873e+05 power_mw=315.45 period_ns=1 setup_slack_ns=0.045342 hold_slack_ns=0.007718 timed_endpoints=46298 exceptions=14 excepted_endpoints=744 max_delays_ns=1
    SIGNOFF PASS sumbing_tdq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-4 Not covered
+4 Rev B in the same checkout
+---------------------------
+
+The same checkout was then brought to commit a7e641d, which adds the routed
+rev-B ECO, and ran ``make eco-revb-bench``, ``make signoff-revb-slice`` and
+``make signoff-revb-top``. The rev-A stages were up to date and were not run
+again. The patch came out as before (68 gates and 1 flop added, 71 pins moved,
+46 gates removed, 0 loads wrong in the second simulation), the routed rev-B
+slice was proved equal to the patched RTL, and both whole runs passed:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 115 s
+           note: clock_tree: frozen.except allows 1 changes
+           note: placement: frozen.except allows 47 changes
+   SIGNOFF PASS tdq_slice_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  frozen       7 of 7 items passed, 149 s
+   SIGNOFF PASS sumbing_tdq_revb: 31 passed; not applicable: antenna, rebuilt, faults
+
+At commit f580709 the same checkout ran ``make own-checks-revb`` and ``make
+handoff``, the two steps that ``make signoff`` had gained since, and both
+passed. Every hand-off file of both revisions equals the working build's
+by its SHA-256 sum, except the merged GDS files, which carry their write date.
+
+5 Not covered
 -------------
 
-The run signs off rev A only. The routed rev-B ECO and its sign-off are not
-part of it. DRC ran on the windows that the sign-off command draws (36 of 150
+The rev-A run and the rev-B runs were made in two parts of one checkout, not
+by one call of ``make signoff``. DRC ran on the windows that the sign-off command draws (36 of 150
 in the slice, 303 of 1,512 in the top), and its markers in the rules that
 stock blocks break too were not judged. Further draws of DRC alone, with seeds
 2 to 5 on the slice and seed 2 on the top, passed as well; a draw with seed 3

@@ -13,21 +13,25 @@ weights them, accumulates them in FP32 and emits BF16. Eight identical slices
 
 ![The routed top with its eight slices](doc/sumbing_tdq.png)
 
-**Status: signed off at both levels (rev A); rev B not yet.** `make signoff`
+**Status: signed off at both levels, in rev A and in rev B.** `make signoff`
 on a clean checkout of commit 0a88743 rebuilt both levels from the RTL to GDS
 and gave SIGNOFF PASS for the slice (`tdq_slice`) and for the top
 (`sumbing_tdq`) in whole runs; the rev-B testbench runs and all eight own
-checks passed too (runs/signoff_clean_1). The own checks include flat timing
-of both routed levels together (runs/flat_timing_1) and the IR-drop split. The
-SDC sets no slew limit on clock paths, so no own clock-slew check applies; the
-sign-off command's clock slew check passes at both levels.
+checks passed too (runs/signoff_clean_1). The same checkout, brought to commit
+a7e641d, then built the routed rev-B ECO of the slice and the top and gave
+SIGNOFF PASS for both (`tdq_slice_revb`, `sumbing_tdq_revb`, with their
+[frozen] tables; runs/eco_rev_b_routed). The own checks include flat timing of
+both routed levels together (runs/flat_timing_1) and the IR-drop split; those
+that read the layout run on rev B too (`make own-checks-revb`).
+The SDC sets no slew limit on clock paths, so no own clock-slew check applies;
+the sign-off command's clock slew check passes at both levels.
 
 RTL freeze is declared (specification, section 17). The RTL, the bus order of
 both levels and the outline are frozen: `make check-freeze` in CI compares the
 RTL and pin lists with their manifest, and each level's sign-off bounds its die
-as goals. Rev B, the late ECO in the slice's bank arbiter, exists as an RTL and
-testbench patch with its own bench run; its routed form and its sign-off are
-not done. `signoff/pending` lists no open item.
+as goals. Rev B, the late ECO in the slice's bank arbiter, is an RTL and
+testbench patch in eco/ and a script on the routed slice and top, and leaves
+the frozen sources as they are. `signoff/pending` lists no open item.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the notes for chip integration in
@@ -63,16 +67,16 @@ rests on them is an estimate.
 | Placed cells, all levels | about 250,000 | 22,904 each | 40,160 | 223,392 in all (-10.6%), own checks |
 | Mutants caught | 85% / 70% | 86.7% (slice draw) | 27 of 30, 19 of 20 | runs/slice_signoff_2, CI |
 | Line and branch coverage | 90% | 97.2%, 95.1% | 98.8%, 97.8% | same runs |
-| ECO size in the slice | < 1% of cells | 2 gates more in the arbiter, 1 flop | | runs/eco_rev_b_rtl (synthesis only) |
+| ECO size in the slice | < 1% of cells, about 40 to 80 gates, 2 flops | 68 gates, 1 flop and 1 port buffer added, 46 gates removed, 1 cell moved | 2 cells resized | runs/eco_rev_b_routed |
+| Rev B sign-off | PASS | setup +12.2 ps, hold +7.9 ps | setup +26.5 ps, hold +7.7 ps | runs/eco_rev_b_routed |
 
 The top's cell count includes 12,070 hold buffers, most of them on its input
 ports (runs/top_route_1), and `COMBINE_ADDERS` is 8 (runs/first_synthesis).
 
 ## Open items and known limits
 
-- Rev B is not laid out or signed off. Its RTL change measures 2 gates and 1
-  flop on the rev-A netlist, below the 40 to 80 gates and two flops that were
-  expected, because synthesis drops the unread store-high register in rev A.
+- The rev-B slice's [frozen] table names the 46 removed rev-A gates one by
+  one, which holds only while rev A is rebuilt with the same gate names.
 - The SRAM models are typical only, so timing, power and IR drop through them
   are estimates.
 - The sign-off DRC runs on a sample of windows (36 of 150 in the slice, 303 of
@@ -93,8 +97,13 @@ check, the sign-off command's lock, source and testbench checks on both levels
 with coverage and mutants on the top, the slice's synthesis and layout through placement, the
 equivalence proof of the placed slice against the RTL, the early sign-off of
 both levels and the floorplan check. `make signoff` rebuilds every level from
-the RTL to GDS, runs the whole sign-off of each, the rev-B bench and the
-project's own checks. `make model` runs the Murphi models, outside CI.
+the RTL to GDS, applies the rev-B ECO to the routed slice and top, runs the
+whole sign-off of each level in both revisions, the rev-B bench and the
+project's own checks, and gathers the hand-off views. `make handoff` alone
+puts them in `build/handoff/rev_a` and `build/handoff/rev_b`: the merged GDS,
+each level's LEF abstract and Liberty timing model at the slow, typical and
+fast corners, routed netlists, SPEF and both modes' SDC, with their SHA-256
+sums. `make model` runs the Murphi models, outside CI.
 
 The project needs the sign-off command `signoff` (version 1.6d), the ASAP7
 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD and KLayout for
