@@ -94,9 +94,9 @@ ports (runs/top_route_1), and `COMBINE_ADDERS` is 8 (runs/first_synthesis).
 
 The test command is `make ci`, which `.ci/run` calls. It runs the freeze
 check, the sign-off command's lock, source and testbench checks on both levels
-with coverage and mutants on the top, the slice's synthesis and layout through placement, the
-equivalence proof of the placed slice against the RTL, the early sign-off of
-both levels and the floorplan check. `make signoff` rebuilds every level from
+with coverage and mutants on the top, the slice's synthesis and layout through
+placement, the equivalence proof of the placed slice against the RTL, the
+early sign-off of both levels and the floorplan check. `make signoff` rebuilds every level from
 the RTL to GDS, applies the rev-B ECO to the routed slice and top, runs the
 whole sign-off of each level in both revisions, the rev-B bench and the
 project's own checks, and gathers the hand-off views. `make handoff` alone
