@@ -101,3 +101,8 @@ max    = 2.0
 [[goal]]
 figure = "bench_store_latency_cycles"
 max    = 14
+
+# outline, frozen at RTL freeze around the slices at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 147622.1

@@ -31,3 +31,8 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline, frozen at RTL freeze from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 13310.8
