@@ -25,10 +25,17 @@ define eco_synth
   || { tail -30 $(ECO_BUILD)/$(1)/synth_kept.log; exit 1; }
 endef
 
-$(ECO_SYNTH_REV_A)/tdq_slice.v: $(shell find rtl -type f) designs/tdq_slice.json tools/synth.tcl $(ECO_SLICE_SDC)
+$(ECO_BUILD)/rev_a/synth.key: FORCE
+	$(call content_key,$(sort $(shell find rtl -type f)) designs/tdq_slice.json tools/synth.tcl $(ECO_SLICE_SDC))
+
+$(ECO_SYNTH_REV_A)/tdq_slice.v: $(ECO_BUILD)/rev_a/synth.key
 	$(call eco_synth,rev_a,.)
 
-$(ECO_SYNTH_REV_B)/tdq_slice.v: $(REVB_SRC)/applied tools/synth.tcl $(ECO_SLICE_SDC)
+# The patched copy's key holds the sums of the patch and the sources.
+$(REVB)/synth.key: $(REVB)/src.key FORCE
+	$(call content_key,$(REVB)/src.key tools/synth.tcl $(ECO_SLICE_SDC))
+
+$(ECO_SYNTH_REV_B)/tdq_slice.v: $(REVB)/synth.key $(REVB_SRC)/applied
 	$(call eco_synth,rev_b,$(REVB_SRC))
 
 # Totals of both runs, the arbiter's own cells, the slice's store_high
