@@ -52,10 +52,12 @@ TOP_RTL   = $(call design_files,sumbing_tdq)
 # A stage's key file is rewritten only when the content of its inputs or
 # the tool versions change, so a fresh checkout or a touched file reruns
 # nothing that is already built.
+#
+# Two make calls can check a key at once, so each writes its own copy.
 define content_key
 @mkdir -p $(@D)
-@{ echo '$(TOOL_VERSIONS)'; sha256sum $(1); } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@new=$@.new.$$$$; { echo '$(TOOL_VERSIONS)'; sha256sum $(1); } > $$new \
+  && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # ------------------------------------------------------------------
@@ -122,7 +124,10 @@ KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
             $(KIT)/lef/fakeram_256x64.lef $(KIT)/lef/fakeram7_64x21.lef
 KIT_GDS  := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(SLICE)/10_final.gds: $(SLICE)/10_final.def flow/merge_gds.py
+$(SLICE)/gds.key: $(SLICE)/10_final.def FORCE
+	$(call content_key,$(SLICE)/10_final.def flow/merge_gds.py)
+
+$(SLICE)/10_final.gds: $(SLICE)/gds.key
 	@echo "layout tdq_slice GDS"
 	@klayout -zz -r flow/merge_gds.py -rd design=$< -rd gds=$@ -rd tech=$(KIT)/KLayout/asap7.lyt \
 	  -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" -rd allow_empty='fakeram.*' > $(SLICE)/10_final.gds.log 2>&1 \
@@ -172,7 +177,10 @@ $(TOP)/10_final.def $(TOP)/10_final.v $(TOP)/10_final.spef: $(TOP)/10_final.odb 
 
 # The slices enter the top's GDS as their own routed layout, in place of
 # the abstract that the top was placed and routed around.
-$(TOP)/10_final.gds: $(TOP)/10_final.def $(SLICE)/10_final.gds flow/merge_gds.py
+$(TOP)/gds.key: $(TOP)/10_final.def $(SLICE)/10_final.gds $(SLICE)/tdq_slice.lef FORCE
+	$(call content_key,$(TOP)/10_final.def $(SLICE)/10_final.gds $(SLICE)/tdq_slice.lef flow/merge_gds.py)
+
+$(TOP)/10_final.gds: $(TOP)/gds.key
 	@echo "layout sumbing_tdq GDS"
 	@klayout -zz -r flow/merge_gds.py -rd design=$< -rd gds=$@ -rd tech=$(KIT)/KLayout/asap7.lyt \
 	  -rd lefs="$(KIT_LEFS) $(abspath $(SLICE)/tdq_slice.lef)" -rd cells="$(KIT_GDS) $(SLICE)/10_final.gds" \
@@ -208,31 +216,6 @@ $(TOP)/sumbing_tdq.lef: $(TOP)/11_abstract.key
 
 TOP_VIEWS := $(TOP)/sumbing_tdq.lef $(foreach corner,slow typical fast,$(TOP)/sumbing_tdq.$(corner).lib)
 $(filter %.lib,$(TOP_VIEWS)): $(TOP)/sumbing_tdq.lef ;
-
-# ------------------------------------------------------------------
-# Hand-off
-# ------------------------------------------------------------------
-
-# $(call handoff,DIR,SLICE_DIR,TOP_DIR) gathers the merged GDS, both
-# levels' abstracts, timing models, netlists and parasitics, and the
-# constraints of both modes, with their SHA-256 sums.
-define handoff
-@rm -rf $(1) && mkdir -p $(1)
-@cp $(3)/10_final.gds $(1)/sumbing_tdq.gds
-@cp $(3)/sumbing_tdq.lef $(3)/sumbing_tdq.slow.lib $(3)/sumbing_tdq.typical.lib $(3)/sumbing_tdq.fast.lib $(1)/
-@cp $(3)/10_final.v $(1)/sumbing_tdq.v
-@cp $(3)/10_final.spef $(1)/sumbing_tdq.spef
-@cp $(2)/tdq_slice.lef $(2)/tdq_slice.slow.lib $(2)/tdq_slice.typical.lib $(2)/tdq_slice.fast.lib $(1)/
-@cp $(2)/10_final.v $(1)/tdq_slice.v
-@cp $(2)/10_final.spef $(1)/tdq_slice.spef
-@cp constraints/sumbing_tdq.func.sdc constraints/sumbing_tdq.shift.sdc $(1)/
-@cd $(1) && sha256sum $$(ls | grep -v '^MANIFEST') > MANIFEST.sha256
-@echo "hand-off views in $(1):"; ls $(1) | sed 's/^/  /'
-endef
-
-$(HANDOFF)/rev_a/MANIFEST.sha256: $(TOP)/10_final.gds $(TOP_VIEWS) $(TOP)/10_final.v $(TOP)/10_final.spef $(SLICE_HANDOFF) \
-                                  constraints/sumbing_tdq.func.sdc constraints/sumbing_tdq.shift.sdc
-	$(call handoff,$(HANDOFF)/rev_a,$(SLICE),$(TOP))
 
 # The top with the slices as boxes, outside CI
 $(TOP)/equiv.key: $(TOP)/5_detail_place.v FORCE
@@ -287,19 +270,21 @@ signoff-top: $(TOP)/10_final.def $(TOP)/10_final.gds
 	signoff run signoff/sumbing_tdq.toml
 
 # Every level from the RTL to GDS, the rev-B patch of the routed slice
-# and top, the whole sign-off of each level in both revisions and the own
-# checks; each step runs even after another has failed. The rev-B top
-# follows the rev-B slice, whose run its levels check reads.
-SIGNOFF_STEPS := route-slice signoff-slice route-top signoff-top eco-revb-bench signoff-revb-slice \
-                 signoff-revb-top own-checks own-checks-revb handoff
+# and top, the whole sign-off of each level in both revisions, the own
+# checks of both, the clock figures and the hand-off views. The first
+# step that fails ends the run. The rev-B top follows the rev-B slice,
+# whose run its levels check reads.
+SIGNOFF_STEPS := route-slice signoff-slice route-top signoff-top eco-revb-slice eco-revb-top eco-revb-bench \
+                 signoff-revb-slice signoff-revb-top own-checks own-checks-revb handoff
 
 signoff:
-	@failed=""; \
+	@start=$$(date +%s); \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  $(MAKE) --no-print-directory $$step STOP_AT_MISS=1 \
+	    || { echo "make signoff: $$step failed after $$(( ($$(date +%s) - start) / 60 )) min, later steps not run"; exit 1; }; \
 	done; \
-	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
+	echo "make signoff: $(words $(SIGNOFF_STEPS)) steps passed in $$(( ($$(date +%s) - start) / 60 )) min"
 
 # Constraints and taps before routing
 early-slice: $(SLICE)/5_detail_place.def
@@ -331,3 +316,6 @@ ci:
 
 clean:
 	rm -rf $(FLOW) $(BUILD)/signoff
+
+# hand-off views, after every level's views are named
+include flow/handoff.mk

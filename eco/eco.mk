@@ -26,7 +26,10 @@ eco_files = $(shell python3 -c 'import json, sys; root, name, keys = sys.argv[1]
 
 # Every hunk must match its context exactly. A hunk that only moved,
 # because frozen lines were added above it, is taken.
-$(REVB_SRC)/applied: $(REVB_PATCH) $(shell find $(ECO_COPIED) -type f 2> /dev/null)
+$(REVB)/src.key: FORCE
+	$(call content_key,$(REVB_PATCH) $(sort $(shell find $(ECO_COPIED) -type f 2> /dev/null)))
+
+$(REVB_SRC)/applied: $(REVB)/src.key
 	@rm -rf $(REVB_SRC) && mkdir -p $(REVB_SRC)
 	@cp -r $(ECO_COPIED) $(REVB_SRC)/
 	@cd $(REVB_SRC) && patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
@@ -140,7 +143,10 @@ $(REVB_SLICE)/10_final.odb: $(REVB_SLICE)/10_final.key
 
 $(REVB_SLICE)/10_final.def $(REVB_SLICE)/10_final.v $(REVB_SLICE)/10_final.spef: $(REVB_SLICE)/10_final.odb ;
 
-$(REVB_SLICE)/10_final.gds: $(REVB_SLICE)/10_final.def flow/merge_gds.py
+$(REVB_SLICE)/gds.key: $(REVB_SLICE)/10_final.def FORCE
+	$(call content_key,$(REVB_SLICE)/10_final.def flow/merge_gds.py)
+
+$(REVB_SLICE)/10_final.gds: $(REVB_SLICE)/gds.key
 	@echo "layout tdq_slice rev B GDS"
 	@klayout -zz -r flow/merge_gds.py -rd design=$< -rd gds=$@ -rd tech=$(KIT)/KLayout/asap7.lyt \
 	  -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" -rd allow_empty='fakeram.*' > $(REVB_SLICE)/10_final.gds.log 2>&1 \
@@ -183,7 +189,10 @@ $(REVB_TOP)/10_final.odb: $(REVB_TOP)/10_final.key
 
 $(REVB_TOP)/10_final.def $(REVB_TOP)/10_final.v $(REVB_TOP)/10_final.spef: $(REVB_TOP)/10_final.odb ;
 
-$(REVB_TOP)/10_final.gds: $(REVB_TOP)/10_final.def $(REVB_SLICE)/10_final.gds $(REVB_SLICE)/tdq_slice.lef flow/merge_gds.py
+$(REVB_TOP)/gds.key: $(REVB_TOP)/10_final.def $(REVB_SLICE)/10_final.gds $(REVB_SLICE)/tdq_slice.lef FORCE
+	$(call content_key,$(REVB_TOP)/10_final.def $(REVB_SLICE)/10_final.gds $(REVB_SLICE)/tdq_slice.lef flow/merge_gds.py)
+
+$(REVB_TOP)/10_final.gds: $(REVB_TOP)/gds.key
 	@echo "layout sumbing_tdq rev B GDS"
 	@klayout -zz -r flow/merge_gds.py -rd design=$< -rd gds=$@ -rd tech=$(KIT)/KLayout/asap7.lyt \
 	  -rd lefs="$(KIT_LEFS) $(abspath $(REVB_SLICE)/tdq_slice.lef)" -rd cells="$(KIT_GDS) $(REVB_SLICE)/10_final.gds" \
@@ -211,14 +220,19 @@ signoff-revb-top: eco-revb-top $(REVB_DESIGNS)/sumbing_tdq.json
 # Own checks of rev B
 # ------------------------------------------------------------------
 
-# Scan shift of both routed levels, the IR split and flat timing, on the
-# rev-B layouts and their sign-off runs. The control outputs' run reads
-# the top's RTL, which rev B leaves as it is.
-own-checks-revb:
-	@$(MAKE) --no-print-directory -k check-scan-slice check-scan-top check-ir check-flat-timing \
-	  CHECKS=build/checks/rev_b \
+# The own checks of rev A, on the rev-B layouts, sign-off runs and
+# patched RTL, and the size of the ECO. The slice's starting utilization
+# is that of the frozen floorplan, which rev B shares.
+OWN_CHECKS_REVB = $(OWN_CHECKS) check-eco
+
+own-checks-revb: $(REVB_SRC)/applied
+	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS_REVB)" CHECKS=build/checks/rev_b \
 	  SCAN_SLICE_NETLIST=$(REVB_SLICE)/10_final.v SCAN_TOP_NETLIST=$(REVB_TOP)/10_final.v \
-	  SLICE_SIGNOFF=build/signoff/tdq_slice_revb TOP_SIGNOFF=build/signoff/sumbing_tdq_revb
+	  SLICE_CHECK_DB=$(REVB_SLICE)/10_final.odb TOP_CHECK_DB=$(REVB_TOP)/10_final.odb \
+	  SLICE_SIGNOFF=build/signoff/tdq_slice_revb TOP_SIGNOFF=build/signoff/sumbing_tdq_revb \
+	  FEED_SLICE_CONFIG=signoff/tdq_slice_revb.toml \
+	  CONTROLS_FILES="$(addprefix $(REVB_SRC)/,$(ECO_TB_MODELS)) \
+	    $(call eco_files,$(REVB_SRC),sumbing_tdq,files) signoff/checks/sumbing_tdq_controls_tb.sv"
 
 .PHONY: own-checks-revb
 
@@ -239,13 +253,25 @@ $(REVB_TOP)/sumbing_tdq.lef: $(REVB_TOP)/11_abstract.key
 REVB_TOP_VIEWS := $(REVB_TOP)/sumbing_tdq.lef $(foreach corner,slow typical fast,$(REVB_TOP)/sumbing_tdq.$(corner).lib)
 $(filter %.lib,$(REVB_TOP_VIEWS)): $(REVB_TOP)/sumbing_tdq.lef ;
 
-$(HANDOFF)/rev_b/MANIFEST.sha256: $(REVB_TOP)/10_final.gds $(REVB_TOP_VIEWS) $(REVB_TOP)/10_final.v $(REVB_TOP)/10_final.spef \
-                                  $(REVB_SLICE)/10_final.gds $(REVB_SLICE_VIEWS) $(REVB_SLICE)/10_final.v $(REVB_SLICE)/10_final.spef \
-                                  constraints/sumbing_tdq.func.sdc constraints/sumbing_tdq.shift.sdc
-	$(call handoff,$(HANDOFF)/rev_b,$(REVB_SLICE),$(REVB_TOP))
+# ------------------------------------------------------------------
+# Size of the ECO
+# ------------------------------------------------------------------
 
-.PHONY: handoff-rev-b handoff
+# Cells added, resized or moved against rev A, and the clock leaf and
+# scan neighbours of every new register, at both levels
+check-eco:
+	@dir=$(CHECKS)/eco; rm -rf $$dir; mkdir -p $$dir; failed=0; \
+	for pair in tdq_slice:$(SLICE):$(REVB_SLICE) sumbing_tdq:$(TOP):$(REVB_TOP); do \
+	  IFS=: read level rev_a rev_b <<< "$$pair"; \
+	  echo "ECO of $$level, $$rev_b/10_final.odb against $$rev_a/10_final.odb"; \
+	  for rev in a b; do \
+	    if [ $$rev = a ]; then db=$$rev_a/10_final.odb; else db=$$rev_b/10_final.odb; fi; \
+	    DB=$$db CELLS=$$dir/$$level.rev_$$rev.cells \
+	      $(call check_layout_quiet,signoff/checks/eco_cells.tcl,$$dir/$$level.rev_$$rev.log) \
+	      || { tail -3 $$dir/$$level.rev_$$rev.log; echo "ECO CHECK FAIL: $$db cannot be read"; exit 1; }; \
+	  done; \
+	  python3 signoff/checks/eco_size.py $$level $$dir/$$level.rev_a.cells $$dir/$$level.rev_b.cells || failed=1; \
+	done; \
+	test $$failed -eq 0
 
-handoff-rev-b: $(HANDOFF)/rev_b/MANIFEST.sha256
-
-handoff: handoff-rev-a handoff-rev-b
+.PHONY: check-eco

@@ -10,7 +10,7 @@ CHECKS_FLOW := build/flow
 CHECKS_KIT   = $(FLOW_HOME)/platforms/asap7
 
 .PHONY: own-checks check-scan-slice check-scan-top check-controls check-targets-slice check-targets-top
-.PHONY: check-targets-design check-ir check-flat-timing check-freeze freeze-manifest
+.PHONY: check-targets-design check-ir check-slice-feed check-flat-timing check-freeze freeze-manifest
 
 # ------------------------------------------------------------------
 # Latest layout of each level
@@ -138,6 +138,26 @@ check-ir:
 	python3 signoff/checks/ir_split.py $(SLICE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json
 
 # ------------------------------------------------------------------
+# Slice drop at its real feed
+# ------------------------------------------------------------------
+
+# The slice's own run feeds its M6 pins along their whole length. Here it
+# is fed only at the top's vias onto those pins, and its drop is added to
+# the top's.
+FEED_SLICE_CONFIG = signoff/tdq_slice.toml
+
+check-slice-feed:
+	@dir=$(CHECKS)/slice_feed; rm -rf $$dir; mkdir -p $$dir; \
+	echo "$(FEED_SLICE_CONFIG) fed at the vias of $(TOP_CHECK_DB)"; \
+	DB=$(TOP_CHECK_DB) POINTS=$$dir/points.txt \
+	  $(call check_layout_script,signoff/checks/slice_feed.tcl,$$dir/points.log) || exit 1; \
+	python3 signoff/checks/slice_feed_config.py $$dir/points.txt $$dir/tdq_slice_feed.toml $(FEED_SLICE_CONFIG) || exit 1; \
+	signoff run $$dir/tdq_slice_feed.toml --only power,ir --out $$dir/run -v > $$dir/run.log 2>&1; \
+	grep -E '^(PASS|FAIL|N/A) +(power|ir) |drop/|^SIGNOFF' $$dir/run.log; \
+	grep -q -E '^PASS +ir ' $$dir/run.log || { echo "SLICE FEED FAIL: the slice's drop at its feed, see $$dir/run.log"; exit 1; }; \
+	python3 signoff/checks/ir_split.py $$dir/run/report.json $(TOP_SIGNOFF)/report.json
+
+# ------------------------------------------------------------------
 # Flat timing
 # ------------------------------------------------------------------
 
@@ -190,16 +210,17 @@ check-freeze:
 # ------------------------------------------------------------------
 
 # Every check runs even after another has failed, and the last line
-# counts them.
+# counts them. With STOP_AT_MISS set, the first failed check ends the run.
 OWN_CHECKS := check-scan-slice check-scan-top check-controls check-targets-slice check-targets-top \
-              check-targets-design check-ir check-flat-timing
+              check-targets-design check-ir check-slice-feed check-flat-timing
 
 own-checks:
 	@passed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "=== $$check failed"; fi; \
+	  else failed=$$((failed + 1)); echo "=== $$check failed"; \
+	    if [ -n "$(STOP_AT_MISS)" ]; then break; fi; fi; \
 	done; \
-	echo "own checks: $$passed passed, $$failed failed"; \
+	echo "own checks: $$passed passed, $$failed failed$(if $(STOP_AT_MISS), or not run)"; \
 	test $$failed -eq 0
