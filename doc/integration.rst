@@ -5,9 +5,11 @@ sumbing-tdq Integration Notes
 1 Block
 =======
 
-``sumbing_tdq`` is delivered as one hardened block of 540.38 x 273.51 um, which contains eight
-copies of the hardened slice ``tdq_slice`` of 54.05 x 246.24 um. These outlines are those at RTL
-freeze, from the first placement, and the LEF views carry them. The die carries four instances, one
+``sumbing_tdq`` is delivered as one hardened block of 539.73 x 273.51 um, which contains eight
+copies of the hardened slice ``tdq_slice`` of 54.054 x 246.24 um. These are the outlines of the
+routed LEF views of both revisions, frozen at RTL freeze. The specification, section 12.3, derives
+the top's width from the slice width, the channels and the rounding of the slice pitch to the
+track grid. The die carries four instances, one
 for each scale-up port group. Each instance abuts its NoC port along its south edge and takes
 AHB-Lite, clocks, resets and scan on its west edge near the south corner. Its ports and protocols are
 specified in the Interface.

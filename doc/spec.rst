@@ -851,21 +851,28 @@ store band with the channel between their pin edges, and the scale macro above b
 The eight slices stand side by side in one row, ``u_slice0`` at the west end, with plain channels of
 at most 12 um between them. A strip along the south edge holds the port registers under each slice
 and the shared logic in its middle. Its west end holds the AHB-Lite block and the crossings next to
-their pins. The die sizes, frozen at RTL freeze (section 17), are given below. Each slice stands
-on a grid of 0.144 um in x, a common multiple of the M3 and M5 track pitches, so that the slices'
-pins lie on the top's tracks; the 12 um channel of the plan is rounded down to that grid.
+their pins. The die sizes, frozen at RTL freeze (section 17), are derived below from the slice's
+routed outline of 54.054 x 246.24 um. Each slice stands on a grid of 0.144 um in x, a common
+multiple of the M3 and M5 track pitches, so that the slices' pins lie on the top's tracks. The
+slice pitch, the slice width plus the 12 um channel of the plan, is therefore rounded down to that
+grid, which leaves a channel of 11.898 um. The west margin of 12 um is rounded to the same grid,
+and the die width is rounded up to the 0.054 um site, which gives the east margin its remainder.
 
 =====================  ==========================================================
 Quantity               Value
 =====================  ==========================================================
-Slice pitch            54.054 + 11.898 (channel) = 65.952 um
+Slice pitch            54.054 + 12.0 = 66.054, rounded down to 0.144: 65.952 um
+Channel                65.952 - 54.054 = 11.898 um
 Slice row              7 x 65.952 + 54.054 = 515.718 um
-West and east margins  11.952 um and 12.060 um
-Die width              539.730 um
+Die width              12.0 + 515.718 + 12.0 = 539.718, rounded up to 0.054: 539.730 um
+West and east margins  12.0 rounded to 0.144: 11.952 um, and 539.730 - 11.952 - 515.718 = 12.060 um
 Die height             25.11 (strip) + 246.24 (slices) + 2.16 (north) = 273.51 um
 Aspect ratio           1.97
 Die area               539.730 x 273.51 = 147,621.6 um2
 =====================  ==========================================================
+
+The routed LEF views carry these outlines: 54.054 x 246.24 um for ``tdq_slice`` and 539.73 x
+273.51 um for ``sumbing_tdq``, the same in both revisions.
 
 The strip is sized by its horizontal routing rather than its cells. The top's cells and taps, about
 5,100 um2 at the first placement, fill about two fifths of it, while its 25 um give about 900 tracks
