@@ -129,7 +129,7 @@ $(SLICE)/gds.key: $(SLICE)/10_final.def FORCE
 
 $(SLICE)/10_final.gds: $(SLICE)/gds.key
 	@echo "layout tdq_slice GDS"
-	@klayout -zz -r flow/merge_gds.py -rd design=$< -rd gds=$@ -rd tech=$(KIT)/KLayout/asap7.lyt \
+	@klayout -zz -r flow/merge_gds.py -rd design=$(SLICE)/10_final.def -rd gds=$@ -rd tech=$(KIT)/KLayout/asap7.lyt \
 	  -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" -rd allow_empty='fakeram.*' > $(SLICE)/10_final.gds.log 2>&1 \
 	  || { tail -20 $(SLICE)/10_final.gds.log; exit 1; }
 
@@ -182,7 +182,7 @@ $(TOP)/gds.key: $(TOP)/10_final.def $(SLICE)/10_final.gds $(SLICE)/tdq_slice.lef
 
 $(TOP)/10_final.gds: $(TOP)/gds.key
 	@echo "layout sumbing_tdq GDS"
-	@klayout -zz -r flow/merge_gds.py -rd design=$< -rd gds=$@ -rd tech=$(KIT)/KLayout/asap7.lyt \
+	@klayout -zz -r flow/merge_gds.py -rd design=$(TOP)/10_final.def -rd gds=$@ -rd tech=$(KIT)/KLayout/asap7.lyt \
 	  -rd lefs="$(KIT_LEFS) $(abspath $(SLICE)/tdq_slice.lef)" -rd cells="$(KIT_GDS) $(SLICE)/10_final.gds" \
 	  -rd allow_empty='fakeram.*' > $(TOP)/10_final.gds.log 2>&1 \
 	  || { tail -20 $(TOP)/10_final.gds.log; exit 1; }

@@ -148,7 +148,7 @@ $(REVB_SLICE)/gds.key: $(REVB_SLICE)/10_final.def FORCE
 
 $(REVB_SLICE)/10_final.gds: $(REVB_SLICE)/gds.key
 	@echo "layout tdq_slice rev B GDS"
-	@klayout -zz -r flow/merge_gds.py -rd design=$< -rd gds=$@ -rd tech=$(KIT)/KLayout/asap7.lyt \
+	@klayout -zz -r flow/merge_gds.py -rd design=$(REVB_SLICE)/10_final.def -rd gds=$@ -rd tech=$(KIT)/KLayout/asap7.lyt \
 	  -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" -rd allow_empty='fakeram.*' > $(REVB_SLICE)/10_final.gds.log 2>&1 \
 	  || { tail -20 $(REVB_SLICE)/10_final.gds.log; exit 1; }
 
@@ -194,7 +194,7 @@ $(REVB_TOP)/gds.key: $(REVB_TOP)/10_final.def $(REVB_SLICE)/10_final.gds $(REVB_
 
 $(REVB_TOP)/10_final.gds: $(REVB_TOP)/gds.key
 	@echo "layout sumbing_tdq rev B GDS"
-	@klayout -zz -r flow/merge_gds.py -rd design=$< -rd gds=$@ -rd tech=$(KIT)/KLayout/asap7.lyt \
+	@klayout -zz -r flow/merge_gds.py -rd design=$(REVB_TOP)/10_final.def -rd gds=$@ -rd tech=$(KIT)/KLayout/asap7.lyt \
 	  -rd lefs="$(KIT_LEFS) $(abspath $(REVB_SLICE)/tdq_slice.lef)" -rd cells="$(KIT_GDS) $(REVB_SLICE)/10_final.gds" \
 	  -rd allow_empty='fakeram.*' > $(REVB_TOP)/10_final.gds.log 2>&1 \
 	  || { tail -20 $(REVB_TOP)/10_final.gds.log; exit 1; }
