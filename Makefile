@@ -275,7 +275,8 @@ signoff-top: $(TOP)/10_final.def $(TOP)/10_final.gds
 # step that fails ends the run. The rev-B top follows the rev-B slice,
 # whose run its levels check reads.
 SIGNOFF_STEPS := route-slice signoff-slice route-top signoff-top eco-revb-slice eco-revb-top eco-revb-bench \
-                 signoff-revb-slice signoff-revb-top own-checks own-checks-revb handoff
+                 signoff-revb-slice signoff-revb-top own-checks own-checks-revb \
+                 clock-figures clock-figures-revb hold-cells handoff
 
 signoff:
 	@start=$$(date +%s); \

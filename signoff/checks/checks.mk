@@ -224,3 +224,5 @@ own-checks:
 	done; \
 	echo "own checks: $$passed passed, $$failed failed$(if $(STOP_AT_MISS), or not run)"; \
 	test $$failed -eq 0
+
+include signoff/checks/clock.mk
