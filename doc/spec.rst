@@ -1023,6 +1023,141 @@ The known tight paths are listed below. Each must fit one 1.0 ns cycle at the sl
 SLVT cells are limited to 28% of the cells at each level, and LVT is unrestricted. The share is read
 from the routed netlist of each level.
 
+14.6 Clock latency and hold cells
+---------------------------------
+
+The top's ``clk`` tree is balanced against the slices' own insertion delay,
+so the top's registers are clocked about as late as the slices' registers.
+The figures below are measured on the routed databases with the extracted
+parasitics, as the midway point between early and late arrival. Figures at
+the top rest on the slice's timing model and are estimates. Both modes give
+the same latencies.
+
+The insertion delay from each level's clock pin to its flops is listed below
+in ps. A port register has a data pin that a budgeted input reaches, or
+reaches a budgeted output, through logic alone. Clock, scan, reset and
+``slice_id`` ports have no bus budget and name no port register.
+
+===========  =====  ======  =====  =====================  =========  ====  ========  ================
+Level        Clock  Corner  Flops  Least, mean, greatest  Port regs  Skew  Off mean  Slice clock pins
+===========  =====  ======  =====  =====================  =========  ====  ========  ================
+slice        clk    SS      5,664  243.2, 260.0, 272.6    2,168      25.7  13.7
+slice        clk    FF      5,664  148.7, 164.0, 173.7    2,168      20.3  12.4
+top          clk    SS      8,919  467.6, 480.5, 494.4    4,547      24.8  12.9      231.3 to 243.8
+top          clk    FF      8,919  282.7, 294.2, 306.8    4,547      23.3  11.9      145.5 to 160.5
+top          hclk   SS      234    159.6, 160.7, 163.0    45         3.1   2.3
+top          hclk   FF      234    90.2, 92.3, 95.9       45         5.7   3.6
+===========  =====  ======  =====  =====================  =========  ====  ========  ================
+
+Skew is the greatest less the least port register latency, and "off mean"
+the farthest a port register lies from the mean of all flops of its clock.
+The top counts its own flops only. Rev B adds one flop and one port register
+to the slice (greatest latency 174.2 ps and skew 22.6 ps at FF) and leaves
+the top's figures within 0.1 ps.
+
+14.6.1 Latency of the input port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 2,258 input port registers of ``clk`` are clocked 294.3 ps after the
+``clk`` pin at FF (274.1 ps early, 314.5 ps late), and 1,891 of them sit
+behind a clock gate. Their latency divides as listed below.
+
+=============================================  ========
+Part of the latency at FF                      Mean
+=============================================  ========
+Trunk shared with the slice clock pins         117.7 ps
+Single-load buffer chains in the own branch    41.2 ps
+Leaves, clock gates and buffers below them     135.4 ps
+Whole latency                                  294.3 ps
+=============================================  ========
+
+The slice clock pins are reached at 145.5 to 160.5 ps, and a slice clocks
+its own flops 148.7 to 173.7 ps (mean 164.0 ps) after its pin. The top's own
+branch of 176.6 ps therefore stands for the slices' internal latency, and
+about 60 % of the input port registers' latency exists to match the slices.
+
+14.6.2 Hold at the input ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An input's minimum delay of 0 ps counts from the early arrival at the budget
+reference, the register nearest the mean latency (272.8 ps early at FF). The
+port register captures at its late arrival, 41.7 ps later on average and
+54.5 ps at worst. Only 0.8 ps of that is skew. The rest is the 5 % OCV
+derate over the whole latency, because an input delay gets no credit for
+the clock path that the reference shares with the port register. With the
+8 ps hold uncertainty and about 6 ps of hold time, every input path needs 56
+to 69 ps of data delay, of which the port buffer and the wire give about
+20 ps. The remainder, about 38 to 50 ps at FF and 44 to 53 ps at SS, comes
+from hold cells. The ``hclk`` paths need their cells for the 75 ps hold
+uncertainty of ``hclk``.
+
+14.6.3 Hold cells by interface
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top holds 12,105 hold cells. Hold repair inserted 8,085 (``hold<n>``).
+The other 4,020 are HB cells sized as port buffers (3,853), rebuffers (149)
+and slew buffers (18). The cells are listed below by the interface of the
+path they serve, with the delay of the inserted cells on each endpoint's
+worst path at FF and the estimated worst slack without them, the wires left
+as routed. An endpoint fails in the last column where that estimate is
+negative.
+
+=======================  ========  =====  =========  ========  ========  =========  =========  =======
+Interface                Inserted  Sized  Endpoints  Delay     Slack FF  Without    Without    Failing
+                                                     (ps)      (ps)      FF (ps)    SS (ps)
+=======================  ========  =====  =========  ========  ========  =========  =========  =======
+dispatch inputs          2,097     1,024  1,026      63.9      13.8      -50.1      -46.0      1,024
+combine inputs           1,012     537    542        58.3      12.5      -46.1      -44.2      538
+egress inputs            64        24     40         56.6      20.5      -41.4      -48.4      35
+routing inputs           421       155    289        60.1      11.3      -45.3      -52.8      289
+descriptor inputs        14        0      9          49.9      24.3      -38.4      -7.4       4
+AHB-Lite inputs          15        14     210        62.8      22.2      -47.6      +9.8       6
+scan inputs              4         0      1          96.5      34.3      -62.2      -42.6      1
+dispatch outputs         0         1      1          0.0       90.0      +90.0      +187.6     0
+combine outputs          659       1,027  1,027      8.6       34.1      +30.6      +67.0      0
+egress outputs           1,027     1,072  1,072      13.4      35.7      +29.6      +63.1      0
+descriptor outputs       0         4      4          0.0       102.7     +102.7     +228.1     0
+AHB-Lite outputs         2         19     20         1.8       22.9      +4.6       +84.1      0
+scan outputs             0         1      1          0.0       61.7      +61.7      +207.6     0
+slice to top             1,289     52     525        56.5      41.7      +15.8      +21.2      0
+top to slice             0         17     40         0.0       106.8     +106.8     +247.3     0
+top registers, clk       353       67     954        35.5      19.0      -35.2      -29.2      1
+top registers, hclk      95        0      44         58.3      10.8      -49.2      -13.4      44
+scan shift, clk          478       0      415        20.0      14.0      -20.2      -22.1      49
+scan shift, hclk         513       0      233        66.7      8.4       -64.1      -35.2      233
+scan enable              0         6      9,348      untimed
+several interfaces       42        0
+total                    8,085     4,020
+=======================  ========  =====  =========  ========  ========  =========  =========  =======
+
+The inserted cells on the input ports (3,627) and on the ``hclk`` paths are
+needed. About 3,000 others look surplus at the extracted parasitics, those
+on the output paths (1,688), the slice-to-top paths (1,289) and nearly every
+endpoint between the top's ``clk`` registers. Hold repair added 4,108 of the
+inserted cells on the global routes, which put the top's registers about
+55 ps later at FF than the routed layout does. The slice-to-top figures rest
+on the slice's timing model and are estimates.
+
+14.6.4 Input port registers ahead of the mean
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input port registers lie at the mean latency, although their data comes
+from the ports and their setup into them keeps +40.3 ps at SS. Their
+branches carry 41.2 ps of single-load buffer chains at FF. Clocking them one
+such buffer earlier (about 13 ps at FF and 20 ps at SS) would gain about
+10 ps at each input hold check, since the mean and the budget reference move
+with a quarter of the registers. That is estimated to take 27 % of the
+inserted delay off the input side, about 950 of its 3,627 cells, while 18
+paths launched by those registers would need about 20 ps of new hold delay
+in all. The port registers would then lie about 28 ps from the mean at SS,
+within the sign-off's 50 ps. Two buffers would save 66 % of the input side's
+cells but leave about 2,000 launched paths short of hold. The change needs
+the input port registers on leaves of their own, since 923 of them have no
+chain of their own and the chains above the others also clock twice as many
+other registers. It moves no cell outside the clock tree and keeps the
+outline, RTL and pin order, but it is a new clock tree and routing of the
+top, so it is not taken for the ECO.
+
 15 Verification
 ===============
 
