@@ -4,10 +4,11 @@ sumbing-tdq Design Review
 
 The plan was reviewed against the requirements by working concrete cases through it, and the fixed
 plan was reviewed again in the same way. Findings DR-1 to DR-7 come from the first review and 5.1 to
-5.5 from the second. M-1 and M-2 were found later by the bank arbiter model. Each finding is listed
-below with its failing case, its severity, the fix now in the Specification, with its section, and
-the test or run that covers it. The models are named by their titles, and the project's own checks
-by their make targets.
+5.5 from the second. M-1 and M-2 were found later by the bank arbiter model, and L-1 to L-6 by a
+reading of the routed layouts' constraints, floorplan, scripts, pictures and run records before
+hand-off. Each finding is listed below with its failing case, its severity, the fix now in the
+Specification, with its section, and the test or run that covers it. The models are named by their
+titles, and the project's own checks by their make targets.
 
 +---------+--------------------------------+----------+--------------------------------+--------------------------+
 | Finding | Failing case                   | Severity | Fix                            | Covered by               |
@@ -94,4 +95,49 @@ by their make targets.
 |         | keep bank 0 busy, and a write  |          | deadlocks. Rev B has no store  | patch                    |
 |         | to it waits for as long as     |          | latency bound of its own, as   |                          |
 |         | they do.                       |          | sections 6.3 and 16 state.     |                          |
++---------+--------------------------------+----------+--------------------------------+--------------------------+
+| L-1     | The limits bound the die by    | low      | Both levels' limits carry the  | the goals check of all   |
+|         | the project's own width and    |          | frozen die area as a ceiling,  | four sign-off            |
+|         | height goals only, so a rerun  |          | 13,310.8 um2 for the slice and | configurations           |
+|         | that grew the frozen outline   |          | 147,622.1 um2 for the top      |                          |
+|         | would still pass the locked    |          | (section 17).                  |                          |
+|         | limits.                        |          |                                |                          |
++---------+--------------------------------+----------+--------------------------------+--------------------------+
+| L-2     | The integration notes give the | medium   | Every document gives the       | the goals check, and     |
+|         | top as 540.38 x 273.51 um, the |          | routed LEF outlines, and       | make handoff-rev-b,      |
+|         | outline of the first           |          | section 12.3 derives the top's | which compares the LEF   |
+|         | placement, while the routed    |          | width from the slice width,    | sizes of both revisions  |
+|         | LEF view is 539.73 x 273.51    |          | the channels and the pitch     |                          |
+|         | um.                            |          | rounding.                      |                          |
++---------+--------------------------------+----------+--------------------------------+--------------------------+
+| L-3     | The slice's own run feeds its  | high     | M7 every 5.4 um per rail over  | make check-slice-feed in |
+|         | M6 pins along their whole      |          | the slices. Fed at the top's   | make signoff, the Slice  |
+|         | length, but the top feeds them |          | vias alone the slice drops     | feed 1 record            |
+|         | only where its M7 straps       |          | 0.55% on VDD and 0.60% on VSS, |                          |
+|         | cross. At a strap every 10.8   |          | 1.73% and 1.75% with the top's |                          |
+|         | um per rail the slice's drop   |          | (section 13).                  |                          |
+|         | reached 1.49% against its      |          |                                |                          |
+|         | share of 0.8%.                 |          |                                |                          |
++---------+--------------------------------+----------+--------------------------------+--------------------------+
+| L-4     | The integration notes give the | medium   | Insertion delay, port register | make clock-figures, the  |
+|         | clock insertion delay only     |          | skew and slice clock pin       | Clock figures 1 record   |
+|         | through the Liberty views,     |          | arrival for clk and hclk, both |                          |
+|         | which hide the skew among port |          | modes, slow and fast (section  |                          |
+|         | registers and the arrival at   |          | 14.6, integration notes,       |                          |
+|         | each slice.                    |          | section 2).                    |                          |
++---------+--------------------------------+----------+--------------------------------+--------------------------+
+| L-5     | The top holds about 12,100     | low      | None in this release, since    | make hold-cells, the     |
+|         | hold cells. Those on the input |          | removing them changes the      | Clock figures 1 record;  |
+|         | ports follow from the port     |          | frozen layout. Clocking the    | an open item in the      |
+|         | registers' latency of about    |          | input port registers one       | README                   |
+|         | 294 ps at FF, but about 3,000  |          | buffer earlier would save      |                          |
+|         | on output, slice-to-top and    |          | about 950 cells (section       |                          |
+|         | register paths were placed at  |          | 14.6.4).                       |                          |
+|         | global-route parasitics and    |          |                                |                          |
+|         | look surplus after extraction. |          |                                |                          |
++---------+--------------------------------+----------+--------------------------------+--------------------------+
+| L-6     | The run record holds rev-B     | low      | runs/signoff.csv is written    | the record check of the  |
+|         | figures of a superseded        |          | from the release sign-off run, | sign-off, the Release    |
+|         | 98-gate ECO run (top setup     |          | and the README quotes that     | 1.0 record               |
+|         | +33.5 ps against +26.5 ps).    |          | run.                           |                          |
 +---------+--------------------------------+----------+--------------------------------+--------------------------+
