@@ -64,5 +64,14 @@ for index in layout.layer_indexes():
     metal = layout.layer(info.layer, 0)
     top.shapes(metal).insert(top.shapes(index))
 
-layout.write(gds)
+# ------------------------------------------------------------------
+# Stream out
+# ------------------------------------------------------------------
+
+# The library and cell dates are written as zero, so the same layout
+# always streams to the same bytes and its checksum stays put.
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(gds, save)
 print("merge_gds: %s, %d cells" % (gds, len(list(top.called_cells()))))
