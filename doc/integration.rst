@@ -24,9 +24,12 @@ and the block contains every synchronizer between them.
 Pin          Requirement
 ===========  ========================================================
 ``clk``      1.0 GHz, 30 ps setup and 8 ps hold uncertainty, 10 ns in
-             scan shift. The block's insertion delay is in its
-             Liberty views.
-``hclk``     400 MHz, 75 ps uncertainty, 10 ns in scan shift.
+             scan shift. The insertion delay is 467.6 to 494.4 ps at
+             slow and 282.7 to 306.8 ps at fast (Specification,
+             section 14.6).
+``hclk``     400 MHz, 75 ps uncertainty, 10 ns in scan shift. The
+             insertion delay is 159.6 to 163.0 ps at slow and 90.2 to
+             95.9 ps at fast.
 ``rst_n``    asynchronous, active low, at least 8 ``clk`` cycles low.
              Both edges are synchronized inside, so it may change in
              any cycle.
@@ -70,24 +73,95 @@ west   M4, M6  101    clocks, resets, scan, AHB-Lite
 4 Hand-off views
 ================
 
-Both levels are handed over in both revisions, built by make from a clean checkout as the README
-describes. The views are listed below. A chip integrator needs only the top's views, which already
-contain the slices. The slice views serve flat timing and the ECO.
+Each revision is handed over as one package that holds both levels. ``make handoff-rev-a`` writes
+rev A to ``build/handoff/rev_a``, ``make handoff-rev-b`` writes rev B to ``build/handoff/rev_b``, and
+``make handoff`` builds both. A chip integrator needs only the top's views, which already contain
+the slices. The slice views serve flat timing and the ECO. Every package carries
+``MANIFEST.sha256`` with the SHA-256 sum of each of its other files. The GDS is written without
+dates, so a rebuild of the same layout gives the same bytes and the same sums.
 
-=========  ===============  =============  =============================================================
-View       ``sumbing_tdq``  ``tdq_slice``  Content
-=========  ===============  =============  =============================================================
-GDS        yes              yes            the top's GDS contains the merged slices and macros
-LEF        yes              yes            abstract with pins, blockages and the power pins
-Liberty    per corner       per corner     timing view of the routed block, written one corner at a time
-Netlist    yes              yes            routed Verilog with the scan chains stitched
-SPEF       per corner       per corner     extracted parasitics
-SDC        func, shift      func, shift    constraints of the block in each mode
-Scan list  yes              yes            chains in order with their lengths and inversion parity
-=========  ===============  =============  =============================================================
+4.1 Package contents
+--------------------
 
-The corners are listed below. The SRAM macros have typical Liberty only, so the block's figures that
-rest on them are estimates.
+The files of one package are listed below, with the make target that builds each view and the
+sign-off run configuration whose run covers it. Where two entries are given, the first is for rev A
+and the second for rev B. A corner is ``slow``, ``typical`` or ``fast`` (section 4.3), and a mode
+``func`` or ``shift``.
+
+============================  =======================  ==================  ====================================
+File                          Content                  Make target         Sign-off run configuration
+============================  =======================  ==================  ====================================
+``tdq_slice.gds``             slice layout with its    ``route-slice``,    ``signoff/tdq_slice.toml``,
+                              cells and macros         ``eco-revb-slice``  ``signoff/tdq_slice_revb.toml``
+``tdq_slice.lef``             abstract with pins,      ``views-slice``,    ``signoff/sumbing_tdq.toml``,
+                              blockages and power      ``eco-revb-slice``  ``signoff/sumbing_tdq_revb.toml``
+                              pins
+``tdq_slice.<corner>.lib``    timing model of the      ``views-slice``,    ``signoff/sumbing_tdq.toml``,
+                              routed slice at slow,    ``eco-revb-slice``  ``signoff/sumbing_tdq_revb.toml``
+                              typical and fast
+``tdq_slice.v``               routed netlist with the  ``route-slice``,    ``signoff/tdq_slice.toml``,
+                              scan chains              ``eco-revb-slice``  ``signoff/tdq_slice_revb.toml``
+``tdq_slice.spef``            extracted parasitics     ``route-slice``,    none, each run extracts its own
+                                                       ``eco-revb-slice``
+``tdq_slice.<mode>.sdc``      constraints of the       ``handoff-rev-a``,  ``signoff/tdq_slice.toml``,
+                              ``func`` and ``shift``   ``handoff-rev-b``   ``signoff/tdq_slice_revb.toml``
+                              modes
+``tdq_slice.pins.txt``        pin order along the      ``handoff-rev-a``,  none for rev A,
+                              south edge               ``handoff-rev-b``   ``signoff/tdq_slice_revb.toml``
+``sumbing_tdq.gds``           top layout with the      ``route-top``,      ``signoff/sumbing_tdq.toml``,
+                              routed slices merged     ``eco-revb-top``    ``signoff/sumbing_tdq_revb.toml``
+``sumbing_tdq.lef``           abstract with pins,      ``views-top``,      none, written from the database that
+                              blockages and power      ``handoff-rev-b``   ``signoff/sumbing_tdq.toml`` or
+                              pins                                         ``signoff/sumbing_tdq_revb.toml``
+                                                                           signs off
+``sumbing_tdq.<corner>.lib``  timing model of the      ``views-top``,      as ``sumbing_tdq.lef``
+                              routed top at slow,      ``handoff-rev-b``
+                              typical and fast
+``sumbing_tdq.v``             routed netlist,          ``route-top``,      ``signoff/sumbing_tdq.toml``,
+                              instantiating            ``eco-revb-top``    ``signoff/sumbing_tdq_revb.toml``
+                              ``tdq_slice``
+``sumbing_tdq.spef``          extracted parasitics     ``route-top``,      none, each run extracts its own
+                                                       ``eco-revb-top``
+``sumbing_tdq.<mode>.sdc``    constraints of the       ``handoff-rev-a``,  ``signoff/sumbing_tdq.toml``,
+                              ``func`` and ``shift``   ``handoff-rev-b``   ``signoff/sumbing_tdq_revb.toml``
+                              modes
+``sumbing_tdq.pins.txt``      pin order along the      ``handoff-rev-a``,  none for rev A,
+                              south and west edges     ``handoff-rev-b``   ``signoff/sumbing_tdq_revb.toml``
+``MANIFEST.sha256``           sums of the files        ``handoff-rev-a``,  none
+                              above                    ``handoff-rev-b``
+============================  =======================  ==================  ====================================
+
+The sign-off runs read each level's routed DEF, from the same database as its netlist, and the
+top's runs read the slice's LEF, Liberty and GDS of the same revision. The routed netlists of both
+levels are also read by the scan shift checks, and the rev-B slice netlist is proved equal to the
+patched RTL. The rev-B runs hold the pin order and the outline to rev A's in their [frozen] table.
+
+4.2 Pin order files
+-------------------
+
+The pin order files are read from the routed DEF, one line per signal pin in order along its edge.
+South-edge pins run west to east and west-edge pins south to north. Two comment lines at the top
+give the level's outline and the column names. The columns are listed below.
+
+======  ===============================================================
+Column  Content
+======  ===============================================================
+edge    ``south`` or ``west``
+order   position along the edge, counted from 1
+pin     port name
+layer   metal layer of the pin shape
+x_um    centre of the pin shape, from the level's lower left corner
+y_um    centre of the pin shape, from the level's lower left corner
+======  ===============================================================
+
+Every pin of ``tdq_slice`` lies on its south edge (604 pins), so its file has no west-edge lines.
+``sumbing_tdq`` has 4,110 pins on the south edge and 101 on the west edge. The supply pins are not
+listed. The file build fails when a pin lies off the level's pin edges or an edge has no pin.
+
+4.3 Corners and parasitics
+--------------------------
+
+The Liberty views are written at the corners below, one corner a file.
 
 =======  =======  ======  ===========  =================
 Corner   Process  Supply  Temperature  Use
@@ -96,6 +170,66 @@ slow     SS       0.63 V  100 C        setup and hold
 fast     FF       0.77 V  0 C          hold
 typical  TT       0.70 V  25 C         power and IR drop
 =======  =======  ======  ===========  =================
+
+The kit's extraction rules hold a single model (model 0), which they do not tie to a process
+corner. Each level therefore has one SPEF, which serves the slow, typical and fast views alike.
+The sign-off runs extract their own parasitics, and they too have a single set for this kit, which
+they use at every corner.
+
+4.4 Estimates
+-------------
+
+The SRAM macros have typical Liberty only, and their delays are derated by 10% instead of 5% at
+every corner. The figures below rest on that model and are estimates.
+
+=====================================================  ==========================================
+Figure                                                 Where it is used
+=====================================================  ==========================================
+Setup on the egress read path, from a bank to its      slice sign-off at slow, flat timing
+read stage register
+Hold into the macros' address, enable and data pins    slice sign-off at slow and fast
+Macro power, 3.0 mW for each 256x64 bank and 0.4 mW    power of both levels, 99.2 mW for the
+for each 64x21 macro                                   block
+Static IR drop                                         IR drop of both levels
+=====================================================  ==========================================
+
+4.5 Rev A and rev B views
+-------------------------
+
+The two packages have the same file names. Pins and outline must not differ between them, and
+``make handoff-rev-b`` fails if the rev-B pin order file or LEF size of either level differs from
+rev A's. The views compare as listed below.
+
+=================  ==========================================================================
+View               Rev B against rev A
+=================  ==========================================================================
+LEF                identical at both levels, 54.054 x 246.24 um and 539.73 x 273.51 um
+Pin order          identical at both levels
+SDC                identical, since both revisions share the constraints
+Slice GDS          68 gates, one flop and one port buffer added in free sites, 46 gates removed
+                   and one cell moved
+Slice netlist      the same change
+Top GDS            the rev-B slices merged in, two cells resized and ten nets routed again
+Top netlist        the same logic, two cells resized
+Slice Liberty      the same pins, with setup and hold arcs added on ``cmd_store_high``, which
+                   rev A leaves unread, and values from the patched slice
+Top Liberty        the same pins and arcs, with values from the rev-B slices
+SPEF               extracted again from the patched layout
+=================  ==========================================================================
+
+The files of one revision must not be mixed with the other's, because the top's GDS and timing
+views of a revision are built from that revision's slices.
+
+4.6 Choosing a revision
+-----------------------
+
+Rev A is the frozen design, in which a write always wins a bank against an egress read. Rev B lets
+the egress read win the bank while the store is more than three quarters full (more than 384 of its
+512 block slots), and holds dispatch while the write waits. Section 8 gives the behaviour at the
+ports. Rev B may be integrated only after the network interface owner has approved the change.
+Until then rev A is the revision to integrate. Because both revisions share the ports, pin order,
+outline, power pins and constraints, the choice changes neither the floorplan nor the chip-level
+budgets, and one package can replace the other late.
 
 5 Power
 =======
@@ -113,8 +247,8 @@ power of the workload is to be set with the first routed block.
 
 The block has five scan chains. Each stays in one clock domain, and chains 0 to 3 pass through the
 eight slices before they take the top's flops. The chains are listed below. Their lengths and
-inversion at RTL freeze are given in Specification, section 10.3, and the scan list of each build
-gives them as built.
+inversion at RTL freeze are given in Specification, section 10.3. The scan shift check traces them
+in each routed netlist and prints them as built.
 
 ======  ========  =========================================================
 Chain   Clock     Path
@@ -128,7 +262,7 @@ To shift, keep ``rst_n`` and ``hresetn`` high, set ``scan_en`` to 1 and pulse ``
 at 10 ns or slower. ``scan_en`` holds every clock gate open. Present ``scan_in`` and take
 ``scan_out`` with the shift-mode budgets of section 2 against the rising edge of the chain's clock.
 To capture, set ``scan_en`` to 0 for one pulse. The ASAP7 scan flop has only an inverted output, so
-patterns must follow the inversion parity in the scan list.
+patterns must follow the inversion parity of each chain.
 
 7 Obligations of the NI and the scheduler
 =========================================
