@@ -13,18 +13,27 @@ weights them, accumulates them in FP32 and emits BF16. Eight identical slices
 
 ![The routed top with its eight slices](doc/sumbing_tdq.png)
 
-**Status: signed off at both levels, in rev A and in rev B.** `make signoff`
-on a clean checkout of commit 0a88743 rebuilt both levels from the RTL to GDS
-and gave SIGNOFF PASS for the slice (`tdq_slice`) and for the top
-(`sumbing_tdq`) in whole runs; the rev-B testbench runs and all eight own
-checks passed too (runs/signoff_clean_1). The same checkout, brought to commit
-a7e641d, then built the routed rev-B ECO of the slice and the top and gave
-SIGNOFF PASS for both (`tdq_slice_revb`, `sumbing_tdq_revb`, with their
-[frozen] tables; runs/eco_rev_b_routed). The own checks include flat timing of
-both routed levels together (runs/flat_timing_1) and the IR-drop split; those
-that read the layout run on rev B too (`make own-checks-revb`).
-The SDC sets no slew limit on clock paths, so no own clock-slew check applies;
-the sign-off command's clock slew check passes at both levels.
+**Status: signed off at both levels in rev A and rev B; release 1.0 not yet
+taken.** `make signoff` on a clean checkout of commit 0a88743 rebuilt both
+levels from the RTL to GDS and gave SIGNOFF PASS for the slice (`tdq_slice`)
+and the top (`sumbing_tdq`) in whole runs, with the rev-B bench and the own
+checks passing (runs/signoff_clean_1). The routed rev-B ECO of the slice and
+the top gave SIGNOFF PASS for both (`tdq_slice_revb`, `sumbing_tdq_revb`;
+runs/eco_rev_b_routed). With the locked limits of commit 30dc05a, which add
+the frozen die area as a ceiling, the whole runs of `tdq_slice`,
+`sumbing_tdq` and `tdq_slice_revb` in the working build of commit 30dc05a
+passed again (29, 30 and 30 checks; die areas 13,310.3 and 147,621.6 um2
+against ceilings of 13,310.8 and 147,622.1 um2).
+The `sumbing_tdq_revb` run in that build failed its `levels` and `record`
+checks only, because the rev-B slice GDS had been streamed again (without
+date stamps) after the slice's run, so no slice run had judged that file and
+the slices' power did not join the top's; it was not run again. `make
+signoff` now runs every step in one call and stops at the first miss, but
+that single release call from a clean checkout has not been run on this
+commit, so runs/signoff.csv still holds the rev-B figures of the superseded
+98-gate ECO run and the figures below come from the earlier runs they name.
+The SDC sets no slew limit on clock paths, so no own clock-slew check
+applies; the sign-off command's clock slew check passes at both levels.
 
 RTL freeze is declared (specification, section 17). The RTL, the bus order of
 both levels and the outline are frozen: `make check-freeze` in CI compares the
@@ -70,8 +79,14 @@ rests on them is an estimate.
 | ECO size in the slice | < 1% of cells, about 40 to 80 gates, 2 flops | 68 gates, 1 flop and 1 port buffer added, 46 gates removed, 1 cell moved | 2 cells resized | runs/eco_rev_b_routed |
 | Rev B sign-off | PASS | setup +12.2 ps, hold +7.9 ps | setup +26.5 ps, hold +7.7 ps | runs/eco_rev_b_routed |
 
-The top's cell count includes 12,070 hold buffers, most of them on its input
-ports (runs/top_route_1), and `COMBINE_ADDERS` is 8 (runs/first_synthesis).
+The top's cell count includes 12,105 hold cells, 8,085 of them inserted by
+hold repair (runs/clock_figures_1, Specification, section 14.6), and
+`COMBINE_ADDERS` is 8 (runs/first_synthesis). The slice fed only at the top's
+vias drops 0.55% on VDD and 0.60% on VSS, 1.73% and 1.75% with the top's
+(runs/slice_feed_1). The own checks of rev B, now the whole rev-A list plus
+the ECO size check, passed 10 of 10 in the working build; the IR split among
+them read the failed `sumbing_tdq_revb` run above, whose drop leaves out the
+slices' power, so that figure is not valid.
 
 ## Open items and known limits
 
@@ -81,9 +96,18 @@ ports (runs/top_route_1), and `COMBINE_ADDERS` is 8 (runs/first_synthesis).
   are estimates.
 - The sign-off DRC runs on a sample of windows (36 of 150 in the slice, 303 of
   1,512 in the top), and LVS traces metal to the cells' pins only.
-- About 12,000 of the top's 40,160 cells are hold buffers, most of them on its
-  input ports, which the 5% derates against the ports' mean-arrival budgets
-  call for.
+- The release 1.0 run (one `make signoff` call on a clean checkout of both
+  revisions, with its record, runs/signoff.csv from it, the release notes
+  and the README's figures from it) has not been run; the figures above come
+  from the runs they name.
+- About 12,100 of the top's 40,160 cells are hold cells. Those on the input
+  ports follow from the 5% derates against the ports' budgets; about 3,000
+  on output, slice-to-top and register paths look surplus after extraction.
+  Clocking the input port registers one buffer earlier would save about 950
+  cells (Specification, section 14.6.4). Neither is done, since both change
+  the frozen layout.
+- The hand-off SPEF is the kit's one extraction model, which serves all three
+  corners; the sign-off runs extract their own.
 - Blocks with a single contribution run through combine at about half rate,
   because a slice's output buffer holds 4 beats.
 - The placer packs the slice's combine cells below about 205 um, so the north
@@ -97,13 +121,16 @@ check, the sign-off command's lock, source and testbench checks on both levels
 with coverage and mutants on the top, the slice's synthesis and layout through
 placement, the equivalence proof of the placed slice against the RTL, the
 early sign-off of both levels and the floorplan check. `make signoff` rebuilds every level from
-the RTL to GDS, applies the rev-B ECO to the routed slice and top, runs the
-whole sign-off of each level in both revisions, the rev-B bench and the
-project's own checks, and gathers the hand-off views. `make handoff` alone
+the RTL to GDS, applies the rev-B ECO to the routed slice and top with its
+equivalence proof, runs the whole sign-off of each level in both revisions,
+the rev-B bench, the project's own checks of both revisions (with the ECO
+size and the slice's drop at its real feed), the clock figures and the hold
+cells, and gathers the hand-off views; it stops at the first step that fails. `make handoff` alone
 puts them in `build/handoff/rev_a` and `build/handoff/rev_b`: the merged GDS,
 each level's LEF abstract and Liberty timing model at the slow, typical and
-fast corners, routed netlists, SPEF and both modes' SDC, with their SHA-256
-sums. `make model` runs the Murphi models, outside CI.
+fast corners, routed netlists, SPEF, both modes' SDC and the pin order of
+both edges, with their SHA-256 sums; the GDS carries no date stamp, so the sums
+stay put over rebuilds. `make model` runs the Murphi models, outside CI.
 
 The project needs the sign-off command `signoff` (version 1.6d), the ASAP7
 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD and KLayout for
