@@ -45,6 +45,10 @@ signoff_clean_1           tdq_slice    sign-off, PASS      +12.2     0         +
 signoff_clean_1           sumbing_tdq  sign-off, PASS      +45.3     0         +7.7       0         0        539.73 x 273.51 um, 77 %
 eco_rev_b_routed          tdq_slice    rev B, PASS         +12.2     0         +7.9       0         0        54.05 x 246.24 um, 54.8 %
 eco_rev_b_routed          sumbing_tdq  rev B, PASS         +26.5     0         +7.7       0         0        539.73 x 273.51 um, 77 %
+limits_die_area           tdq_slice    sign-off, PASS      +12.2     0         +8.5       0         0        54.054 x 246.24 um, 54.8 %
+limits_die_area           sumbing_tdq  sign-off, PASS      +45.3     0         +7.7       0         0        539.73 x 273.51 um, 77 %
+limits_die_area rev B     tdq_slice    rev B, PASS         +12.2     0         +7.9       0         0        54.054 x 246.24 um, 54.8 %
+limits_die_area rev B     sumbing_tdq  rev B, FAIL         +26.5     0         +7.7       0         0        539.73 x 273.51 um, 77 %
 ========================  ===========  ==================  ========  ========  =========  ========  =======  ==========================
 
 Synthesis slacks come from the synthesis tool's report with ideal wires and no
@@ -71,3 +75,10 @@ fixed (``top_ir_1.rst``). Flat timing of both routed levels together is in
 ``flat_timing_1.rst``. ``make signoff`` on a
 clean checkout is recorded in ``signoff_clean_1.rst``. The rev-B ECO on the
 routed slice and top is recorded in ``eco_rev_b_routed.rst``.
+
+The limits_die_area rows are the whole runs of the working build with the
+locked die-area ceilings. The rev-B top's run failed only its ``levels`` and
+``record`` checks, because the rev-B slice GDS was streamed again without
+date stamps after the slice's run (README). The slice's drop at the top's
+vias is in ``slice_feed_1.rst``, and the clock figures and the top's hold
+cells in ``clock_figures_1.rst``.
