@@ -263,11 +263,11 @@ function-top:
 
 # Whole sign-off of the routed slice
 signoff-slice: $(SLICE)/10_final.def $(SLICE)/10_final.gds
-	signoff run signoff/tdq_slice.toml
+	signoff run signoff/tdq_slice.toml $(SIGNOFF_ARGS)
 
 # Whole sign-off of the routed top, after the slice's own
 signoff-top: $(TOP)/10_final.def $(TOP)/10_final.gds
-	signoff run signoff/sumbing_tdq.toml
+	signoff run signoff/sumbing_tdq.toml $(SIGNOFF_ARGS)
 
 # Every level from the RTL to GDS, the rev-B patch of the routed slice
 # and top, the whole sign-off of each level in both revisions, the own
@@ -278,11 +278,14 @@ SIGNOFF_STEPS := route-slice signoff-slice route-top signoff-top eco-revb-slice 
                  signoff-revb-slice signoff-revb-top own-checks own-checks-revb \
                  clock-figures clock-figures-revb hold-cells handoff
 
+# The release call applies the release bars, under which nothing may
+# stand open, and writes each configuration's figures to the run record.
+signoff: SIGNOFF_ARGS := --release --record
 signoff:
 	@start=$$(date +%s); \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
-	  $(MAKE) --no-print-directory $$step STOP_AT_MISS=1 \
+	  $(MAKE) --no-print-directory $$step STOP_AT_MISS=1 SIGNOFF_ARGS='$(SIGNOFF_ARGS)' \
 	    || { echo "make signoff: $$step failed after $$(( ($$(date +%s) - start) / 60 )) min, later steps not run"; exit 1; }; \
 	done; \
 	echo "make signoff: $(words $(SIGNOFF_STEPS)) steps passed in $$(( ($$(date +%s) - start) / 60 )) min"

@@ -210,11 +210,11 @@ eco-revb-slice: $(REVB_SLICE)/10_final.gds $(REVB_SLICE_VIEWS) $(REVB_SLICE)/equ
 eco-revb-top: $(REVB_TOP)/10_final.gds
 
 signoff-revb-slice: eco-revb-slice $(REVB_DESIGNS)/tdq_slice.json
-	signoff run signoff/tdq_slice_revb.toml --out build/signoff/tdq_slice_revb
+	signoff run signoff/tdq_slice_revb.toml --out build/signoff/tdq_slice_revb $(SIGNOFF_ARGS)
 
 # after the slice's own run, which the top's levels check reads
 signoff-revb-top: eco-revb-top $(REVB_DESIGNS)/sumbing_tdq.json
-	signoff run signoff/sumbing_tdq_revb.toml --out build/signoff/sumbing_tdq_revb
+	signoff run signoff/sumbing_tdq_revb.toml --out build/signoff/sumbing_tdq_revb $(SIGNOFF_ARGS)
 
 # ------------------------------------------------------------------
 # Own checks of rev B
