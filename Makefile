@@ -279,8 +279,8 @@ SIGNOFF_STEPS := route-slice signoff-slice route-top signoff-top eco-revb-slice 
                  clock-figures clock-figures-revb hold-cells handoff
 
 # The release call applies the release bars, under which nothing may
-# stand open, and writes each configuration's figures to the run record.
-signoff: SIGNOFF_ARGS := --release --record
+# stand open and each run's figures must match the run record.
+signoff: SIGNOFF_ARGS := --release
 signoff:
 	@start=$$(date +%s); \
 	for step in $(SIGNOFF_STEPS); do \
