@@ -131,10 +131,11 @@ File                          Content                  Make target         Sign-
                               above                    ``handoff-rev-b``
 ============================  =======================  ==================  ====================================
 
-The sign-off runs read each level's routed DEF, from the same database as its netlist, and the
-top's runs read the slice's LEF, Liberty and GDS of the same revision. The routed netlists of both
-levels are also read by the scan shift checks, and the rev-B slice netlist is proved equal to the
-patched RTL. The rev-B runs hold the pin order and the outline to rev A's in their [frozen] table.
+The views of release 1.0 in both packages were built by the release run ``release_1_0``, in which
+the four configurations named above gave SIGNOFF PASS. The sign-off runs read each level's routed
+DEF, from the same database as its netlist, and the top's runs read the slice's LEF, Liberty and
+GDS of the same revision. The routed netlists of both levels are also read by the scan shift
+checks, and the rev-B slice netlist is proved equal to the patched RTL. The rev-B runs hold the pin order and the outline to rev A's in their [frozen] table.
 
 4.2 Pin order files
 -------------------
@@ -206,8 +207,8 @@ View               Rev B against rev A
 LEF                identical at both levels, 54.054 x 246.24 um and 539.73 x 273.51 um
 Pin order          identical at both levels
 SDC                identical, since both revisions share the constraints
-Slice GDS          68 gates, one flop and one port buffer added in free sites, 46 gates removed
-                   and one cell moved
+Slice GDS          68 gates, one flop and one port buffer added in free sites, 46 gates removed,
+                   7 cells resized and one of them moved
 Slice netlist      the same change
 Top GDS            the rev-B slices merged in, two cells resized and ten nets routed again
 Top netlist        the same logic, two cells resized

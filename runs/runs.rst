@@ -49,6 +49,10 @@ limits_die_area           tdq_slice    sign-off, PASS      +12.2     0         +
 limits_die_area           sumbing_tdq  sign-off, PASS      +45.3     0         +7.7       0         0        539.73 x 273.51 um, 77 %
 limits_die_area rev B     tdq_slice    rev B, PASS         +12.2     0         +7.9       0         0        54.054 x 246.24 um, 54.8 %
 limits_die_area rev B     sumbing_tdq  rev B, FAIL         +26.5     0         +7.7       0         0        539.73 x 273.51 um, 77 %
+release_1_0               tdq_slice    sign-off, PASS      +12.2     0         +8.5       0         0        54.054 x 246.24 um, 54.8 %
+release_1_0               sumbing_tdq  sign-off, PASS      +45.3     0         +7.7       0         0        539.73 x 273.51 um, 77 %
+release_1_0 rev B         tdq_slice    rev B, PASS         +12.2     0         +7.9       0         0        54.054 x 246.24 um, 54.8 %
+release_1_0 rev B         sumbing_tdq  rev B, PASS         +26.5     0         +7.7       0         0        539.73 x 273.51 um, 77 %
 ========================  ===========  ==================  ========  ========  =========  ========  =======  ==========================
 
 Synthesis slacks come from the synthesis tool's report with ideal wires and no
@@ -82,3 +86,9 @@ locked die-area ceilings. The rev-B top's run failed only its ``levels`` and
 date stamps after the slice's run (README). The slice's drop at the top's
 vias is in ``slice_feed_1.rst``, and the clock figures and the top's hold
 cells in ``clock_figures_1.rst``.
+
+The release_1_0 rows are the single ``make signoff`` call on a clean checkout
+of commit 43a5d36 under the release bars, which passed all four configurations
+and every own check of both revisions (``release_1_0.rst``). Its figures equal
+those of the limits_die_area rows, and its rev-B top run, made in order after
+the rev-B slice's, passed the checks that the working build's run had failed.
