@@ -1214,12 +1214,18 @@ Run                   Covers
 ``+test=latency``     one-block tokens without contention, prints FIGURE
                       store_latency_cycles (at most 14), the only run that prints it
 ``+test=combine``     full rate, back-pressure on ``comb_out``, blocks of one and of
-                      several contributions
+                      several contributions, exact cases of section 2.2: rounding
+                      ties to even, a sticky bit that only the lowest bit of a
+                      wide sum sets, a guard bit on a tie, a flushed subnormal
+                      difference
 ``+test=quant``       quantizer corner values
 ``+test=stalls``      back-pressure on every stream, late routing
 ``+test=store_full``  full store, ring wrap, release with the other port stalled, in
                       both orders
-``+test=eight_rank``  one-block eight-rank tokens, ``desc_ready`` throttled
+``+test=eight_rank``  one-block eight-rank tokens, ``desc_ready`` throttled, and
+                      first four read conflicts on one bank: the loser one cycle
+                      behind, port 0 first after reset, then alternating (section
+                      6.1), the winner's first beat at the tenth edge
 ``+test=resets``      each reset alone in mid-traffic, an access in the first cycle
                       after each reset, minimum lengths alone and together, a reset
                       in each cycle of a crossing handshake

@@ -37,6 +37,11 @@ module tdq_combine_agent (
   logic [511:0]   large_data   [2];
   logic [7:0]     large_scale  [2];
   logic [15:0]    large_weight [2];
+  int             tie_kind;
+  int             tie_blocks   = 0;
+  int             tie_variant;
+  int             tie_base;
+  logic [63:0]    tie_signs;
   int             local_epoch  = 0;
 
   logic [31:0]    accumulator  [128];
@@ -137,6 +142,94 @@ module tdq_combine_agent (
     end
   endfunction
 
+  // Exact cases of the FP32 accumulation. Each kind ends by taking its
+  // large products away again, so the rounding of the sum before shows in
+  // the BF16 result. The kinds are:
+  //   0  A = 1.0625 x 2^e, B below the guard of C, C = 2^(e+20), -C: A puts
+  //      C + A + B on a tie, which only B's sticky bit breaks upwards
+  //   1  L, a 9-bit product 16 binades below L on a tie, -L: down to even
+  //   2  the same 17 binades below L
+  //   3  the same 16 binades below L with an odd last bit: up to even
+  //   4  1.5 x 2^-126, -2^-126, then a product on a BF16 tie: the
+  //      difference must flush to zero, or the tie rounds upwards
+  //   5  A = 2^e, B = 2^(e-24+d), C = 2^(e+d), -C, -A: B is the guard bit
+  //      of the sum with C, a tie to even, so the result is +0
+  // In kinds 0 and 5 the element's position picks a power of two for B,
+  // and in kind 5 for C too, which moves B's bit over the sticky and
+  // guard positions.
+  function automatic void make_tie_beat(int contribution);
+    int          power;
+    int          base_b;
+    logic [6:0]  magnitude;
+    logic [7:0]  scale;
+    logic [15:0] weight;
+    bit          spread;
+
+    magnitude = 7'h38;
+    weight    = 16'h3F80;
+    spread    = 0;
+    case (tie_kind)
+      0: begin
+        scale = 8'(tie_base + 20);
+        if (contribution == 0) begin
+          scale  = 8'(tie_base);
+          weight = 16'h3F88;
+        end else if (contribution == 1) begin
+          scale  = 8'(tie_base - 17 + 3 * tie_variant);
+          spread = 1;
+        end else if (contribution == 3) begin
+          weight = 16'hBF80;
+        end
+      end
+      4: begin
+        scale = 8'd1;
+        if (contribution == 0) begin
+          magnitude = 7'h3C;
+        end else if (contribution == 1) begin
+          weight = 16'hBF80;
+        end else begin
+          scale     = 8'd0;
+          magnitude = 7'h3C;
+          weight    = 16'h3FAE;
+        end
+      end
+      5: begin
+        base_b = tie_base - 17 + 7 * tie_variant;
+        scale  = 8'(base_b + 24);
+        spread = 1;
+        if (contribution == 0 || contribution == 4) begin
+          scale  = 8'(tie_base);
+          spread = 0;
+        end else if (contribution == 1) begin
+          scale = 8'(base_b);
+        end
+        if (contribution >= 3)
+          weight = 16'hBF80;
+      end
+      default: begin
+        scale = 8'(tie_base + ((tie_kind == 2) ? 18 : 17));
+        if (contribution == 1) begin
+          scale     = 8'(tie_base);
+          magnitude = 7'h3C;
+          case (tie_kind)
+            1:       weight = 16'h3FAE;
+            2:       weight = 16'h3FAC;
+            default: weight = 16'h3FB2;
+          endcase
+        end else if (contribution == 2) begin
+          weight = 16'hBF80;
+        end
+      end
+    endcase
+
+    for (int j = 0; j < 64; j++) begin
+      power = ((j / 8) + 8 * (beat_index % 2)) % 15;
+      comb_in_data[8*j +: 8] = {tie_signs[j], spread ? {4'(power + 1), 3'b000} : magnitude};
+    end
+    comb_in_scale  = scale;
+    comb_in_weight = weight;
+  endfunction
+
   function automatic void make_beat();
     int contribution;
     bit second;
@@ -146,6 +239,8 @@ module tdq_combine_agent (
 
     if (block.mode == COMBINE_GAP) begin
       make_gap_beat(contribution);
+    end else if (block.mode == COMBINE_TIE) begin
+      make_tie_beat(contribution);
     end else if (block.mode == COMBINE_CANCEL && contribution % 2 == 1 && !negative_zeros) begin
       // the same contribution again with the opposite weight
       comb_in_data   = saved_data[beat_index % 2];
@@ -309,6 +404,14 @@ module tdq_combine_agent (
           gap_kind     = random_range(0, 2);
           gap_scale[0] = 8'((gap_kind == 2) ? random_range(245, 254) : random_range(150, 200));
           gap_scale[1] = gap_scale[0] - 8'(chance(50) ? random_range(60, 92) : random_range(8, 30));
+        end
+        if (block.mode == COMBINE_TIE) begin
+          tie_kind            = tie_blocks % 6;
+          tie_variant         = (tie_blocks / 6) % 2;
+          tie_base            = random_range(40, 200);
+          tie_signs           = {$urandom, $urandom};
+          block.contributions = (tie_kind == 5) ? 5 : (tie_kind == 0) ? 4 : 3;
+          tie_blocks++;
         end
       end
       if (active && !chance(comb_gap_pct)) begin

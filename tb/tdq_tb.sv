@@ -663,6 +663,11 @@ module tdq_tb;
       plan_combine(3, COMBINE_GAP);
     wait_quiet();
 
+    // rounding ties, a sticky bit of a wide sum, a flushed difference
+    for (int b = 0; b < 24; b++)
+      plan_combine(0, COMBINE_TIE);
+    wait_quiet();
+
     // every output buffer full
     comb_gap_pct = 0;
     fill_combine_output(6);
@@ -840,9 +845,105 @@ module tdq_tb;
     wait_quiet();
   endtask
 
+  // ----------------------------------------------------------------
+  // Read conflicts between the ports
+  // ----------------------------------------------------------------
+
+  longint turn_accept [2] = '{-1, -1};
+  longint turn_first  [2] = '{-1, -1};
+
+  always @(posedge clk) begin
+    logic taken [2];
+    logic shown [2];
+    taken = '{egr0_req_valid === 1'b1 && egr0_req_ready === 1'b1, egr1_req_valid === 1'b1 && egr1_req_ready === 1'b1};
+    shown = '{egr0_valid === 1'b1, egr1_valid === 1'b1};
+    for (int p = 0; p < 2; p++) begin
+      if (taken[p]) begin
+        turn_accept[p] = cycle;
+        turn_first[p]  = -1;
+      end else if (shown[p] && turn_first[p] < 0) begin
+        turn_first[p] = cycle;
+      end
+    end
+  end
+
+  // Both ports take a one-block read of an even slot at the same edge,
+  // port 0 of token first + 2k % 4 and port 1 of the other one, so their
+  // beat-0 reads meet on bank 0 with their scales in different slices.
+  // The port that loses shows its first beat one edge after the other.
+  // Port 0 wins the first conflict after reset and the winner alternates
+  // from then on. The winner's egr_valid rises at the ninth edge after
+  // the request, so the bench first sees it at the tenth.
+  task automatic read_turns(int pairs);
+    int       first;
+    request_t request;
+    longint   latency [2];
+    int       loser;
+    longint   start;
+
+    first          = token_count;
+    ni_token_limit = first - 1;
+    for (int t = 0; t < 3; t++)
+      plan_token(make_token(1, 1, DATA_RANDOM));
+    start = cycle;
+    while (!tokens.exists(first + 2) || tokens[first + 2].descriptors_seen == 0) begin
+      if (cycle - start > 400) begin
+        fail("read turns: tokens not stored");
+        return;
+      end
+      @(negedge clk);
+    end
+    if (tokens[first].base % 2 != 0)
+      fail($sformatf("read turns: token %0d starts at odd slot %0d", first, tokens[first].base));
+    cycles(20);
+
+    for (int k = 0; k < pairs; k++) begin
+      for (int p = 0; p < 2; p++) begin
+        request.id          = request_serial++;
+        request.token       = first + 2 * ((p + k) % 2);
+        request.port        = p;
+        request.base        = tokens[request.token].base;
+        request.count       = 6'd0;
+        request.is_release  = 0;
+        request.ready_edge  = cycle + 2;
+        request.accept_edge = -1;
+        ni_issue[p].push_back(request);
+        tokens[request.token].requests_planned++;
+      end
+
+      start = cycle;
+      while (ni_issue[0].size() + ni_issue[1].size() + ni_outstanding[0].size() + ni_outstanding[1].size() != 0) begin
+        if (cycle - start > 200) begin
+          fail($sformatf("read turns: pair %0d not returned", k));
+          return;
+        end
+        @(negedge clk);
+      end
+      cycles(20);
+
+      for (int p = 0; p < 2; p++)
+        latency[p] = turn_first[p] - turn_accept[p];
+      loser = (latency[1] > latency[0]) ? 1 : 0;
+      if (turn_accept[0] != turn_accept[1])
+        fail($sformatf("read turns: pair %0d taken at edges %0d and %0d", k, turn_accept[0], turn_accept[1]));
+      else if (latency[loser] != latency[1 - loser] + 1)
+        fail($sformatf("read turns: pair %0d first beats after %0d and %0d edges", k, latency[0], latency[1]));
+      else if (loser != 1 - k % 2)
+        fail($sformatf("read turns: port %0d lost conflict %0d on one bank", loser, k));
+      else if (latency[1 - loser] != 10)
+        fail($sformatf("read turns: first beat of the winner seen %0d edges after its request", latency[1 - loser]));
+    end
+    $display("read turns: %0d conflicts on one bank, first beats of the last after %0d and %0d edges",
+             pairs, latency[0], latency[1]);
+
+    ni_token_limit = 32'h7FFF_FFFF;
+    wait_quiet();
+  endtask
+
   task automatic test_eight_rank();
     watchdog_edges = 20000;
     startup();
+    read_turns(4);
     desc_ready_pct = 40;
     status_monitor = 1;
     fork

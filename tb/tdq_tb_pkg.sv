@@ -198,6 +198,7 @@ package tdq_tb_pkg;
   localparam int COMBINE_SPECIAL = 1;
   localparam int COMBINE_CANCEL  = 2;
   localparam int COMBINE_GAP     = 3;
+  localparam int COMBINE_TIE     = 4;
 
   typedef struct {
     int contributions;
