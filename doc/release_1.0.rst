@@ -8,8 +8,8 @@ integration in two revisions of the slice ``tdq_slice`` and the top ``sumbing_td
 eight slices. Rev A is the design frozen at RTL freeze. Rev B changes the slice's bank arbiter so
 that an egress read wins a bank conflict while the store is over three quarters full, and holds
 dispatch for that beat. Both revisions have the same pins and outline, and the integrator may
-place either one. The release run is ``make signoff`` on a clean checkout of commit 43a5d36,
-recorded as run ``release_1_0``.
+place either one. The release run is ``make signoff`` on a clean checkout of commit ace5e17,
+recorded as the second call of run ``release_1_0``.
 
 1 Contents
 ==========
@@ -74,8 +74,8 @@ SRAM macros                         40                          40
 ECO size in the slice               under 1% added or moved,    77 cells (0.336%), 68 gates and 1 flop added,
                                     40 to 80 gates, two flops   on an existing clock leaf and scan chain
 DRC, router markers, LVS            none, clean                 none, clean (section 4)
-Mutants caught, all and control     26 of 30, 14 of 20          slice 26 and 19, top 27 and 19 (section 4)
-Line and branch coverage            90%                         97.2% and 95.1% slice, 98.8% and 97.8% top
+Mutants caught, all and control     26 of 30, 14 of 20          slice 30 and 19, top 27 and 19 (section 4)
+Line and branch coverage            90%                         97.7% and 95.6% slice, 99.0% and 98.0% top
 ==================================  ==========================  ==============================================
 
 3 Revisions
@@ -116,10 +116,12 @@ sign-off check.
   registers one buffer earlier would save about 950 (Specification, section 14.6). Neither change
   was made, since both move the frozen layout.
 - The Murphi models of the store were written alongside its RTL and not before it.
-- Nine mutants survive within the bars: five in the slice draw, among them
-  ``read1_first`` stuck at 0 in the bank arbiter and three in the FP32 adders' zero result and
-  sticky logic, and four in the top draw, three of which change only a clock gate's enable. No
-  better test for them is part of this release (run ``release_1_0``, section 2).
+- Five mutants survive within the bars, one in the slice draw and four in the top draw. None can
+  change what the ports show under the inputs that the Interface allows: the rev A write queue
+  never stores a word, a slot register loads a value equal to the one it holds, a crossing takes
+  the same CTRL word again, and two clock gates open early on queue entries that cannot hold a
+  live word at that time. The reasons are given in run ``release_1_0``, section 8. The sign-off command's
+  proof did not settle them at this size, so they stay survivors.
 - Rev B's [frozen] table names the 46 removed rev A gates one by one, so it holds only while rev A
   is rebuilt with the same gate names, as the release run did.
 - The hand-off SPEF is the kit's single extraction model and serves all three corners.

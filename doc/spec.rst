@@ -939,7 +939,8 @@ M7     0.544 um        10.8 um in the strip,     whole die, joined to each slice
 M8     2.0 um          12.5 um                   whole die
 M9     2.0 um          50 um                     whole die, the supply pins under the bumps
 =====  ==============  ========================  ===============================================
- The analysis takes 3.0 mW
+
+The analysis takes 3.0 mW
 for each 256x64 macro and 0.4 mW for each 64x21 macro, which is 12.4 mW per slice and 99.2 mW for
 the die, and the standard-cell power from the activity of the workload run. The macro figures rest
 on typical models and are estimates.

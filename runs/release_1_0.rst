@@ -1,8 +1,8 @@
-Release 1.0 sign-off run
-========================
+Release 1.0 sign-off runs
+=========================
 
-1 Run
------
+1 First call
+------------
 
 ``make signoff`` ran as one call on a fresh clone of commit 43a5d36, with an empty build folder
 and HOME unset::
@@ -78,8 +78,8 @@ the rev-B top's report were::
   figures: ... power_mw=315.58 period_ns=1 setup_slack_ns=0.026535 hold_slack_ns=0.007718 ...
   SIGNOFF PASS sumbing_tdq_revb: 31 passed; not applicable: antenna, rebuilt, faults
 
-The mutants that survived within the bars are listed below. They are open (release notes,
-section 4).
+The mutants that survived the first call within the bars are listed below. Section 8 gives those
+that the second call left.
 
 =================  ======  =========  ===================================================================
 Configuration      Number  Draw       Mutant
@@ -185,3 +185,63 @@ The DRC deck ran on 36 of 150 windows of the slice and 303 of 1,512 of the top, 
 sign-off command. LVS traced metal and vias to the cells' pins, and no device was extracted. No run
 reads the top's LEF or Liberty views back, and the Murphi models (``make model``) are not part of
 the call.
+
+8 Second call
+-------------
+
+The first call left nine mutants alive within the bars (section 2). The testbench then gained the
+exact FP32 accumulation cases and the read conflict checks of Specification, section 15.3, which
+catch the slice draw's mutants 12, 21, 29 and 34, and ``make signoff`` ran again in the same way on
+a fresh clone of commit ace5e17. This second call is the release run of release 1.0. It started at
+17:40:12 UTC, with a CI run of the same commit beside it for the first 15 minutes, and ended with
+``make signoff: 15 steps passed in 69 min``. Every step passed.
+
+The second call printed the same sign-off verdicts and figures lines as the first, the same own
+check lines, clock figures and hold cells, and differed only in the testbench figures listed below.
+The hand-off manifests of both revisions equal the first call's file for file, so the GDS sums of
+section 5 stand. The figures in ``runs/signoff.csv``, renewed after the first call (section 6),
+equal the second call's reports, whose record checks passed.
+
+================  ======================  ======================
+Configuration     Mutants, all and        Lines and branches
+                  control
+================  ======================  ======================
+tdq_slice         30/30, 19/20            97.7%, 95.6%
+sumbing_tdq       27/30, 19/20            99.0%, 98.0%
+tdq_slice_revb    30/30, 20/20            100.0%, 100.0%
+sumbing_tdq_revb  27/30, 19/20            100.0%, 100.0%
+================  ======================  ======================
+
+The five mutants below survive the second call's draws. Each was run on the mutated bench with
+every run, and none can change what the ports show under inputs that the Interface allows, for the
+reasons given. They stay open as survivors, because the sign-off command's proof did not settle
+them at this size.
+
+============================  ====================================================================
+Mutant                        Why no port can show it
+============================  ====================================================================
+slice 114 (control):          In rev A a write always wins its bank, so the queue's pop equals
+write queue ``empty``         its push and its level stays 0. With ``empty`` inverted at level 0,
+inverted                      store and drain both follow the push, the level stays 0 and both
+                              pointers advance together over entries that nothing reads. The
+                              rev-B draw catches the same mutant (``+test=latency``).
+top 12: ``!beat_q`` inverted  The slot register then also loads at beat 1, with the next block's
+in the dispatch slot gate     slot, which equals the held one except for the first block after a
+                              reset. The quantizer takes the slot only at beat 0, and the block
+                              owner feeds only the scale clash rule, for which no read can exist
+                              before the first block commits.
+top 15: CTRL crossing's       The core side then does not close on ``hresetn`` and may take the
+source reset synchronizer     held CTRL word once more, which is the value that it already has.
+``stage2`` stuck at 1         A comparison of both handshakes over 3,000 random writes and resets
+                              for each of 8 seeds gave the same values at the core, at most 28
+                              cycles earlier, and the specification sets no earliest arrival.
+top 17: ``u_slice2`` combine  Entry 3's clock gate also opens at the push into entry 2, and the
+buffer ``write_pointer[0]``   block's next beat writes entry 3 one cycle later. The early write
+stuck at 1 in entry 3's       could only lose a beat that is still in entry 3, which needs more
+gate enable                   space than the three-block output reservation gives.
+top 93 (rev B 94):            Entry 7 is written again while the write pointer is 7, which
+``u_slice5`` command queue 1  matters only when the queue is full and its head is entry 7. A full
+``push`` stuck at 1 in entry  queue holds all 8 credits, so its head would have to lose seven
+7's gate enable               cycles in a row, and a read never loses more than two
+                              (Specification, section 6.3).
+============================  ====================================================================

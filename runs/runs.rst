@@ -53,6 +53,10 @@ release_1_0               tdq_slice    sign-off, PASS      +12.2     0         +
 release_1_0               sumbing_tdq  sign-off, PASS      +45.3     0         +7.7       0         0        539.73 x 273.51 um, 77 %
 release_1_0 rev B         tdq_slice    rev B, PASS         +12.2     0         +7.9       0         0        54.054 x 246.24 um, 54.8 %
 release_1_0 rev B         sumbing_tdq  rev B, PASS         +26.5     0         +7.7       0         0        539.73 x 273.51 um, 77 %
+release_1_0 call 2        tdq_slice    sign-off, PASS      +12.2     0         +8.5       0         0        54.054 x 246.24 um, 54.8 %
+release_1_0 call 2        sumbing_tdq  sign-off, PASS      +45.3     0         +7.7       0         0        539.73 x 273.51 um, 77 %
+release_1_0 call 2 rev B  tdq_slice    rev B, PASS         +12.2     0         +7.9       0         0        54.054 x 246.24 um, 54.8 %
+release_1_0 call 2 rev B  sumbing_tdq  rev B, PASS         +26.5     0         +7.7       0         0        539.73 x 273.51 um, 77 %
 ========================  ===========  ==================  ========  ========  =========  ========  =======  ==========================
 
 Synthesis slacks come from the synthesis tool's report with ideal wires and no
@@ -89,6 +93,8 @@ cells in ``clock_figures_1.rst``.
 
 The release_1_0 rows are the single ``make signoff`` call on a clean checkout
 of commit 43a5d36 under the release bars, which passed all four configurations
-and every own check of both revisions (``release_1_0.rst``). Its figures equal
+and every own check of both revisions (``release_1_0.rst``). The call 2 rows
+repeat it on commit ace5e17, after the testbench change for the surviving
+mutants, and are the release run of release 1.0. Its figures equal
 those of the limits_die_area rows, and its rev-B top run, made in order after
 the rev-B slice's, passed the checks that the working build's run had failed.

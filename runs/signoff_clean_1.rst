@@ -111,7 +111,7 @@ pins its thread counts.
    SIGNOFF PASS sumbing_tdq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 4 Rev B in the same checkout
----------------------------
+----------------------------
 
 The same checkout was then brought to commit a7e641d, which adds the routed
 rev-B ECO, and ran ``make eco-revb-bench``, ``make signoff-revb-slice`` and

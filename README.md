@@ -14,8 +14,8 @@ weights them, accumulates them in FP32 and emits BF16. Eight identical slices
 ![The routed top with its eight slices](doc/sumbing_tdq.png)
 
 **Status: release 1.0, signed off at both levels in rev A and rev B.** The
-release run was one `make signoff` call on a clean checkout of commit 43a5d36
-with an empty build folder and no HOME (runs/release_1_0). In 77 minutes it
+release run was one `make signoff` call on a clean checkout of commit ace5e17
+with an empty build folder and no HOME (runs/release_1_0, second call). In 69 minutes it
 rebuilt both levels from the RTL to GDS, applied the rev-B ECO to the routed
 slice and top with its equivalence proof, and gave SIGNOFF PASS under the
 release bars for `tdq_slice` (29 checks), `sumbing_tdq` (30), `tdq_slice_revb`
@@ -41,8 +41,8 @@ decided something has a record in [runs/](runs/runs.rst).
 
 ## Targets and results
 
-The figures below come from the release run of commit 43a5d36
-(runs/release_1_0): the sign-off command's reports of the four
+The figures below come from the release run of commit ace5e17
+(runs/release_1_0, second call): the sign-off command's reports of the four
 configurations and the own checks that the run made. Timing is the worst
 slack over both modes, setup at SS and hold at FF. The SRAMs have typical
 Liberty only, so every timing, power and IR figure that rests on them is an
@@ -69,8 +69,8 @@ estimate.
 | DRC, router markers, LVS | 0, 0, clean | 0, 0, clean | 0, 0, clean | sign-off (sampled windows, pins) |
 | Placed cells, all levels | about 250,000 | 22,904 each | 40,160 | 223,392 in all (-10.6%), own checks |
 | SRAM macros | 40 | 5 each | | 40 in all |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 26, 19 | 27, 19 | sign-off |
-| Line and branch coverage | 90% | 97.2%, 95.1% | 98.8%, 97.8% | sign-off |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 19 | 27, 19 | sign-off |
+| Line and branch coverage | 90% | 97.7%, 95.6% | 99.0%, 98.0% | sign-off |
 | ECO size in the slice | < 1% of cells, about 40 to 80 gates, 2 flops | 77 cells (0.336%): 68 gates, 1 flop and 1 port buffer added, 7 resized, 46 removed | 2 cells resized | own checks |
 
 The top's cell count includes 12,105 hold cells, 8,085 of them inserted by
@@ -78,13 +78,16 @@ hold repair (specification, section 14.6), and `COMBINE_ADDERS` is 8
 (runs/first_synthesis). The new rev-B flop joins the clock leaf
 `clknet_leaf_30_clk`, which clocks 18 rev-A registers, and sits between two
 rev-A flops of one scan chain. runs/signoff.csv holds the figures of the four
-configurations, renewed by record runs on the release run's build.
+configurations, renewed by record runs after the first release call; they
+equal the release run's reports, whose record checks passed.
 
 ## Open items and known limits
 
-- Nine mutants survive within the bars, five in the slice draw and four in
-  the top draw (runs/release_1_0, section 2); no better test for them has been
-  written yet.
+- Five mutants survive within the bars, one in the slice draw and four in the
+  top draw. Each survived every run, and for each the run record gives the
+  reason why no port can show it under the inputs that the interface allows
+  (runs/release_1_0, section 8). The sign-off command's proof did not settle
+  them, so they stay survivors.
 - The rev-B slice's [frozen] table names the 46 removed rev-A gates one by
   one, which holds only while rev A is rebuilt with the same gate names.
 - The SRAM models are typical only, so timing, power and IR drop through them
