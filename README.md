@@ -63,7 +63,7 @@ estimate.
 | Outline, frozen | about 2:1 | 54.054 x 246.24 um | 539.73 x 273.51 um (1.97:1) | specification, section 12 |
 | die_area_um2 | 13,310.8 / 147,622.1 um2 | 13,310.3 | 147,621.6 | sign-off goals |
 | Channels between slices | <= 12 um | | 11.90 um | own checks |
-| Signal layers | slice M1-M6, top M1-M7 | M2-M6 | M1-M7 | sign-off |
+| Signal layers | slice M1-M6, top M1-M7 | M2-M6 | M2-M7 | sign-off |
 | Static IR drop, sign-off feed | 0.8% slice, 2.2% top | 0.42% VDD, 0.49% VSS | 1.17% VDD, 1.16% VSS | sign-off |
 | Static IR drop, both levels | 3% each rail | slice fed at the top's vias 0.55% VDD, 0.60% VSS | sums 1.73% VDD, 1.75% VSS | own checks |
 | DRC, router markers, LVS | 0, 0, clean | 0, 0, clean | 0, 0, clean | sign-off (sampled windows, pins) |
