@@ -4,6 +4,7 @@
     "rtl/tdq_pkg.sv",
     "rtl/tdq_sync.sv",
     "rtl/tdq_clock_gate.sv",
+    "rtl/tdq_macro_clock_gate.sv",
     "rtl/tdq_sram_256x64.sv",
     "rtl/tdq_sram_64x21.sv",
     "rtl/tdq_quantizer.sv",

@@ -759,7 +759,7 @@ Each of the top's chains 0 to 3 holds 11,328 flops in the slices and about 2,230
 Every register group of 8 bits or more that loads under an enable is clocked through
 ``tdq_clock_gate``, which wraps the kit cell ICGx1_ASAP7_75t_R with the enable on ENA and
 ``scan_en`` on SE. Smaller groups use a plain enable. The gates belong to the clock tree of their
-level and are balanced with it.
+level and are balanced with it. Each SRAM macro has a gate of its own, described in section 11.1.
 
 11 Memories
 ===========
@@ -778,6 +778,60 @@ scale store, 64 x 21         fakeram7_64x21  ``tdq_sram_64x21``   5.51 x 11.20  
 Both have one read and write port and return read data after the edge that samples the read. Their
 clock-to-output is 218 ps and their setup and hold 50 ps, and all their pins lie on M4 along one
 long edge. The hold requirement is met by buffers on each input in the channel beside the pins.
+
+11.1 Macro clock gates
+----------------------
+
+Each SRAM wrapper clocks its macro through ``tdq_macro_clock_gate``, which wraps the kit cell
+ICGx8DC_ASAP7_75t_R with the wrapper's ``enable`` on ENA and SE tied low. The macro's chip enable
+stays on the same ``enable``, so the macro sees a clock edge only in a cycle in which it reads or
+writes, and it acts on exactly the edges on which it acted before. The Liberty of both macros
+charges about 2.70 mW of internal power at the clock pin for every edge at 1.0 GHz, whether or not
+the macro is enabled, so the gate saves that power on every idle cycle.
+
+The gate drives the macro's clock pin (25 fF) alone, and the clock tree puts no buffer after it.
+The 1x gate of section 10.4 would give that pin 357 ps of slew at SS and 220 ps at TT, beyond the
+macro's 227 ps table and the 60 ps clock-pin limit of sign-off. The 8x double-drive gate gives
+about 50 ps at SS, 31 ps at TT and 22 ps at FF, with 48 ps, 34 ps and 24 ps of delay. The tree
+reaches each gate's clock pin early by about that delay, so the macro pins stay balanced with the
+slice's flops. The slew and latency at every macro clock pin of the routed slice are listed below
+(``make macro-clocks``, one session a corner, release 1.1 run).
+
+======  ======  =========  ==========  ============  ==============  ===========
+Corner  Macro   Slew (ps)  Limit (ps)  Latency (ps)  Flop mean (ps)  Offset (ps)
+======  ======  =========  ==========  ============  ==============  ===========
+SS      bank 0  39.7       227         263.0         255.6           +7.4
+SS      bank 1  39.5       227         258.7         255.6           +3.0
+SS      bank 2  40.1       227         263.1         255.6           +7.4
+SS      bank 3  39.5       227         258.9         255.6           +3.3
+SS      scale   39.8       227         257.3         255.6           +1.7
+TT      bank 0  25.2       60          197.9         192.3           +5.6
+TT      bank 1  25.1       60          190.4         192.3           -1.8
+TT      bank 2  25.6       60          197.9         192.3           +5.7
+TT      bank 3  25.1       60          190.6         192.3           -1.6
+TT      scale   25.3       60          191.9         192.3           -0.4
+FF      bank 0  17.7       227         161.5         157.2           +4.2
+FF      bank 1  17.6       227         152.1         157.2           -5.2
+FF      bank 2  18.1       227         161.5         157.2           +4.3
+FF      bank 3  17.6       227         152.3         157.2           -5.0
+FF      scale   17.9       227         155.4         157.2           -1.8
+======  ======  =========  ==========  ============  ==============  ===========
+
+Because the gate's clock pin is reached before the macro's, the enable has less of the cycle than
+the chip enable had, and the gate's enable setup time is 128 to 137 ps at SS. The enable comes from
+the bank arbiter's grants and from the scale store's owner compare. On the routed slice at SS the bank gates' enables keep 146.3 to 172.4 ps of setup slack and the scale gate's 313.3 ps, where the chip enables keep 168.9 to 440.1 ps at the macro pins. The egress read
+(clock to output, the 4:1 read mux and the wire to the credit FIFO), the scale read-ahead and the
+exponent round trip keep their cycles of sections 5.2, 5.3 and 3.2.
+
+The macros are on no scan chain. Since SE is tied low, the gate follows the macro's enable in
+shift mode as it does in function, and a macro takes an edge in shift only when the shifting state
+raises its enable. Its contents are then not kept, as in release 1.0. While the slice reset is
+held, the grants and valid flags that form the enables are cleared from the second reset edge on,
+so the macros take no edge and keep their contents. A bank granted in the cycle before the first
+reset edge is still enabled and clocked at that edge, which completes its access. No macro is
+enabled in the first three cycles after reset. From power-up the enables are unknown until the
+reset has reached the store, about six cycles, and the macros' contents are undefined until
+written, as before.
 
 12 Floorplan
 ============
@@ -1312,3 +1366,14 @@ their SHA-256 sums, and each level's sign-off configuration bounds its die width
 goals. A later change to any of them needs a reason from a report, a review finding or a failing
 test, given in its commit message and in a record under ``runs/``, and renews the manifest in the
 same commit. Rev B (section 16) leaves the frozen RTL as it is: it is a patch applied to a copy.
+
+17.1 Changes after freeze
+-------------------------
+
+Release 1.1 changes the frozen RTL once. The SRAM wrappers ``tdq_sram_256x64`` and
+``tdq_sram_64x21`` clock their macros through the new ``tdq_macro_clock_gate`` (section 11.1). The
+reason is the power report of the release 1.0 sign-off run of the slice: of its 37.71 mW on the
+sign-off workload, the five macros took 26.69 mW, each charged about 2.70 mW at its clock pin on
+every edge, while a bank was enabled in 65.8% of cycles and the scale macro in 16.4%. The ungated
+macro clocks also broke the rule of clock gating throughout. The ports, pin order and outline of
+both levels do not change, and the manifest was renewed in the same commit.

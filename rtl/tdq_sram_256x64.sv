@@ -12,8 +12,19 @@ module tdq_sram_256x64 (
   output logic [63:0] read_data
 );
 
+  // The macro sees a clock edge only in a cycle in which it reads or
+  // writes. Its chip enable stays connected, so it acts on the same
+  // edges as before.
+  logic gated_clk;
+
+  tdq_macro_clock_gate u_gate (
+    .clk    (clk),
+    .enable (enable),
+    .gclk   (gated_clk)
+  );
+
   fakeram_256x64 u_ram (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),
