@@ -17,7 +17,11 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # The SRAMs and clock gates are sinks of the register tree, each macro on
 # a leaf of its own, so no separate macro tree is built.
-clock_tree_synthesis -buf_list $clock_buffers -max_slew $clock_max_slew -max_skew $clock_max_skew
+set root_options {}
+if {[info exists clock_root_buffer]} {
+  set root_options [list -root_buf $clock_root_buffer]
+}
+clock_tree_synthesis {*}$root_options -buf_list $clock_buffers -max_slew $clock_max_slew -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------

@@ -69,7 +69,9 @@ set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 
 lassign $core_margin margin_bottom margin_top margin_left margin_right
 set core_width  [snap_up [expr {2 * $bank_width + $store_channel}] $site_width]
-set core_height [snap_up [expr {($cell_area + $macro_area) / $utilization / $core_width}] $row_height]
+if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+  error "floorplan: a core height of $core_height um is not a whole number of rows"
+}
 set die_width   [expr {$margin_left + $core_width + $margin_right}]
 set die_height  [expr {$margin_bottom + $core_height + $margin_top}]
 
@@ -78,8 +80,9 @@ initialize_floorplan -site $site \
   -core_area [list $margin_left $margin_bottom [expr {$margin_left + $core_width}] [expr {$margin_bottom + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
-puts [format "floorplan: cells %.1f um2 after scan, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.1f um2 after scan, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f %%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # ------------------------------------------------------------------
 # Store band

@@ -18,10 +18,11 @@ set clock_layers       M4-M6
 # Floorplan
 # ------------------------------------------------------------------
 
-# The core height follows from the utilization, counted as standard cells
-# after scan plus macros over the core. The width holds two banks and the
-# channel between their pin edges.
-set utilization        0.52
+# The outline is frozen. Its core height came from a starting utilization
+# of 52%, counted as standard cells after scan plus macros over the core,
+# and now stays as it is while the utilization follows the netlist. The
+# width holds two banks and the channel between their pin edges.
+set core_height        244.08
 set store_channel      18.0
 set core_margin        {1.08 1.08 1.296 1.296}
 
@@ -94,6 +95,11 @@ set clock_wire_layer   M5
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_max_slew     60
 set clock_max_skew     30
+
+# The root buffer is named. Left to choose, the tree builder rooted the
+# tree of the gated SRAM clocks on a BUFx4 with a single load and added
+# two levels, 60 ps of latency at SS.
+set clock_root_buffer  BUFx24_ASAP7_75t_L
 set scan_enable        scan_en
 
 # ------------------------------------------------------------------
@@ -116,6 +122,7 @@ set port_buffer        BUFx2_ASAP7_75t_L
 # carry the traffic past the banks, so those two keep more of their
 # tracks. M2 is held back for access to the cells' pins.
 set route_adjustments  {M2 0.5 M3 0.15 M4 0.25 M5 0.15 M6 0.25}
+set global_route_hold  1
 
 # ------------------------------------------------------------------
 # Detailed routing
@@ -133,3 +140,4 @@ set route_start_slack  -10
 # Each gap takes fill of its neighbours' threshold, so every threshold in
 # use needs its own filler cells.
 set filler_cells       {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set finish_start       9_detail_route
