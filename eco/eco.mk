@@ -13,6 +13,11 @@ ECO_TB_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv \
                  tb/models/fakeram_256x64.sv \
                  tb/models/fakeram7_64x21.sv
 
+# The patched copy holds rtl, tb and designs only, so these are read
+# from the project itself.
+ECO_TB_CELLS  := tests/models/ICGx8DC_ASAP7_75t_R.sv
+ECO_TB_CHECKS := tests/bind/tdq_sram_clock_bind.sv
+
 # $(call eco_files,ROOT,DESIGN,KEYS) lists the files of a design
 # description under ROOT, in its order. A key is "files" or "bench".
 eco_files = $(shell python3 -c 'import json, sys; root, name, keys = sys.argv[1], sys.argv[2], sys.argv[3:]; \
@@ -72,11 +77,13 @@ REVB_RUNS = $(shell python3 -c 'import json, sys; \
               $(REVB_SRC)/designs/sumbing_tdq.json 2> /dev/null)
 
 $(REVB)/bench/verilator/tdq_tb: $(REVB_SRC)/applied
-	$(call eco_bench_build,$(REVB)/bench,$(addprefix $(REVB_SRC)/,$(ECO_TB_MODELS)) $(call eco_files,$(REVB_SRC),sumbing_tdq,files bench))
+	$(call eco_bench_build,$(REVB)/bench,$(addprefix $(REVB_SRC)/,$(ECO_TB_MODELS)) $(ECO_TB_CELLS) \
+	  $(call eco_files,$(REVB_SRC),sumbing_tdq,files bench) $(ECO_TB_CHECKS))
 
 # The patched testbench on the frozen RTL, where the rev-B run must fail
 $(REVB)/bench_rev_a/verilator/tdq_tb: $(REVB_SRC)/applied
-	$(call eco_bench_build,$(REVB)/bench_rev_a,$(ECO_TB_MODELS) $(call eco_files,.,sumbing_tdq,files) $(call eco_files,$(REVB_SRC),sumbing_tdq,bench))
+	$(call eco_bench_build,$(REVB)/bench_rev_a,$(ECO_TB_MODELS) $(ECO_TB_CELLS) $(call eco_files,.,sumbing_tdq,files) \
+	  $(call eco_files,$(REVB_SRC),sumbing_tdq,bench) $(ECO_TB_CHECKS))
 
 .PHONY: eco-revb-rtl eco-revb-bench eco-revb-bench-rev-a
 
@@ -231,7 +238,7 @@ own-checks-revb: $(REVB_SRC)/applied
 	  SLICE_CHECK_DB=$(REVB_SLICE)/10_final.odb TOP_CHECK_DB=$(REVB_TOP)/10_final.odb \
 	  SLICE_SIGNOFF=build/signoff/tdq_slice_revb TOP_SIGNOFF=build/signoff/sumbing_tdq_revb \
 	  FEED_SLICE_CONFIG=signoff/tdq_slice_revb.toml \
-	  CONTROLS_FILES="$(addprefix $(REVB_SRC)/,$(ECO_TB_MODELS)) \
+	  CONTROLS_FILES="$(addprefix $(REVB_SRC)/,$(ECO_TB_MODELS)) $(ECO_TB_CELLS) \
 	    $(call eco_files,$(REVB_SRC),sumbing_tdq,files) signoff/checks/sumbing_tdq_controls_tb.sv"
 
 .PHONY: own-checks-revb

@@ -82,7 +82,8 @@ check-scan-top:
 
 # One four-state run from unknown registers, then two from random start
 # states, each held to the run before it.
-CONTROLS_FILES = tb/models/ICGx1_ASAP7_75t_R.sv $(SCAN_SRAM_MODELS) $(TOP_RTL) signoff/checks/sumbing_tdq_controls_tb.sv
+CONTROLS_FILES = tb/models/ICGx1_ASAP7_75t_R.sv tests/models/ICGx8DC_ASAP7_75t_R.sv $(SCAN_SRAM_MODELS) $(TOP_RTL) \
+                 signoff/checks/sumbing_tdq_controls_tb.sv
 CONTROLS_SEEDS = 1 2
 
 check-controls:
