@@ -77,7 +77,8 @@ eco-revb-poppy: $(REVB_SRC)/applied
 	@failed=""; \
 	for run in $(ECO_POPPY_RUNS); do \
 	  poppy sim --threads 4 --timescale 1ns/1ps --top tdq_tb --seed $(TB_SEED) \
-	    $(addprefix $(REVB_SRC)/,$(ECO_TB_MODELS)) $(call eco_files,$(REVB_SRC),sumbing_tdq,files bench) \
+	    $(addprefix $(REVB_SRC)/,$(ECO_TB_MODELS)) $(ECO_TB_CELLS) \
+	    $(call eco_files,$(REVB_SRC),sumbing_tdq,files bench) $(ECO_TB_CHECKS) \
 	    +test=$$run +period_ns=$(TB_PERIOD) > $(REVB)/poppy/$$run.log 2>&1; \
 	  if grep -q '^BENCH PASS' $(REVB)/poppy/$$run.log && ! grep -q '^BENCH FAIL\|^ERROR' $(REVB)/poppy/$$run.log; \
 	  then verdict=pass; else verdict=FAIL; failed="$$failed $$run"; fi; \

@@ -7,11 +7,15 @@ STORE_BUILD := build/unit/store
 STORE_SEEDS ?= 1 2 3
 
 STORE_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv \
+                tests/models/ICGx8DC_ASAP7_75t_R.sv \
                 tb/models/fakeram_256x64.sv \
                 tb/models/fakeram7_64x21.sv
 
+STORE_CHECKS := tests/bind/tdq_sram_clock_bind.sv
+
 STORE_RTL := rtl/tdq_pkg.sv \
              rtl/tdq_clock_gate.sv \
+             rtl/tdq_macro_clock_gate.sv \
              rtl/tdq_sram_256x64.sv \
              rtl/tdq_sram_64x21.sv \
              rtl/tdq_bank_arbiter.sv \
@@ -30,8 +34,8 @@ STORE_SLICE_RTL := $(STORE_RTL) \
                    rtl/tdq_combine.sv \
                    rtl/tdq_slice.sv
 
-STORE_TB_FILES       := $(STORE_MODELS) $(STORE_RTL) tests/unit/tdq_store_tb.sv
-STORE_SLICE_TB_FILES := $(STORE_MODELS) $(STORE_SLICE_RTL) tests/unit/tdq_slice_tb.sv
+STORE_TB_FILES       := $(STORE_MODELS) $(STORE_RTL) $(STORE_CHECKS) tests/unit/tdq_store_tb.sv
+STORE_SLICE_TB_FILES := $(STORE_MODELS) $(STORE_SLICE_RTL) $(STORE_CHECKS) tests/unit/tdq_slice_tb.sv
 
 STORE_VERILATOR_FLAGS := --binary --timing -Wno-fatal -j 4
 

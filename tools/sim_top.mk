@@ -7,6 +7,7 @@ TOP_BUILD := build/unit/top
 TOP_SEEDS ?= 1 2 3
 
 TOP_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv \
+              tests/models/ICGx8DC_ASAP7_75t_R.sv \
               tb/models/fakeram_256x64.sv \
               tb/models/fakeram7_64x21.sv
 
@@ -20,7 +21,8 @@ TOP_STORE_CTRL_FILES := tb/models/ICGx1_ASAP7_75t_R.sv $(TOP_UNIT_RTL) \
                         rtl/tdq_store_ctrl.sv tests/unit/tdq_store_ctrl_tb.sv
 TOP_DESCRIPTOR_FILES := tb/models/ICGx1_ASAP7_75t_R.sv $(TOP_UNIT_RTL) \
                         rtl/tdq_descriptor.sv tests/unit/tdq_descriptor_tb.sv
-TOP_SMOKE_FILES      := $(TOP_MODELS) $(TOP_ALL_RTL) tests/unit/sumbing_tdq_smoke_tb.sv
+TOP_SMOKE_FILES      := $(TOP_MODELS) $(TOP_ALL_RTL) tests/bind/tdq_sram_clock_bind.sv \
+                        tests/unit/sumbing_tdq_smoke_tb.sv
 
 TOP_VERILATOR_FLAGS := --binary --timing -Wno-fatal -j 4
 
