@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # clock.mk
-# Clock figures and hold cells of the routed levels
+# Clock figures, SRAM clock pins and hold cells
 # ------------------------------------------------------------------
 
 # The routed levels measured. The top reads the slice's timing models
@@ -12,7 +12,7 @@ CLOCK_MODES     = func shift
 CLOCK_REVB = CHECKS=$(CHECKS)/rev_b CLOCK_SLICE_DIR=$(CHECKS_FLOW)/tdq_slice_revb \
              CLOCK_TOP_DIR=$(CHECKS_FLOW)/sumbing_tdq_revb
 
-.PHONY: clock-figures clock-figures-revb hold-cells hold-cells-revb
+.PHONY: clock-figures clock-figures-revb macro-clocks macro-clocks-revb hold-cells hold-cells-revb
 
 # ------------------------------------------------------------------
 # Insertion delay, port register skew and slice clock pins
@@ -40,6 +40,36 @@ clock-figures:
 
 clock-figures-revb:
 	@$(MAKE) --no-print-directory clock-figures $(CLOCK_REVB)
+
+# ------------------------------------------------------------------
+# SRAM clock pins of the slice
+# ------------------------------------------------------------------
+
+# Slew and latency at each macro clock pin, one session a corner. Each
+# pin must be driven by its clock gate, within the slew limit of its
+# corner and within 30 ps of the mean flop latency. A missing input ends
+# the check with 2 and the other corners are not tried.
+MACRO_CLOCK_CORNERS = slow typical fast
+MACRO_CLOCK_OFFSET  = 30
+
+macro-clocks:
+	@dir=$(CHECKS)/macro_clocks; rm -rf $$dir; mkdir -p $$dir; failed=0; \
+	for corner in $(MACRO_CLOCK_CORNERS); do \
+	  DESIGN=tdq_slice WORK_DIR=$(CLOCK_SLICE_DIR) CORNER=$$corner REQUIRE_GATE=1 \
+	    MAX_OFFSET_PS=$(MACRO_CLOCK_OFFSET) REPORT=$$dir/$$corner.tsv \
+	    $(call check_layout_script,signoff/checks/macro_clocks.tcl,$$dir/$$corner.log); \
+	  status=$$?; \
+	  if [ $$status -eq 2 ]; then echo "MACRO CLOCKS FAIL: inputs at $$corner"; exit 1; fi; \
+	  if [ $$status -ne 0 ]; then failed=$$((failed + 1)); fi; \
+	done; \
+	awk 'FNR == 1 && NR > 1 {next} {print}' $(foreach corner,$(MACRO_CLOCK_CORNERS),$$dir/$(corner).tsv) \
+	  > $$dir/macro_clocks.tsv || exit 1; \
+	column -t -s "$$(printf '\t')" $$dir/macro_clocks.tsv; \
+	if [ $$failed -gt 0 ]; then echo "MACRO CLOCKS FAIL: $$failed of $(words $(MACRO_CLOCK_CORNERS)) corners"; exit 1; fi; \
+	echo "MACRO CLOCKS PASS: tdq_slice at $(words $(MACRO_CLOCK_CORNERS)) corners in $$dir/macro_clocks.tsv"
+
+macro-clocks-revb:
+	@$(MAKE) --no-print-directory macro-clocks $(CLOCK_REVB)
 
 # ------------------------------------------------------------------
 # Hold cells of the top
