@@ -343,7 +343,7 @@ def number(value):
     return "{}" if value is None else f"{value:.3f}"
 
 
-def main():
+def main(protected=()):
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--routed", required=True)
@@ -566,6 +566,21 @@ def main():
                 gain += (target[point] ^ sink_value(point)).bit_count() - (target[point] ^ result).bit_count()
         return gain, new_values
 
+    # Gates in the routed fan-in of a protected load keep their pins. A
+    # load is protected after a second simulation has found it wrong.
+    kept = set()
+    stack = [reads[point] for point in protected if point in reads]
+    while stack:
+        net = stack.pop()
+        source = routed.driver.get(net)
+        if source is None or not routed.is_gate(source[0]) or source[0] in kept:
+            continue
+        kept.add(source[0])
+        cell = routed.cell(source[0])
+        for pin, nets in routed.pins[source[0]].items():
+            if pin not in library.outputs[cell] and nets:
+                stack.append(nets[0])
+
     # Candidate pins lie in the routed fan-in of the changed loads.
     candidates = []
     seen = set()
@@ -581,7 +596,8 @@ def main():
         for pin, nets in routed.pins[instance].items():
             if pin in library.outputs[cell] or not nets:
                 continue
-            candidates.append((instance, pin))
+            if instance not in kept:
+                candidates.append((instance, pin))
             stack.append(nets[0])
 
     built = set()
@@ -929,7 +945,7 @@ def main():
           f"{len(mismatches)} loads wrong in the second simulation")
     if mismatches:
         print("eco patch: wrong after the patch: " + " ".join("/".join(map(str, p)) for p in mismatches[:10]))
-        sys.exit(1)
+    return mismatches
 
 
 def pin_label(design, entry):
@@ -938,5 +954,16 @@ def pin_label(design, entry):
     return pin if count == 1 else f"{pin}[{count - 1 - bit}]"
 
 
+# A load that the second simulation finds wrong was broken by a move in
+# its fan-in, which the signatures missed. The patch is made again with
+# that fan-in left as it is, at most twice.
 if __name__ == "__main__":
-    main()
+    protected = []
+    for attempt in range(3):
+        wrong = main(protected)
+        if not wrong:
+            break
+        protected.extend(point for point in wrong if point not in protected)
+        print(f"eco patch: made again with the fan-in of {len(protected)} loads kept")
+    else:
+        sys.exit(1)

@@ -68,19 +68,19 @@ reason = "scan flops replace the plain ones after the floorplan and the four cha
 # store_high flop go into free sites, and the new flop joins a clock leaf
 # of the bank arbiter. The rev-A gates that the patch leaves without
 # loads are removed, and are listed here by name as the patch reports
-# them, with remap3329, which repair sized up and legalization moved.
+# them, with _21702_ and _21720_, which legalization moved.
 [frozen]
 start  = "build/flow/tdq_slice/10_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the rev-B grant rule adds the store_high flop on an arbiter clock leaf and removes the rev-A gates that drive nothing once the patch has moved their loads"
 except = [
-  "u_store.store_high*", "remap3329", "_21423_", "_21424_", "_21702_", "_21861_", "_21869_",
-  "_22539_", "_22540_", "_22541_", "_22542_", "_22543_", "_22544_", "_22545_", "_22546_",
-  "_22548_", "_22549_", "_22551_", "_22552_", "_22554_", "_22555_", "_22557_", "_22558_",
-  "_22560_", "_22561_", "_22563_", "_22564_", "_22566_", "_22567_", "_22569_", "_22570_",
-  "_22572_", "_22573_", "_22575_", "_22576_", "_22779_", "_23217_", "_23518_", "_33730_",
-  "_33731_", "_33733_", "_33735_", "_33736_", "_33737_", "_33738_", "_33739_", "_33781_",
-  "_34089_"
+  "u_store.store_high*", "_21702_", "_21720_", "_21974_", "_21980_", "_21983_", "_21984_",
+  "_21985_", "_21987_", "_21988_", "_21989_", "_21994_", "_21995_", "_22008_", "_22009_",
+  "_22010_", "_22011_", "_22012_", "_22013_", "_22014_", "_22015_", "_22148_", "_22157_",
+  "_22426_", "_22823_", "_22825_", "_22827_", "_22828_", "_22829_", "_22830_", "_22832_",
+  "_22833_", "_22838_", "_22839_", "_22850_", "_22851_", "_22853_", "_22854_", "_22859_",
+  "_22860_", "_23582_", "_34292_", "_34293_", "_34294_", "_34298_", "_34299_", "_34301_",
+  "_34659_", "hold7712", "rebuffer1190"
 ]
 
 # ------------------------------------------------------------------
