@@ -171,7 +171,8 @@ $(eval $(call layout_stage,sumbing_tdq,6_clock_tree,flow/clock_tree.tcl,$(TOP)/5
 $(eval $(call layout_stage,sumbing_tdq,7_timing_repair,flow/timing_repair.tcl,$(TOP)/6_clock_tree.odb,flow/corners.tcl))
 $(eval $(call layout_stage,sumbing_tdq,8_global_route,flow/global_route.tcl,$(TOP)/7_timing_repair.odb,flow/corners.tcl))
 $(eval $(call layout_stage,sumbing_tdq,9_detail_route,flow/detail_route.tcl,$(TOP)/8_global_route.odb,flow/corners.tcl))
-$(eval $(call layout_stage,sumbing_tdq,10_final,flow/finish.tcl,$(TOP)/9_detail_route.odb,flow/corners.tcl))
+$(eval $(call layout_stage,sumbing_tdq,9_hold_recovery,flow/hold_recovery.tcl,$(TOP)/9_detail_route.odb,flow/corners.tcl))
+$(eval $(call layout_stage,sumbing_tdq,10_final,flow/finish.tcl,$(TOP)/9_hold_recovery.odb,flow/corners.tcl))
 
 $(TOP)/10_final.def $(TOP)/10_final.v $(TOP)/10_final.spef: $(TOP)/10_final.odb ;
 
@@ -269,14 +270,15 @@ signoff-slice: $(SLICE)/10_final.def $(SLICE)/10_final.gds
 signoff-top: $(TOP)/10_final.def $(TOP)/10_final.gds
 	signoff run signoff/sumbing_tdq.toml $(SIGNOFF_ARGS)
 
-# Every level from the RTL to GDS, the rev-B patch of the routed slice
-# and top, the whole sign-off of each level in both revisions, the own
-# checks of both, the clock figures and the hand-off views. The first
+# The bench with its macro clock checker, every level from the RTL to
+# GDS, the rev-B patch of the routed slice and top, the whole sign-off of
+# each level in both revisions, the own checks of both, the clock
+# figures, the SRAM clock pins and the hand-off views. The first
 # step that fails ends the run. The rev-B top follows the rev-B slice,
 # whose run its levels check reads.
-SIGNOFF_STEPS := route-slice signoff-slice route-top signoff-top eco-revb-slice eco-revb-top eco-revb-bench \
+SIGNOFF_STEPS := tb route-slice signoff-slice route-top signoff-top eco-revb-slice eco-revb-top eco-revb-bench \
                  signoff-revb-slice signoff-revb-top own-checks own-checks-revb \
-                 clock-figures clock-figures-revb hold-cells handoff
+                 clock-figures clock-figures-revb macro-clocks macro-clocks-revb hold-cells handoff
 
 # The release call applies the release bars, under which nothing may
 # stand open and each run's figures must match the run record.

@@ -9,19 +9,25 @@
 source flow/libraries.tcl
 source flow/corners.tcl
 
+# The port budgets count from the register nearest the tree's mean
+# arrival when the constraints are read, so the parasitics are read on
+# both sides of them.
 set ::clock_tree_built 1
 read_db $::env(ECO_START)
-read_constraints constraints/$design.func.sdc
 source $platform/setRC.tcl
-set_propagated_clock [all_clocks]
-set_routing_layers -signal $signal_layers -clock $clock_layers
-
-set block      [ord::get_db_block]
-set units      [$block getDbUnitsPerMicron]
 set start_spef [file rootname $::env(ECO_START)].spef
 foreach scene $repair_corners {
   read_spef -corner $scene $start_spef
 }
+read_constraints constraints/$design.func.sdc
+set_propagated_clock [all_clocks]
+foreach scene $repair_corners {
+  read_spef -corner $scene $start_spef
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block      [ord::get_db_block]
+set units      [$block getDbUnitsPerMicron]
 puts "eco top before: setup [sta::worst_slack -max] ps, hold [sta::worst_slack -min] ps"
 
 # ------------------------------------------------------------------

@@ -6,9 +6,12 @@
 source flow/libraries.tcl
 source flow/corners.tcl
 
+# The constraints are read once the routes are extracted, since the port
+# budgets count from the register nearest the tree's mean arrival when
+# they are read.
 set ::clock_tree_built 1
-open_stage 9_detail_route
-set_propagated_clock [all_clocks]
+read_db $work_dir/$finish_start.odb
+source $platform/setRC.tcl
 
 # ------------------------------------------------------------------
 # Fill
@@ -40,6 +43,11 @@ write_spef $work_dir/10_final.spef
 
 # Each corner reads the file for itself, since one reading for both
 # corners leaves the fast corner's hold a few ps off sign-off's.
+foreach scene $repair_corners {
+  read_spef -corner $scene $work_dir/10_final.spef
+}
+read_constraints constraints/$design.func.sdc
+set_propagated_clock [all_clocks]
 foreach scene $repair_corners {
   read_spef -corner $scene $work_dir/10_final.spef
 }

@@ -38,7 +38,9 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {$global_route_hold} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $work_dir/8_global_route.congestion.rpt
 check_placement -verbose

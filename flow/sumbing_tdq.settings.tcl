@@ -135,6 +135,14 @@ set repair_cells       {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75
 # Capacity held back on each signal layer for the detailed router
 set route_adjustments  {M2 0.5 M3 0.15 M4 0.25 M5 0.15 M6 0.25 M7 0.15}
 
+# Hold is not repaired on the global routes. Their clock wires put the
+# top's registers 67 ps and the slice clock pins 40 ps later at the fast
+# corner than the routed layout of release 1.0 does, so a repair there
+# buffers paths that meet hold once routed. The placement estimate errs
+# by 18.7 ps and 15.7 ps, nearly alike at both ends of a path, and the
+# last repair runs on the extracted routes.
+set global_route_hold  0
+
 # ------------------------------------------------------------------
 # Detailed routing
 # ------------------------------------------------------------------
@@ -148,7 +156,27 @@ set route_threads      8
 set route_start_slack  -250
 
 # ------------------------------------------------------------------
+# Hold recovery
+# ------------------------------------------------------------------
+
+# Times in ps. A cell that hold repair inserted (named hold<n>) is taken
+# out only where every path through it keeps the hold margin plus the
+# guard without it, at both corners. Where the driver ahead of it has other
+# loads, their setup slack must also exceed the setup margin plus the
+# setup guard, because they take on the wire behind the removed cell.
+set recovery_names       hold*
+set recovery_guard       5
+set recovery_setup_guard 10
+
+# The last repair aims past the flow's margin. The flow times both
+# corners in one session, and its port budgets count from another
+# register than the sign-off's, which read the worst input end 3.2 ps
+# lower at FF.
+set recovery_hold_margin 7
+
+# ------------------------------------------------------------------
 # Finish
 # ------------------------------------------------------------------
 
 set filler_cells       {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set finish_start       9_hold_recovery
