@@ -6,7 +6,8 @@ The plan was reviewed against the requirements by working concrete cases through
 plan was reviewed again in the same way. Findings DR-1 to DR-7 come from the first review and 5.1 to
 5.5 from the second. M-1 and M-2 were found later by the bank arbiter model, and L-1 to L-6 by a
 reading of the routed layouts' constraints, floorplan, scripts, pictures and run records before
-hand-off. Each finding is listed below with its failing case, its severity, the fix now in the
+hand-off. DR-8 and DR-9 come from the review of the release 1.1 plan (specification, sections 11.1
+and 14.6). Each finding is listed below with its failing case, its severity, the fix now in the
 Specification, with its section, and the test or run that covers it. The models are named by their
 titles, and the project's own checks by their make targets.
 
@@ -140,4 +141,23 @@ titles, and the project's own checks by their make targets.
 |         | figures of a superseded        |          | from the release sign-off run, | sign-off, the Release    |
 |         | 98-gate ECO run (top setup     |          | and the README quotes that     | 1.0 record               |
 |         | +33.5 ps against +26.5 ps).    |          | run.                           |                          |
++---------+--------------------------------+----------+--------------------------------+--------------------------+
+| DR-8    | The 1x clock gate, which the   | high     | The SRAM wrappers use          | make macro-clocks on the |
+|         | flow may not resize, drives a  |          | ICGx8DC_ASAP7_75t_R, about 50, | routed slice at SS, TT   |
+|         | macro clock pin of 25 fF alone |          | 31 and 22 ps of slew at SS, TT | and FF; the sign-off's   |
+|         | with 357 ps of slew at SS and  |          | and FF, and the tree reaches   | clocks, electrical and   |
+|         | 220 ps at TT, past the macro's |          | each gate early by its delay,  | slack checks of the      |
+|         | 227 ps table and the 60 ps     |          | so the macro pins lie within   | slice                    |
+|         | clock-pin limit, and the       |          | 7.4 ps of the flops' mean      |                          |
+|         | enable loses about 190 ps.     |          | (section 11.1).                |                          |
++---------+--------------------------------+----------+--------------------------------+--------------------------+
+| DR-9    | The global routes put the      | medium   | Hold is not repaired on the    | the hold-cell table by   |
+|         | top's registers about 55 ps    |          | global routes. The placement   | interface and repair     |
+|         | late at FF. A single hold      |          | estimate, whose error is alike | stage in the Release 1.1 |
+|         | margin there either keeps the  |          | at both ends of a path, serves | record, make hold-cells  |
+|         | 1,289 slice-to-top cells or    |          | the first repair, and a stage  |                          |
+|         | leaves about 2,400 input cells |          | on the routed top removes the  |                          |
+|         | to a repair after routing.     |          | surplus and makes the last     |                          |
+|         |                                |          | repair on extracted parasitics |                          |
+|         |                                |          | (section 14.6).                |                          |
 +---------+--------------------------------+----------+--------------------------------+--------------------------+

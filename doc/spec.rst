@@ -1084,9 +1084,9 @@ from the routed netlist of each level.
 The top's ``clk`` tree is balanced against the slices' own insertion delay,
 so the top's registers are clocked about as late as the slices' registers.
 The figures below are measured on the routed databases with the extracted
-parasitics, as the midway point between early and late arrival. Figures at
-the top rest on the slice's timing model and are estimates. Both modes give
-the same latencies.
+parasitics, as the midway point between early and late arrival (``make
+clock-figures``, release 1.1 run). Figures at the top rest on the slice's
+timing model and are estimates. Both modes give the same latencies.
 
 The insertion delay from each level's clock pin to its flops is listed below
 in ps. A port register has a data pin that a budgeted input reaches, or
@@ -1096,122 +1096,151 @@ reaches a budgeted output, through logic alone. Clock, scan, reset and
 ===========  =====  ======  =====  =====================  =========  ====  ========  ================
 Level        Clock  Corner  Flops  Least, mean, greatest  Port regs  Skew  Off mean  Slice clock pins
 ===========  =====  ======  =====  =====================  =========  ====  ========  ================
-slice        clk    SS      5,664  243.2, 260.0, 272.6    2,168      25.7  13.7
-slice        clk    FF      5,664  148.7, 164.0, 173.7    2,168      20.3  12.4
-top          clk    SS      8,919  467.6, 480.5, 494.4    4,547      24.8  12.9      231.3 to 243.8
-top          clk    FF      8,919  282.7, 294.2, 306.8    4,547      23.3  11.9      145.5 to 160.5
-top          hclk   SS      234    159.6, 160.7, 163.0    45         3.1   2.3
-top          hclk   FF      234    90.2, 92.3, 95.9       45         5.7   3.6
+slice        clk    SS      5,664  243.0, 255.6, 275.5    2,168      29.2  19.8
+slice        clk    FF      5,664  145.6, 157.2, 183.9    2,168      34.5  26.6
+top          clk    SS      8,919  480.4, 496.1, 512.4    4,547      29.2  15.7      227.0 to 244.6
+top          clk    FF      8,919  295.2, 308.8, 322.4    4,547      27.1  13.6      147.0 to 172.3
+top          hclk   SS      234    153.2, 154.3, 156.6    45         3.2   2.3
+top          hclk   FF      234    86.6, 88.3, 91.2       45         3.9   2.9
 ===========  =====  ======  =====  =====================  =========  ====  ========  ================
 
 Skew is the greatest less the least port register latency, and "off mean"
 the farthest a port register lies from the mean of all flops of its clock.
-The top counts its own flops only. Rev B adds one flop and one port register
-to the slice (greatest latency 174.2 ps and skew 22.6 ps at FF) and leaves
-the top's figures within 0.1 ps.
+The top counts its own flops only.
 
 14.6.1 Latency of the input port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 2,258 input port registers of ``clk`` are clocked 294.3 ps after the
-``clk`` pin at FF (274.1 ps early, 314.5 ps late), and 1,891 of them sit
+The 2,258 input port registers of ``clk`` are clocked 308.6 ps after the
+``clk`` pin at FF (287.4 ps early, 329.9 ps late), and 1,891 of them sit
 behind a clock gate. Their latency divides as listed below.
 
 =============================================  ========
 Part of the latency at FF                      Mean
 =============================================  ========
-Trunk shared with the slice clock pins         117.7 ps
-Single-load buffer chains in the own branch    41.2 ps
-Leaves, clock gates and buffers below them     135.4 ps
-Whole latency                                  294.3 ps
+Trunk shared with the slice clock pins         134.5 ps
+Single-load buffer chains in the own branch    70.0 ps
+Leaves, clock gates and buffers below them     104.1 ps
+Whole latency                                  308.6 ps
 =============================================  ========
 
-The slice clock pins are reached at 145.5 to 160.5 ps, and a slice clocks
-its own flops 148.7 to 173.7 ps (mean 164.0 ps) after its pin. The top's own
-branch of 176.6 ps therefore stands for the slices' internal latency, and
-about 60 % of the input port registers' latency exists to match the slices.
+The slice clock pins are reached at 147.0 to 172.3 ps, and a slice clocks
+its own flops 145.6 to 183.9 ps (mean 157.2 ps) after its pin. The top's own
+branch therefore stands for the slices' internal latency.
 
 14.6.2 Hold at the input ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 An input's minimum delay of 0 ps counts from the early arrival at the budget
-reference, the register nearest the mean latency (272.8 ps early at FF). The
-port register captures at its late arrival, 41.7 ps later on average and
-54.5 ps at worst. Only 0.8 ps of that is skew. The rest is the 5 % OCV
+reference, the register nearest the mean latency (287.5 ps early at FF). The
+port register captures at its late arrival, 42.4 ps later on average and
+56.6 ps at worst. Only a few ps of that is skew. The rest is the 5 % OCV
 derate over the whole latency, because an input delay gets no credit for
 the clock path that the reference shares with the port register. With the
 8 ps hold uncertainty and about 6 ps of hold time, every input path needs 56
-to 69 ps of data delay, of which the port buffer and the wire give about
-20 ps. The remainder, about 38 to 50 ps at FF and 44 to 53 ps at SS, comes
-from hold cells. The ``hclk`` paths need their cells for the 75 ps hold
-uncertainty of ``hclk``.
+to 70 ps of data delay, of which the port buffer and the wire give about
+20 ps. The remainder comes from hold cells. The ``hclk`` paths need their
+cells for the 75 ps hold uncertainty of ``hclk``.
 
-14.6.3 Hold cells by interface
+14.6.3 Hold repair by stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold is repaired twice at the top: after the clock tree on the placement
+estimate of the wires, and last on the routed top with extracted
+parasitics. The global routes do not serve a hold repair. Measured on the
+routed top of release 1.0 at FF, their clock wires put the top's registers
+67.0 ps and the slice clock pins 40.1 ps later than the extracted routes,
+so a repair there buffers paths that meet hold once routed, and the
+slice-to-top paths, which see the difference of the two, most of all. The
+placement estimate puts them 18.7 ps and 15.7 ps late, nearly alike at both
+ends of a path, and serves the first repair.
+
+The routed stage (``flow/hold_recovery.tcl``) first removes each cell that
+hold repair inserted where every path through it keeps the flow's hold
+margin of 3 ps and a guard of 5 ps without it at both corners, and where a
+driver that the cell shared keeps 20 ps of setup. Each cell's slack is read
+again just before it is judged, so the cells of one path are not all taken
+on stale figures. The changed nets are routed again and extracted. The last
+repair then mends only the ends that miss 7 ps at either corner. The flow
+times both corners in one session, and its port budgets count from another
+register than the sign-off's, which read the worst input end 3.2 ps lower
+at FF, so the last repair aims 4 ps past the flow's margin. The counts
+after each step are listed below (release 1.1 run; the routed stage counts
+the HB cells only).
+
+=======================================  ========  =========
+Step                                     Inserted  Hold cells
+=======================================  ========  =========
+After the clock tree, placement wires    5,631     -
+Routed and extracted                     5,880     9,880
+Surplus cells removed, routed again      3,931     7,931
+Last repair on extracted parasitics      4,092     8,092
+Final netlist, all cells named hold      4,121     8,121
+=======================================  ========  =========
+
+In release 1.0 the first repair inserted 3,972 cells and the repair on the
+global routes 4,108, which left 8,085 inserted and 12,105 hold cells in all.
+
+14.6.4 Hold cells by interface
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top holds 12,105 hold cells. Hold repair inserted 8,085 (``hold<n>``).
-The other 4,020 are HB cells sized as port buffers (3,853), rebuffers (149)
-and slew buffers (18). The cells are listed below by the interface of the
-path they serve, with the delay of the inserted cells on each endpoint's
-worst path at FF and the estimated worst slack without them, the wires left
-as routed. An endpoint fails in the last column where that estimate is
-negative.
+The top holds 8,121 hold cells. Hold repair inserted 4,121 (``hold<n>``).
+The other 4,000 are HB cells sized as port buffers, rebuffers and slew
+buffers. The cells are listed below by the interface of the path they
+serve, with the delay of the inserted cells on each endpoint's worst path
+at FF and the estimated worst slack without them, the wires left as routed
+(``make hold-cells``). An endpoint fails in the last column where that
+estimate is negative.
 
-=======================  ========  =====  =========  ========  ========  =========  =========  =======
-Interface                Inserted  Sized  Endpoints  Delay     Slack FF  Without    Without    Failing
-                                                     (ps)      (ps)      FF (ps)    SS (ps)
-=======================  ========  =====  =========  ========  ========  =========  =========  =======
-dispatch inputs          2,097     1,024  1,026      63.9      13.8      -50.1      -46.0      1,024
-combine inputs           1,012     537    542        58.3      12.5      -46.1      -44.2      538
-egress inputs            64        24     40         56.6      20.5      -41.4      -48.4      35
-routing inputs           421       155    289        60.1      11.3      -45.3      -52.8      289
-descriptor inputs        14        0      9          49.9      24.3      -38.4      -7.4       4
-AHB-Lite inputs          15        14     210        62.8      22.2      -47.6      +9.8       6
-scan inputs              4         0      1          96.5      34.3      -62.2      -42.6      1
-dispatch outputs         0         1      1          0.0       90.0      +90.0      +187.6     0
-combine outputs          659       1,027  1,027      8.6       34.1      +30.6      +67.0      0
-egress outputs           1,027     1,072  1,072      13.4      35.7      +29.6      +63.1      0
-descriptor outputs       0         4      4          0.0       102.7     +102.7     +228.1     0
-AHB-Lite outputs         2         19     20         1.8       22.9      +4.6       +84.1      0
-scan outputs             0         1      1          0.0       61.7      +61.7      +207.6     0
-slice to top             1,289     52     525        56.5      41.7      +15.8      +21.2      0
-top to slice             0         17     40         0.0       106.8     +106.8     +247.3     0
-top registers, clk       353       67     954        35.5      19.0      -35.2      -29.2      1
-top registers, hclk      95        0      44         58.3      10.8      -49.2      -13.4      44
-scan shift, clk          478       0      415        20.0      14.0      -20.2      -22.1      49
-scan shift, hclk         513       0      233        66.7      8.4       -64.1      -35.2      233
-scan enable              0         6      9,348      untimed
-several interfaces       42        0
-total                    8,085     4,020
-=======================  ========  =====  =========  ========  ========  =========  =========  =======
+===================  ========  =====  =========  ==========  =============  ===============  ===============  =======
+Interface            Inserted  Sized  Endpoints  Delay (ps)  Slack FF (ps)  Without FF (ps)  Without SS (ps)  Failing
+===================  ========  =====  =========  ==========  =============  ===============  ===============  =======
+AHB-Lite inputs      27        12     229        33.3        10.2           -72.3            -63.4            20
+AHB-Lite outputs     0         19     19         0.0         22.5           22.5             119.1            0
+combine inputs       867       537    541        54.3        7.3            -48.3            -54.8            538
+combine outputs      0         1,027  1,027      0.0         21.5           21.5             59.8             0
+descriptors inputs   3         0      3          22.0        9.9            -11.3            0.1              2
+descriptors outputs  0         28     28         0.0         48.9           48.9             125.8            0
+dispatch inputs      1,928     1,024  1,026      58.1        7.2            -56.2            -58.1            1,024
+dispatch outputs     0         1      1          0.0         59.4           59.4             143.8            0
+egress inputs        59        29     40         52.5        14.8           -46.8            -61.0            34
+egress outputs       0         1,072  1,072      0.0         18.8           18.8             59.7             0
+routing inputs       316       135    290        55.3        8.9            -38.5            -64.0            289
+scan enable inputs   0         1      7          untimed     -              -                -                -
+scan inputs          2         0      1          73.2        12.9           -60.3            -40.2            1
+scan outputs         0         3      3          0.0         55.1           55.1             133.7            0
+scan shift, clk      166       0      170        24.5        9.7            -30.6            -22.0            73
+scan shift, hclk     209       0      233        65.4        7.1            -64.6            -36.3            233
+several interfaces   291       0      -          -           -              -                -                -
+slice to top         43        35     107        20.0        29.2           1.1              6.1              0
+top registers, clk   192       65     1,175      23.2        10.6           -19.3            1.8              16
+top registers, hclk  18        0      16         54.7        13.0           -45.8            -13.4            16
+top to slice         0         12     32         0.0         110.7          110.7            249.9            0
+total                4,121     4,000
+===================  ========  =====  =========  ==========  =============  ===============  ===============  =======
 
-The inserted cells on the input ports (3,627) and on the ``hclk`` paths are
-needed. About 3,000 others look surplus at the extracted parasitics, those
-on the output paths (1,688), the slice-to-top paths (1,289) and nearly every
-endpoint between the top's ``clk`` registers. Hold repair added 4,108 of the
-inserted cells on the global routes, which put the top's registers about
-55 ps later at FF than the routed layout does. The slice-to-top figures rest
-on the slice's timing model and are estimates.
+Against release 1.0 the output paths lost all 1,688 of their inserted cells,
+the slice-to-top paths 1,246 of 1,289, and the paths between the top's
+``clk`` registers 161 of 353. The input ports keep about 3,200 inserted
+cells, which their budgets need (section 14.6.2), and the ``hclk`` paths
+keep theirs for the 75 ps uncertainty. Release 1.0's table, from the same
+check, gives 8,085 inserted and 4,020 other hold cells.
 
-14.6.4 Input port registers ahead of the mean
+14.6.5 Input port registers ahead of the mean
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The input port registers lie at the mean latency, although their data comes
-from the ports and their setup into them keeps +40.3 ps at SS. Their
-branches carry 41.2 ps of single-load buffer chains at FF. Clocking them one
-such buffer earlier (about 13 ps at FF and 20 ps at SS) would gain about
-10 ps at each input hold check, since the mean and the budget reference move
-with a quarter of the registers. That is estimated to take 27 % of the
-inserted delay off the input side, about 950 of its 3,627 cells, while 18
-paths launched by those registers would need about 20 ps of new hold delay
-in all. The port registers would then lie about 28 ps from the mean at SS,
-within the sign-off's 50 ps. Two buffers would save 66 % of the input side's
-cells but leave about 2,000 launched paths short of hold. The change needs
-the input port registers on leaves of their own, since 923 of them have no
-chain of their own and the chains above the others also clock twice as many
-other registers. It moves no cell outside the clock tree and keeps the
-outline, RTL and pin order, but it is a new clock tree and routing of the
-top, so it is not taken for the ECO.
+from the ports. Clocking them about one buffer earlier would gain about
+10 ps at each input hold check. A trial on release 1.0's placed top moved
+them 10.9 ps ahead of the mean at FF and 18.3 ps at SS, within the
+sign-off's 50 ps, by giving the 260 that share a leaf with other flops 37
+leaves of their own and raising the roots of the 29 subtrees that clock
+port registers alone. It cut the input side's hold cells at the first repair
+from 3,454 to 2,472, but the other flops came about 5 ps later at FF, which
+cost about 210 cells on other paths, and the setup from the inputs into the
+port registers fell from +25.6 ps to +1.2 ps at SS after the first repair.
+It was not taken into release 1.1, since it leaves the input setup without
+margin and was not carried through routing and sign-off.
 
 15 Verification
 ===============
@@ -1325,8 +1354,8 @@ Item                  Limit
 ====================  ============================================================
 Logic                 about 40 to 80 gates and at most two flops on the banks'
                       enable and address paths, measured on the rev A netlist
-Cells added or moved  under 1% of the slice's cells, about 230 of the 23,178 of
-                      the first routed slice
+Cells added or moved  under 1% of the slice's cells, about 230 of the 23,263 of
+                      the release 1.1 slice
 New flops             join existing clock leaves and scan chains
 Frozen                macros, power grid, clock tree and all other placement
 Proof                 routed rev B slice equal to the patched RTL
@@ -1343,6 +1372,15 @@ write queue's pop and level through the grants. It is computed from the routed r
 the rev B synthesis by ``eco/eco_patch.py``, which reuses rev A's logic wherever a net already has
 the needed function, and is applied to the routed slice by ``flow/eco_slice.tcl``. The top takes
 the new slice views and is repaired only on paths that fail with them (``flow/eco_top.tcl``).
+
+A second simulation from other random words checks every load of the patched netlist. Where it
+finds a load wrong, a move in that load's fan-in was missed by the signatures, and the patch is
+made again with that fan-in left as it is. On the release 1.1 slice the bank enables, which rev B
+does not change, came out wrong in the first patch, and the second patch adds 95 gates and one
+flop, moves 129 pins and removes 47 gates. That is more than the 40 to 80 gates expected, because
+rev A and rev B are synthesized apart and their mappings of the arbiter's neighbourhood differ more
+than in release 1.0, whose patch added 68 gates. Seeds 2 to 4 of the signatures gave correct patches
+of 93 to 105 gates. The cells added, resized or moved stay under 1% of the slice's cells.
 
 The change has two consequences that rev A does not have, both derived in section 6.3. Dispatch is
 held for about a dozen cycles after each write that loses its bank while the store is high, and a
