@@ -45,6 +45,32 @@ define same_frame
 endef
 
 # ------------------------------------------------------------------
+# Release 1.0 frame
+# ------------------------------------------------------------------
+
+# Release 1.1 must keep release 1.0's outline, pins and pin order at both
+# levels. flow/frames/ holds release 1.0's frame of each LEF view and its
+# pin order. Their first line names the release, so every comparison
+# drops the lines that start with '#'.
+FRAMES := flow/lef_frame.py $(foreach design,tdq_slice sumbing_tdq,flow/frames/$(design).frame flow/frames/$(design).pins.txt)
+
+# $(call release_frame,LEVEL_DIR,DESIGN)
+define release_frame
+@for reference in flow/frames/$(2).frame flow/frames/$(2).pins.txt; do \
+  grep -q -v '^#' $$reference 2>/dev/null || { echo "HANDOFF FAIL: $$reference is missing or empty"; exit 1; }; \
+done
+@python3 flow/lef_frame.py $(1)/$(2).lef > $(1)/$(2).frame \
+  || { rm -f $(1)/$(2).frame; echo "HANDOFF FAIL: cannot read the frame of $(1)/$(2).lef"; exit 1; }
+@diff -u --label "release 1.0" --label $(1)/$(2).lef <(grep -v '^#' flow/frames/$(2).frame) $(1)/$(2).frame \
+  > $(1)/$(2).frame.diff \
+  || { head -20 $(1)/$(2).frame.diff; echo "HANDOFF FAIL: $(1)/$(2).lef differs from release 1.0's pins or outline"; exit 1; }
+@diff -u --label "release 1.0" --label $(1)/$(2).pins.txt <(grep -v '^#' flow/frames/$(2).pins.txt) <(grep -v '^#' $(1)/$(2).pins.txt) \
+  > $(1)/$(2).pins.diff \
+  || { head -20 $(1)/$(2).pins.diff; echo "HANDOFF FAIL: the pin order of $(1) differs from release 1.0's"; exit 1; }
+@echo "  $(2) keeps release 1.0's pins and outline"
+endef
+
+# ------------------------------------------------------------------
 # Package
 # ------------------------------------------------------------------
 
@@ -75,16 +101,20 @@ level_views = $(1)/10_final.gds $(1)/$(2).lef $(foreach corner,slow typical fast
               $(1)/10_final.v $(1)/10_final.spef $(1)/$(2).pins.txt \
               constraints/$(2).func.sdc constraints/$(2).shift.sdc
 
-$(HANDOFF)/rev_a/MANIFEST.sha256: $(call level_views,$(SLICE),tdq_slice) $(call level_views,$(TOP),sumbing_tdq)
+$(HANDOFF)/rev_a/MANIFEST.sha256: $(call level_views,$(SLICE),tdq_slice) $(call level_views,$(TOP),sumbing_tdq) $(FRAMES)
 	@rm -rf $(@D)
+	$(call release_frame,$(SLICE),tdq_slice)
+	$(call release_frame,$(TOP),sumbing_tdq)
 	$(call handoff,$(@D),$(SLICE),$(TOP))
 
 $(HANDOFF)/rev_b/MANIFEST.sha256: $(call level_views,$(REVB_SLICE),tdq_slice) $(call level_views,$(REVB_TOP),sumbing_tdq) \
                                   $(SLICE)/tdq_slice.pins.txt $(SLICE)/tdq_slice.lef \
-                                  $(TOP)/sumbing_tdq.pins.txt $(TOP)/sumbing_tdq.lef
+                                  $(TOP)/sumbing_tdq.pins.txt $(TOP)/sumbing_tdq.lef $(FRAMES)
 	@rm -rf $(@D)
 	$(call same_frame,$(SLICE),$(REVB_SLICE),tdq_slice)
 	$(call same_frame,$(TOP),$(REVB_TOP),sumbing_tdq)
+	$(call release_frame,$(REVB_SLICE),tdq_slice)
+	$(call release_frame,$(REVB_TOP),sumbing_tdq)
 	$(call handoff,$(@D),$(REVB_SLICE),$(REVB_TOP))
 
 .PHONY: handoff-rev-b handoff
