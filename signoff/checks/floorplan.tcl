@@ -92,11 +92,16 @@ proc is_macro {inst} {
 # Settings
 # ------------------------------------------------------------------
 
+# The slice's outline is frozen, so its settings give the core height
+# that the starting utilization gave, and the placed utilization below
+# is held to the target.
 if {[info exists target($design,utilization)]} {
-  if {$utilization != $target($design,utilization)} {
-    fail "settings: utilization $utilization, the target is $target($design,utilization)"
+  if {![info exists core_height]} {
+    fail "settings: no core height for the frozen outline"
+  } elseif {abs([um [$core dy]] - $core_height) > 0.001} {
+    fail "settings: core height $core_height um, the DEF's core is [um [$core dy]] um high"
   } else {
-    pass "settings: utilization $utilization"
+    pass "settings: core height $core_height um"
   }
 }
 
