@@ -1164,7 +1164,11 @@ on stale figures. The changed nets are routed again and extracted. The last
 repair then mends only the ends that miss 7 ps at either corner. The flow
 times both corners in one session, and its port budgets count from another
 register than the sign-off's, which read the worst input end 3.2 ps lower
-at FF, so the last repair aims 4 ps past the flow's margin. The counts
+at FF, so the last repair aims 4 ps past the flow's margin. Flat timing
+across both levels counts the input budgets from the register nearest the
+mean of all flops, the slices' included, which lies about 21 ps earlier at
+SS than the top's own reference. The stage therefore gives every input end
+22 ps of hold slack at SS, which took two cells. The counts
 after each step are listed below (release 1.1 run; the routed stage counts
 the HB cells only).
 
@@ -1175,7 +1179,8 @@ After the clock tree, placement wires    5,631     -
 Routed and extracted                     5,880     9,880
 Surplus cells removed, routed again      3,931     7,931
 Last repair on extracted parasitics      4,092     8,092
-Final netlist, all cells named hold      4,121     8,121
+Input ends kept for flat timing          4,092     8,094
+Final netlist, all cells named hold      4,121     8,123
 =======================================  ========  =========
 
 In release 1.0 the first repair inserted 3,972 cells and the repair on the
@@ -1184,9 +1189,9 @@ global routes 4,108, which left 8,085 inserted and 12,105 hold cells in all.
 14.6.4 Hold cells by interface
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top holds 8,121 hold cells. Hold repair inserted 4,121 (``hold<n>``).
-The other 4,000 are HB cells sized as port buffers, rebuffers and slew
-buffers. The cells are listed below by the interface of the path they
+The top holds 8,123 hold cells. Hold repair inserted 4,121 (``hold<n>``).
+The other 4,002 are HB cells sized as port buffers, rebuffers and slew
+buffers, and the two cells of the flat-timing step. The cells are listed below by the interface of the path they
 serve, with the delay of the inserted cells on each endpoint's worst path
 at FF and the estimated worst slack without them, the wires left as routed
 (``make hold-cells``). An endpoint fails in the last column where that
@@ -1201,7 +1206,7 @@ combine inputs       867       537    541        54.3        7.3            -48.
 combine outputs      0         1,027  1,027      0.0         21.5           21.5             59.8             0
 descriptors inputs   3         0      3          22.0        9.9            -11.3            0.1              2
 descriptors outputs  0         28     28         0.0         48.9           48.9             125.8            0
-dispatch inputs      1,928     1,024  1,026      58.1        7.2            -56.2            -58.1            1,024
+dispatch inputs      1,928     1,026  1,028      58.0        7.2            -56.2            -58.1            1,024
 dispatch outputs     0         1      1          0.0         59.4           59.4             143.8            0
 egress inputs        59        29     40         52.5        14.8           -46.8            -61.0            34
 egress outputs       0         1,072  1,072      0.0         18.8           18.8             59.7             0
@@ -1216,7 +1221,7 @@ slice to top         43        35     107        20.0        29.2           1.1 
 top registers, clk   192       65     1,175      23.2        10.6           -19.3            1.8              16
 top registers, hclk  18        0      16         54.7        13.0           -45.8            -13.4            16
 top to slice         0         12     32         0.0         110.7          110.7            249.9            0
-total                4,121     4,000
+total                4,121     4,002
 ===================  ========  =====  =========  ==========  =============  ===============  ===============  =======
 
 Against release 1.0 the output paths lost all 1,688 of their inserted cells,

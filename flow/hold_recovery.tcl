@@ -374,6 +374,74 @@ if {$hold_worst < $recovery_hold_margin} {
 }
 
 # ------------------------------------------------------------------
+# Input ends against the flat reference
+# ------------------------------------------------------------------
+
+# Timed flat across both levels, the input budgets count from the
+# register nearest the mean of all flops, slices' included, which lies
+# about 21 ps earlier at SS than the top's own reference. Each input end
+# short of that at SS gets hold cells before its pin, the smallest that
+# close the gap, while its setup keeps the flow's margin.
+proc input_ends_short {} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -scenes slow -slack_max $::flat_input_margin \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    if {[get_property [get_property $path startpoint] is_port]} {
+      lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+  }
+  return $ends
+}
+
+set flat_cells {}
+set ends [input_ends_short]
+if {[llength $ends] > 0} {
+  set present {}
+  set locked  {}
+  foreach inst [$block getInsts] {
+    dict set present [$inst getName] 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend locked $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  global_route -start_incremental
+  foreach round {1 2 3} {
+    foreach end $ends {
+      lassign $end pin slack
+      set setup [get_property [lindex [find_timing_paths -to [get_pins $pin] -path_delay max -scenes slow] 0] slack]
+      if {$setup < $setup_margin + $flat_input_margin} {
+        puts "hold recovery: $pin short of $flat_input_margin ps at SS, setup $setup ps leaves no room"
+        continue
+      }
+      set cell [expr {$::flat_input_margin - $slack > 20 ? $flat_hold_cells(large) : $flat_hold_cells(small)}]
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name flathold -net_name flathold_net
+    }
+    set ends [input_ends_short]
+    if {[llength $ends] == 0} break
+  }
+  set touched {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $present [$inst getName]]} {
+      lappend flat_cells $inst
+      lappend touched {*}[signal_nets $inst]
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  puts "hold recovery: [llength $flat_cells] cells on input ends short at SS, [llength $ends] ends left short"
+  route_again $touched flat
+  extract_routed flat
+  set ends [input_ends_short]
+  puts "hold recovery: after routing, [llength $ends] input ends short of $flat_input_margin ps at SS"
+} else {
+  puts "hold recovery: every input end keeps $flat_input_margin ps at SS"
+}
+
+# ------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------
 

@@ -174,6 +174,12 @@ set recovery_setup_guard 10
 # lower at FF.
 set recovery_hold_margin 7
 
+# Flat timing across both levels counts the input budgets from a slice
+# register 21 ps earlier at SS than the top's reference, so input ends
+# are given that much hold slack at SS.
+set flat_input_margin    22
+array set flat_hold_cells {small HB1xp67_ASAP7_75t_R large HB2xp67_ASAP7_75t_R}
+
 # ------------------------------------------------------------------
 # Finish
 # ------------------------------------------------------------------
