@@ -207,11 +207,12 @@ View               Rev B against rev A
 LEF                identical at both levels, 54.054 x 246.24 um and 539.73 x 273.51 um
 Pin order          identical at both levels
 SDC                identical, since both revisions share the constraints
-Slice GDS          68 gates, one flop and one port buffer added in free sites, 46 gates removed,
-                   7 cells resized and one of them moved
+Slice GDS          95 gates, one flop and one port buffer added in free sites, 47 gates removed,
+                   8 cells added or resized by repair, and two rev-A cells moved
 Slice netlist      the same change
-Top GDS            the rev-B slices merged in, two cells resized and ten nets routed again
-Top netlist        the same logic, two cells resized
+Top GDS            the rev-B slices merged in, four cells added or resized and nine nets
+                   routed again
+Top netlist        the same logic, four cells added or resized
 Slice Liberty      the same pins, with setup and hold arcs added on ``cmd_store_high``, which
                    rev A leaves unread, and values from the patched slice
 Top Liberty        the same pins and arcs, with values from the rev-B slices
@@ -221,7 +222,33 @@ SPEF               extracted again from the patched layout
 The files of one revision must not be mixed with the other's, because the top's GDS and timing
 views of a revision are built from that revision's slices.
 
-4.6 Choosing a revision
+4.6 Changes from release 1.0
+----------------------------
+
+Release 1.1 keeps release 1.0's ports, pin order, outline, power pins and constraints at both
+levels, so it replaces release 1.0 without a change to the floorplan or the chip-level budgets.
+``make handoff`` compares the LEF views of both levels, pin by pin (name, direction, use, layers,
+shapes and places) and with their size, and the pin order files with those of release 1.0, and
+fails on any difference. The other views change as listed below.
+
+=================  ==========================================================================
+View               Release 1.1 against release 1.0
+=================  ==========================================================================
+LEF, pin order     identical at both levels and in both revisions
+SDC                identical
+Slice GDS,         each SRAM macro is clocked through its own 8x clock gate
+netlist            (Specification, section 11.1), and the slice is synthesized and laid out
+                   again inside the same outline
+Slice Liberty      the same pins and arcs, with values from the new layout
+Slice power        lower by the macro clock edges of idle cycles, 5.60 mW on the sign-off
+                   workload (Section 5)
+Top GDS, netlist   laid out again around the new slice views, with about 4,000 fewer hold
+                   cells (Specification, section 14.6)
+Top Liberty        the same pins and arcs, with values from the new layout
+SPEF               extracted from the new layouts
+=================  ==========================================================================
+
+4.7 Choosing a revision
 -----------------------
 
 Rev A is the frozen design, in which a write always wins a bank against an egress read. Rev B lets
