@@ -1325,6 +1325,13 @@ Run                   Covers
                       bank arbiter model
 ====================  ==============================================================
 
+A checker bound to both SRAM wrappers runs beside every bench run in the project's own simulator
+runs (``make tb``, the store and top unit benches and the rev-B bench). It fails the run when a
+macro whose chip enable is high at an edge gets no edge at its clock pin, or gets one while not
+enabled (section 11.1). The ten runs above give 2,274,260 enabled cycles in ``+test=wrap`` alone
+and no miss. With the scale gate's enable tied high the bench alone still passes and the checker
+fails the run.
+
 15.4 Unit benches, mutants and coverage
 ---------------------------------------
 
