@@ -999,6 +999,45 @@ for each 256x64 macro and 0.4 mW for each 64x21 macro, which is 12.4 mW per slic
 the die, and the standard-cell power from the activity of the workload run. The macro figures rest
 on typical models and are estimates.
 
+13.1 Power on the sign-off workload
+-----------------------------------
+
+The power of both levels on the sign-off workload (2,555 ns) is listed below in mW, for release
+1.0 and release 1.1, with the IR drop of both levels. The figures come from the release runs'
+reports and own checks, tabulated by ``runs/release_figures.py``. Internal, switching and leakage
+power are those of each level's own instances from Liberty. The slice's macro power adds the
+limits' 12.4 mW to the macros' Liberty power, and the top counts each slice at the power of its
+own run.
+
+===============================  ===========  ===========  =======
+Figure                           Release 1.0  Release 1.1  Change
+===============================  ===========  ===========  =======
+Slice, total                     37.708       32.107       -5.600
+Slice, macros                    26.692       20.710       -5.982
+Slice, clock network             1.343        1.551        +0.208
+Slice, sequential                4.155        4.128        -0.027
+Slice, combinational             5.517        5.718        +0.201
+Slice, internal                  19.400       13.790       -5.610
+Slice, switching                 5.203        5.202        -0.001
+Slice, leakage                   0.705        0.715        +0.010
+Top with its slices, total       315.451      270.943      -44.507
+Top, own clock network           2.840        3.254        +0.415
+Top, own sequential              6.653        6.684        +0.031
+Top, own combinational           4.297        4.146        -0.151
+Top, own leakage                 0.041        0.053        +0.012
+IR drop VDD, slice at the vias   0.552 %      0.406 %      -0.146
+IR drop VDD, both levels         1.726 %      1.406 %      -0.320
+IR drop VSS, slice at the vias   0.596 %      0.332 %      -0.264
+IR drop VSS, both levels         1.754 %      1.437 %      -0.317
+===============================  ===========  ===========  =======
+
+A bank is enabled in 65.8% of the workload's cycles and the scale macro in 16.4%, and in release
+1.1 their clock pins toggle in exactly those cycles. Each bank's internal power falls from 2.70 to
+1.78 mW and the scale macro's from 2.69 to 0.45 mW, 5.98 mW a slice and 47.8 mW over the eight.
+The clock network gains 0.21 mW from the gates and the new tree, and the combinational logic
+0.20 mW from the larger netlist, so the slice saves 5.60 mW (14.9%). The cell counts and worst
+slacks of both releases are given in the release notes, and the top's hold cells in section 14.6.
+
 14 Timing
 =========
 
@@ -1147,7 +1186,8 @@ cells for the 75 ps hold uncertainty of ``hclk``.
 
 Hold is repaired twice at the top: after the clock tree on the placement
 estimate of the wires, and last on the routed top with extracted
-parasitics. The global routes do not serve a hold repair. Measured on the
+parasitics. No hold repair runs on the global routes, where only setup
+repair pads the hold of the paths that its changes would break. Measured on the
 routed top of release 1.0 at FF, their clock wires put the top's registers
 67.0 ps and the slice clock pins 40.1 ps later than the extracted routes,
 so a repair there buffers paths that meet hold once routed, and the
@@ -1176,6 +1216,7 @@ the HB cells only).
 Step                                     Inserted  Hold cells
 =======================================  ========  =========
 After the clock tree, placement wires    5,631     -
+Setup repair on the global routes        278       -
 Routed and extracted                     5,880     9,880
 Surplus cells removed, routed again      3,931     7,931
 Last repair on extracted parasitics      4,092     8,092
