@@ -57,6 +57,14 @@ release_1_0 call 2        tdq_slice    sign-off, PASS      +12.2     0         +
 release_1_0 call 2        sumbing_tdq  sign-off, PASS      +45.3     0         +7.7       0         0        539.73 x 273.51 um, 77 %
 release_1_0 call 2 rev B  tdq_slice    rev B, PASS         +12.2     0         +7.9       0         0        54.054 x 246.24 um, 54.8 %
 release_1_0 call 2 rev B  sumbing_tdq  rev B, PASS         +26.5     0         +7.7       0         0        539.73 x 273.51 um, 77 %
+release_1_1 record        tdq_slice    sign-off, PASS      +44.8     0         +6.2       0         0        54.054 x 246.24 um, 55.7 %
+release_1_1 record        sumbing_tdq  sign-off, PASS      +61.2     0         +4.6       0         0        539.73 x 273.51 um, 77 %
+release_1_1 record rev B  tdq_slice    rev B, PASS         +44.5     0         +6.1       0         0        54.054 x 246.24 um, 55.8 %
+release_1_1 record rev B  sumbing_tdq  rev B, PASS         +61.4     0         +4.7       0         0        539.73 x 273.51 um, 77 %
+release_1_1               tdq_slice    sign-off, PASS      +44.8     0         +6.2       0         0        54.054 x 246.24 um, 55.7 %
+release_1_1               sumbing_tdq  sign-off, PASS      +61.2     0         +4.6       0         0        539.73 x 273.51 um, 77 %
+release_1_1 rev B         tdq_slice    rev B, PASS         +44.5     0         +6.1       0         0        54.054 x 246.24 um, 55.8 %
+release_1_1 rev B         sumbing_tdq  rev B, PASS         +61.4     0         +4.7       0         0        539.73 x 273.51 um, 77 %
 ========================  ===========  ==================  ========  ========  =========  ========  =======  ==========================
 
 Synthesis slacks come from the synthesis tool's report with ideal wires and no
@@ -98,3 +106,10 @@ repeat it on commit ace5e17, after the testbench change for the surviving
 mutants, and are the release run of release 1.0. Its figures equal
 those of the limits_die_area rows, and its rev-B top run, made in order after
 the rev-B slice's, passed the checks that the working build's run had failed.
+
+The release_1_1 record rows are the whole runs with ``--record`` of the four
+configurations on the working build of the release 1.1 layout, which wrote
+``runs/signoff.csv`` before the release call. The release_1_1 rows are the
+single ``make signoff`` call on a clean checkout of commit f99f947 under the
+release bars, the release run of release 1.1 (``release_1_1.rst``). Its
+figures equal the record rows.
