@@ -32,8 +32,9 @@ and every step passed. The release notes are in
 Release 1.0 is commit ace5e17 (release notes in
 [doc/release_1.0.rst](doc/release_1.0.rst), run record runs/release_1_0). It
 stays buildable: `git checkout ace5e17` and `make signoff` in a clean build
-folder rebuild and sign it off as before, since it needs no file outside its
-own commit.
+folder rebuild and sign it off, since it needs no file outside its own
+commit. Its release runs did so twice (runs/release_1_0); it was not built
+again for release 1.1.
 
 RTL freeze is declared (specification, section 17). The RTL, the bus order of
 both levels and the outline are frozen: `make check-freeze` in CI compares the
