@@ -6,6 +6,7 @@
 ECO_SYNTH_REV_A := $(ECO_BUILD)/rev_a/synth
 ECO_SYNTH_REV_B := $(REVB)/synth
 ECO_SLICE_SDC   := constraints/tdq_slice.func.sdc
+ECO_SYNTH_POOL  := $(REVB)/synth_pool
 
 # ------------------------------------------------------------------
 # Slice synthesis at both revisions
@@ -26,17 +27,31 @@ define eco_synth
 endef
 
 $(ECO_BUILD)/rev_a/synth.key: FORCE
-	$(call content_key,$(sort $(shell find rtl -type f)) designs/tdq_slice.json tools/synth.tcl $(ECO_SLICE_SDC))
+	$(call content_key,$(sort $(shell find rtl -type f)) designs/tdq_slice.json tools/synth.tcl flow/tdq_slice.kept $(ECO_SLICE_SDC))
 
 $(ECO_SYNTH_REV_A)/tdq_slice.v: $(ECO_BUILD)/rev_a/synth.key
 	$(call eco_synth,rev_a,.)
 
 # The patched copy's key holds the sums of the patch and the sources.
 $(REVB)/synth.key: $(REVB)/src.key FORCE
-	$(call content_key,$(REVB)/src.key tools/synth.tcl $(ECO_SLICE_SDC))
+	$(call content_key,$(REVB)/src.key tools/synth.tcl flow/tdq_slice.kept $(ECO_SLICE_SDC))
 
 $(ECO_SYNTH_REV_B)/tdq_slice.v: $(REVB)/synth.key $(REVB_SRC)/applied
 	$(call eco_synth,rev_b,$(REVB_SRC))
+
+# The rev-B function mapped onto the spare pool's gates alone, with the
+# bank arbiter kept as a module so that its grants stay nets of their
+# own, and then flattened for the patch
+$(REVB)/synth_pool.key: $(REVB)/src.key FORCE
+	$(call content_key,$(REVB)/src.key tools/synth.tcl flow/tdq_slice.kept flow/tdq_slice.settings.tcl $(ECO_SLICE_SDC))
+
+$(ECO_SYNTH_POOL)/tdq_slice.flat.v: $(REVB)/synth_pool.key $(REVB_SRC)/applied
+	@echo "synthesis tdq_slice rev B on the spare pool"
+	@rm -rf $(ECO_SYNTH_POOL) && mkdir -p $(ECO_SYNTH_POOL)
+	@POOL_MASTERS="$(POOL_GATES)" $(SYNTH_TOOL) -e "set argv {tdq_slice $(ECO_SYNTH_POOL) $(call eco_files,$(REVB_SRC),tdq_slice,files)}" \
+	  "set_keep_hierarchy tdq_bank_arbiter" "source tools/synth.tcl" > $(ECO_SYNTH_POOL).log 2>&1 \
+	  || { tail -30 $(ECO_SYNTH_POOL).log; exit 1; }
+	@$(call flatten_netlist,$(ECO_SYNTH_POOL)/tdq_slice.v,$@)
 
 # Totals of both runs, the arbiter's own cells, the slice's store_high
 # register, and comparisons by structure of the arbiter alone and of the

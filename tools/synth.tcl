@@ -50,6 +50,13 @@ foreach vt [lrange $vts 1 end] {
 }
 set_dont_use $barred
 
+# A synthesis for a metal-only patch maps the logic onto the spare pool's
+# masters alone, which the environment lists.
+if {[info exists ::env(POOL_MASTERS)]} {
+  set_dont_use [concat $barred {*INV* *BUF* *NAND* *NOR* *AND* *OR* *XOR* *XNOR* *AO* *OA* *HB* *MAJ* *FA* *HA*}]
+  unset_dont_use $::env(POOL_MASTERS)
+}
+
 set_tie_cells -high [list TIEHIx1_ASAP7_75t_$flop_tag H] -low [list TIELOx1_ASAP7_75t_$flop_tag L]
 set_thread_count $threads
 
@@ -59,7 +66,14 @@ set_thread_count $threads
 
 # The rev-B write queue, its level counter and the hold path are idle in
 # rev A, so every register is kept by name and in its own polarity.
-set_register_policy keep
+# A register listed in the flow's kept file stays although nothing
+# reads it.
+set kept_list flow/$top.kept
+if {[file exists $kept_list]} {
+  set_register_policy -also $kept_list keep
+} else {
+  set_register_policy keep
+}
 set_keep_registers
 set_design_rules -same_polarity
 
