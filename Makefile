@@ -25,6 +25,7 @@ include $(wildcard tools/sim_*.mk)
 include model/model.mk
 include signoff/checks/checks.mk
 include eco/eco.mk
+include signoff/checks/gds_layers.mk
 
 # ------------------------------------------------------------------
 # Kit and sources
@@ -65,7 +66,7 @@ endef
 # ------------------------------------------------------------------
 
 $(SLICE)/synth.key: FORCE
-	$(call content_key,$(SLICE_RTL) tools/synth.tcl constraints/tdq_slice.func.sdc)
+	$(call content_key,$(SLICE_RTL) tools/synth.tcl flow/tdq_slice.kept constraints/tdq_slice.func.sdc)
 
 $(SLICE)/synth/tdq_slice.v: $(SLICE)/synth.key
 	@echo "synthesis tdq_slice"
@@ -89,7 +90,7 @@ $(TOP)/synth/sumbing_tdq.v: $(TOP)/synth.key
 # $(call layout_stage,LEVEL,STAGE,SCRIPT,PREVIOUS,MORE_INPUTS)
 define layout_stage
 $(FLOW)/$(1)/$(2).key: $(4) FORCE
-	$$(call content_key,$(3) $(4) $(5) flow/libraries.tcl flow/$(1).settings.tcl constraints/$(1).func.sdc)
+	$$(call content_key,$(3) $(4) $(5) flow/libraries.tcl flow/spare_pool.tcl flow/$(1).settings.tcl constraints/$(1).func.sdc)
 
 $(FLOW)/$(1)/$(2).odb: $(FLOW)/$(1)/$(2).key
 	@echo "layout $(1) $(2)"
@@ -271,12 +272,14 @@ signoff-top: $(TOP)/10_final.def $(TOP)/10_final.gds
 	signoff run signoff/sumbing_tdq.toml $(SIGNOFF_ARGS)
 
 # The bench with its macro clock checker, every level from the RTL to
-# GDS, the rev-B patch of the routed slice and top, the whole sign-off of
+# GDS, the trial of rev B on the routed slice before rev A is accepted,
+# the metal-only rev-B patch of the routed slice and top with the GDS
+# layers that it changes, the whole sign-off of
 # each level in both revisions, the own checks of both, the clock
 # figures, the SRAM clock pins and the hand-off views. The first
 # step that fails ends the run. The rev-B top follows the rev-B slice,
 # whose run its levels check reads.
-SIGNOFF_STEPS := tb route-slice signoff-slice route-top signoff-top eco-revb-slice eco-revb-top eco-revb-bench \
+SIGNOFF_STEPS := tb route-slice revb-trial signoff-slice route-top signoff-top eco-revb-slice eco-revb-top gds-layers eco-revb-bench \
                  signoff-revb-slice signoff-revb-top own-checks own-checks-revb \
                  clock-figures clock-figures-revb macro-clocks macro-clocks-revb hold-cells handoff
 
@@ -308,7 +311,7 @@ check-floorplan-top: $(TOP)/5_detail_place.def
 
 # Everything that runs on every landing; each step runs even after another
 # has failed, and the last line counts them.
-CI_STEPS := check-freeze function-slice function-top place-slice equiv-slice early-slice early-top check-floorplan
+CI_STEPS := check-freeze check-gds-layers-test function-slice function-top place-slice equiv-slice early-slice early-top check-floorplan
 
 ci:
 	@passed=0; failed=0; \

@@ -62,14 +62,15 @@ proc chain_loads {net} {
   return $found
 }
 
-# Buffers and inverters that drive nothing any more
+# Buffers and inverters that drive nothing any more. The spare pool keeps
+# dont_touch and stays.
 proc remove_idle_buffers {} {
   set removed 1
   set count 0
   while {$removed > 0} {
     set removed 0
     foreach inst [[ord::get_db_block] getInsts] {
-      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
       set net [[$inst findITerm Y] getNet]
       if {$net ne "NULL" && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1)} continue
       odb::dbInst_destroy $inst
@@ -177,4 +178,5 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 report_design_area
 
+spare_pool_check 6_clock_tree 5_detail_place
 write_db $work_dir/6_clock_tree.odb

@@ -11,6 +11,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Repair and legalization
 # ------------------------------------------------------------------
 
+revb_reserve_apply
+
 # Every port that switches needs its own buffer at the pin.
 buffer_ports
 estimate_parasitics -placement
@@ -46,6 +48,7 @@ report_tns
 report_worst_slack -min
 report_design_area
 
+spare_pool_check 5_detail_place 4_global_place
 write_db      $work_dir/5_detail_place.odb
 write_def     $work_dir/5_detail_place.def
 write_verilog $work_dir/5_detail_place.v

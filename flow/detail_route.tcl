@@ -34,4 +34,5 @@ set_thread_count $threads
 check_wiring
 puts "antenna: [check_antennas -report_file $work_dir/9_detail_route.antenna.rpt] nets over the rules"
 
+spare_pool_check 9_detail_route 8_global_route
 write_db $work_dir/9_detail_route.odb

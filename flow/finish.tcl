@@ -30,6 +30,7 @@ check_power_grid -net VSS
 
 # The database and the DEF are written ahead of extraction, which drops
 # the router's patches.
+spare_pool_check 10_final $finish_start
 write_db      $work_dir/10_final.odb
 write_def     $work_dir/10_final.def
 write_verilog -remove_cells [concat $filler_cells $tap_cell] $work_dir/10_final.v

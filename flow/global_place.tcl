@@ -178,8 +178,26 @@ proc stitch_chains {chains} {
   }
 }
 
+# ------------------------------------------------------------------
+# Spare pool and unread flops
+# ------------------------------------------------------------------
+
+# A flop that rev A keeps without a reader stands beside the anchor,
+# where the rev-B logic that reads it lies.
+if {[info exists spare_pool]} {
+  set anchor [spare_find $spare_anchor]
+  foreach prefix $unread_flops {
+    set inst [spare_find $prefix]
+    lassign [$anchor getLocation] x y
+    $inst setLocation [expr {$x + [[$anchor getMaster] getWidth]}] $y
+    puts "spare pool: [$inst getName] placed beside [$anchor getName]"
+  }
+  spare_pool_create
+}
+
 stitch_chains $scan_chains
 check_constraints
+spare_pool_check 4_global_place
 
 # ------------------------------------------------------------------
 # Reports

@@ -35,6 +35,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+revb_reserve_apply
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
@@ -68,4 +69,5 @@ report_tns
 report_worst_slack -min
 report_design_area
 
+spare_pool_check 8_global_route 7_timing_repair
 write_db $work_dir/8_global_route.odb

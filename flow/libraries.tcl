@@ -129,6 +129,8 @@ proc check_constraints {} {
 # Stage database
 # ------------------------------------------------------------------
 
+source flow/spare_pool.tcl
+
 proc open_stage {name} {
   global work_dir design
   read_db $work_dir/$name.odb

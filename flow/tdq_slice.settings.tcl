@@ -76,6 +76,49 @@ set scan_chains {
 set place_density      0.62
 
 # ------------------------------------------------------------------
+# Spare pool
+# ------------------------------------------------------------------
+
+# Spares for a metal-only rev B, made after global placement and before
+# the chains are stitched. Each master has a count within spare_reach of
+# the bank arbiter's flop and a count spread over the south and combine
+# bands. The kept store_high flop stands beside the same flop.
+set spare_anchor       u_store.u_arbiter.read1_first
+set spare_reach        15.0
+set unread_flops       {u_store.store_high}
+set spare_tie          TIELOx1_ASAP7_75t_L
+set spare_tie_fanout   8
+set spare_bands        {{1.5 2.0 52.5 34.0} {1.5 176.0 52.5 243.0}}
+
+# Rev A repairs the paths into the banks, which rev B lengthens most,
+# against this setup uncertainty in ps, the sign-off's 30 and a reserve
+# for the patch.
+set revb_reserve       {{u_store.g_bank*.u_sram.u_ram/clk} 150}
+
+#                        master              arbiter  bands
+set spare_pool {
+                         INVx1_ASAP7_75t_L       36      4
+                         INVx4_ASAP7_75t_L       14      2
+                         BUFx2_ASAP7_75t_L        6      2
+                         BUFx4_ASAP7_75t_L        4      2
+                         NAND2x1_ASAP7_75t_L     18      4
+                         NAND2x2_ASAP7_75t_L      8      2
+                         NOR2x1_ASAP7_75t_L      18      4
+                         NOR2x2_ASAP7_75t_L       8      2
+                         AND2x2_ASAP7_75t_L      64      4
+                         AND2x4_ASAP7_75t_L      12      2
+                         OR2x2_ASAP7_75t_L       30      4
+                         XOR2x1_ASAP7_75t_L       8      2
+                         XNOR2x1_ASAP7_75t_L      8      2
+                         AOI21x1_ASAP7_75t_L      8      4
+                         OAI21x1_ASAP7_75t_L     18      4
+                         AOI22x1_ASAP7_75t_L      8      4
+                         OAI22x1_ASAP7_75t_L      6      4
+                         HB1xp67_ASAP7_75t_L      8      4
+                         SDFHx1_ASAP7_75t_L       4      4
+}
+
+# ------------------------------------------------------------------
 # Detailed placement
 # ------------------------------------------------------------------
 

@@ -36,6 +36,7 @@ set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_output
 # Repair
 # ------------------------------------------------------------------
 
+revb_reserve_apply
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
@@ -62,4 +63,5 @@ report_tns
 report_worst_slack -min
 report_design_area
 
+spare_pool_check 7_timing_repair 6_clock_tree
 write_db $work_dir/7_timing_repair.odb
