@@ -123,16 +123,36 @@ $(REVB_DESIGNS)/%.json: $(REVB_SRC)/applied eco/eco.mk
 REVB_SLICE := $(FLOW)/tdq_slice_revb
 REVB_TOP   := $(FLOW)/sumbing_tdq_revb
 
-# The functional patch of the routed rev-A netlist, from the rev-B
-# synthesis. Its signatures take 16,384 random words, since 2,048 let a
-# rare case through that a second simulation then caught.
-$(REVB_SLICE)/patch.key: $(SLICE)/10_final.v $(SLICE)/10_final.def $(ECO_SYNTH_REV_B)/tdq_slice.v FORCE
-	$(call content_key,eco/eco_patch.py eco/netlist_diff.py $(SLICE)/10_final.v $(SLICE)/10_final.def $(ECO_SYNTH_REV_B)/tdq_slice.v)
+# Masters of the spare pool's gates, from the slice settings. Hold
+# buffers and flops are left out of the patch synthesis.
+POOL_GATES := $(shell sed -n 's/^ *\([A-Z][A-Za-z0-9]*_ASAP7_75t_[A-Z]*\) *[0-9]* *[0-9]*$$/\1/p' flow/tdq_slice.settings.tcl \
+                | grep -v '^HB\|^SDF')
+POOL_STRONGER := INVx1_ASAP7_75t_L:INVx4_ASAP7_75t_L NAND2x1_ASAP7_75t_L:NAND2x2_ASAP7_75t_L \
+                 NOR2x1_ASAP7_75t_L:NOR2x2_ASAP7_75t_L AND2x2_ASAP7_75t_L:AND2x4_ASAP7_75t_L \
+                 BUFx2_ASAP7_75t_L:BUFx4_ASAP7_75t_L
+
+# $(call flatten_netlist,IN,OUT) writes a hierarchical netlist as one
+# module, with the kit's cells and macros as boxes.
+define flatten_netlist
+{ for lib in $(KIT_LIBS); do echo "read_liberty -lib $$lib"; done; \
+  echo "read_verilog $(1)"; echo "hierarchy -top tdq_slice"; echo "flatten"; \
+  echo "write_verilog -noattr $(2)"; } > $(2).ys
+TMPDIR=/tmp yosys -q $(2).ys > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+endef
+
+# The metal-only patch of the routed rev-A netlist: the difference to
+# the rev-B function mapped onto the pool, on the nearest free spares.
+# The enable cones of the banks and their clock gates keep their pins.
+# Signatures take 16,384 random words, since 2,048 let a rare case
+# through that a second simulation then caught.
+$(REVB_SLICE)/patch.key: $(SLICE)/10_final.v $(SLICE)/10_final.def $(ECO_SYNTH_POOL)/tdq_slice.flat.v FORCE
+	$(call content_key,eco/eco_patch.py eco/netlist_diff.py eco/eco.mk $(SLICE)/10_final.v $(SLICE)/10_final.def $(ECO_SYNTH_POOL)/tdq_slice.flat.v)
 
 $(REVB_SLICE)/patch.tcl: $(REVB_SLICE)/patch.key
-	@echo "eco patch tdq_slice rev B"
+	@echo "eco patch tdq_slice rev B on the spare pool"
 	@python3 eco/eco_patch.py --width 16384 --liberty $(KIT_LIBS) \
-	  --routed $(SLICE)/10_final.v --def $(SLICE)/10_final.def --synth $(ECO_SYNTH_REV_B)/tdq_slice.v \
+	  --protect 'fakeram*:ce_in' 'ICG*:ENA' --spares spare_ --stronger $(POOL_STRONGER) \
+	  --routed $(SLICE)/10_final.v --def $(SLICE)/10_final.def --synth $(ECO_SYNTH_POOL)/tdq_slice.flat.v \
 	  --tcl $@.new --report $(REVB_SLICE)/patch.json > $(REVB_SLICE)/patch.log 2>&1 \
 	  || { tail -5 $(REVB_SLICE)/patch.log; exit 1; }
 	@tail -1 $(REVB_SLICE)/patch.log
@@ -142,7 +162,7 @@ $(REVB_SLICE)/10_final.key: $(REVB_SLICE)/patch.tcl $(SLICE)/10_final.odb FORCE
 	$(call content_key,flow/eco_slice.tcl $(REVB_SLICE)/patch.tcl $(SLICE)/10_final.odb $(SLICE)/10_final.spef flow/libraries.tcl flow/corners.tcl flow/tdq_slice.settings.tcl constraints/tdq_slice.func.sdc)
 
 $(REVB_SLICE)/10_final.odb: $(REVB_SLICE)/10_final.key
-	@echo "layout tdq_slice rev B"
+	@echo "layout tdq_slice rev B, metal only"
 	@start=$$(date +%s); ECO_START=$(SLICE)/10_final.odb ECO_PATCH=$(REVB_SLICE)/patch.tcl \
 	  $(call run_layout,tdq_slice,$(REVB_SLICE),flow/eco_slice.tcl,$(REVB_SLICE)/10_final.log) \
 	  && echo "  $$(( $$(date +%s) - start )) s"
@@ -210,7 +230,35 @@ $(REVB_TOP)/10_final.gds: $(REVB_TOP)/gds.key
 # Targets
 # ------------------------------------------------------------------
 
-.PHONY: eco-revb-slice eco-revb-top signoff-revb-slice signoff-revb-top
+.PHONY: eco-revb-slice eco-revb-top signoff-revb-slice signoff-revb-top revb-trial gds-layers
+
+# ------------------------------------------------------------------
+# Trial of rev B on rev A
+# ------------------------------------------------------------------
+
+# Rev A's layout is accepted only where the metal-only rev B, mapped
+# onto its spares, routed and timed on extracted parasitics, meets setup
+# and hold at both corners.
+revb-trial: $(REVB_SLICE)/10_final.odb
+	@mkdir -p build/checks
+	@grep -h '^eco after at\|^eco: ' $(REVB_SLICE)/10_final.log > build/checks/revb_trial.txt
+	@cat build/checks/revb_trial.txt
+	@python3 -c 'import re, sys; \
+	  lines = [l for l in open(sys.argv[1]) if l.startswith("eco after at")]; \
+	  found = {m.group(1): (float(m.group(2)), float(m.group(3))) for m in \
+	           (re.match(r"eco after at (\w+): setup (\S+) ps, hold (\S+) ps", l) for l in lines) if m}; \
+	  missing = {"slow", "fast"} - set(found); \
+	  bad = [f"{c} setup {s:.1f} ps, hold {h:.1f} ps" for c, (s, h) in sorted(found.items()) if s < 0 or h < 0]; \
+	  print("REVB TRIAL FAIL: no timing at " + ", ".join(sorted(missing)) if missing else \
+	        "REVB TRIAL FAIL: " + "; ".join(bad) if bad else "REVB TRIAL PASS"); \
+	  sys.exit(1 if missing or bad else 0)' build/checks/revb_trial.txt
+
+# Mask layers that differ between the revisions, at both levels
+gds-layers: $(REVB_SLICE)/10_final.gds $(REVB_TOP)/10_final.gds
+	@$(MAKE) --no-print-directory check-gds-layers GDS_A=$(SLICE)/10_final.gds GDS_B=$(REVB_SLICE)/10_final.gds \
+	  GDS_TOP=tdq_slice GDS_REPORT=build/checks/gds_layers/tdq_slice.txt
+	@$(MAKE) --no-print-directory check-gds-layers GDS_A=$(TOP)/10_final.gds GDS_B=$(REVB_TOP)/10_final.gds \
+	  GDS_TOP=sumbing_tdq GDS_REPORT=build/checks/gds_layers/sumbing_tdq.txt
 
 eco-revb-slice: $(REVB_SLICE)/10_final.gds $(REVB_SLICE_VIEWS) $(REVB_SLICE)/equiv/report.json
 

@@ -14,15 +14,21 @@ The scan enable is held at 0. A load (a flop, clock gate or macro input,
 or an output port) whose net differs between the two netlists must move
 to a net of the new function: an existing net of the routed netlist
 where one has the same signature, else the output of a gate copied from
-the new netlist. Gates of the routed netlist that then drive nothing are
-removed. A flop of the new netlist that the routed one lacks is added as
-its scan twin.
+the new netlist.
 
 The loads are first mended inside the routed logic where that is
-cheaper: a gate input of the routed netlist is moved to a net of the new
-function when that brings the changed loads closer to their new values,
-counted over the random words, and the cheapest such moves are taken in
-turn. Loads left over take the new function directly.
+cheaper: a gate input, or every free input that reads one net, moves to
+a net of the new function, or to its complement behind an inverter, when
+that brings the changed loads closer to their new values. The move that
+mends most bits for each gate that it copies is taken in turn. Loads
+left over take the new function directly. The fan-in of protected loads
+keeps its pins.
+
+With a spare pool, every copied gate takes the free spare of its master
+nearest to the mean of all pins on its nets, a gate with many loads
+takes the stronger master, and the routed gates that lose their loads
+stay in place. Without one, the copies are new cells and the dead gates
+are removed.
 
 usage: eco_patch.py --liberty LIB... --routed A.v --def A.def
                     --synth B.v --tcl PATCH.tcl --report PATCH.json
@@ -30,6 +36,7 @@ usage: eco_patch.py --liberty LIB... --routed A.v --def A.def
 
 import argparse
 import collections
+import fnmatch
 import heapq
 import json
 import os
@@ -356,6 +363,14 @@ def main(protected=()):
     parser.add_argument("--prefix", default="eco_b_")
     parser.add_argument("--width", type=int, default=2048)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--protect", nargs="*", default=[],
+                        help="CELL:PIN patterns of loads whose fan-in keeps its pins")
+    parser.add_argument("--spares", default="spare_",
+                        help="name prefix of the spare pool in the DEF; empty adds new cells instead")
+    parser.add_argument("--inverter", default="INVx1_ASAP7_75t_L")
+    parser.add_argument("--stronger", nargs="*", default=[],
+                        help="WEAK:STRONG masters; a gate with --fanout loads or more takes the strong one")
+    parser.add_argument("--fanout", type=int, default=4)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -364,6 +379,18 @@ def main(protected=()):
     routed = Design(arguments.routed, arguments.top, library)
     synth = Design(arguments.synth, arguments.top, library)
     width = arguments.width
+
+    # Registers pair by name. Synthesis tags a register's name with its
+    # kind, which may differ between the two builds.
+    tagged = {name.split("$")[0]: name for name in routed.holders()}
+    for name in list(synth.holders()):
+        if name not in routed.by_name and name.split("$")[0] in tagged:
+            new = tagged[name.split("$")[0]]
+            synth.by_name[new] = synth.by_name.pop(name)
+            synth.pins[new] = synth.pins.pop(name)
+            for net, source in list(synth.driver.items()):
+                if source[0] == name:
+                    synth.driver[net] = (new,) + source[1:]
     mask = (1 << width) - 1
     held = {arguments.scan_enable: 0}
 
@@ -404,7 +431,8 @@ def main(protected=()):
     holders_routed = set(routed.holders())
     holders_synth = set(synth.holders())
     new_holders = sorted(holders_synth - holders_routed)
-    lost_state = sorted(name for name in holders_routed - holders_synth if library.outputs[routed.cell(name)])
+    lost_state = sorted(name for name in holders_routed - holders_synth
+                        if library.outputs[routed.cell(name)] and not (arguments.spares and name.startswith(arguments.spares)))
     if lost_state:
         sys.exit("state cells of the routed netlist that synthesis lacks: " + " ".join(lost_state[:10]))
 
@@ -476,6 +504,22 @@ def main(protected=()):
         if word not in by_signature and net in synth.driver and synth.is_gate(synth.driver[net][0]):
             new_functions.setdefault(word, net)
 
+    # The complement of a new function costs an inverter more. It is
+    # offered too, since a pin of the routed netlist may read the other
+    # polarity of the signal that changed.
+    inverter = arguments.inverter
+    for word, net in list(new_functions.items()):
+        flipped = word ^ mask
+        if flipped in new_functions or flipped in by_signature:
+            continue
+        name = "eco_inverted_" + net.strip("_").replace("$", "_").replace(".", "_").replace("[", "_").replace("]", "")
+        synth.by_name[name] = inverter
+        synth.pins[name] = {"A": [net], "Y": [name + "_y"]}
+        synth.driver[name + "_y"] = (name, "Y", 0)
+        synth.loads[net].append((name, "A", 0))
+        value_synth[name + "_y"] = flipped
+        new_functions[flipped] = name + "_y"
+
     def cone(net, built):
         """Gates to copy for a new function, beyond those in built."""
         gates = []
@@ -543,11 +587,15 @@ def main(protected=()):
 
     def what_if(instance, pin, word):
         """Changed nets and the change in wrong bits at the loads."""
+        return what_if_many([(instance, pin)], word)
+
+    def what_if_many(pins, word):
         trial = dict(overrides)
-        trial[(instance, pin)] = word
+        for instance, pin in pins:
+            trial[(instance, pin)] = word
         new_values = {}
-        heap = [(rank[instance], instance)]
-        queued = {instance}
+        heap = sorted({(rank[instance], instance) for instance, _ in pins})
+        queued = {instance for instance, _ in pins}
         while heap:
             _, gate = heapq.heappop(heap)
             values = ChainMap(new_values, current)
@@ -568,8 +616,13 @@ def main(protected=()):
 
     # Gates in the routed fan-in of a protected load keep their pins. A
     # load is protected after a second simulation has found it wrong.
+    guarded = [point for point in reads if point[0] != "port" and any(
+        fnmatch.fnmatchcase(routed.cell(point[0]), rule.split(":")[0]) and point[1] == rule.split(":")[1]
+        for rule in arguments.protect)]
+    if arguments.protect and not guarded:
+        sys.exit("no load matches --protect " + " ".join(arguments.protect))
     kept = set()
-    stack = [reads[point] for point in protected if point in reads]
+    stack = [reads[point] for point in list(protected) + guarded if point in reads]
     while stack:
         net = stack.pop()
         source = routed.driver.get(net)
@@ -614,32 +667,39 @@ def main(protected=()):
         outside = {}
         for word, net in new_functions.items():
             outside.setdefault(word & ~wrong & mask, []).append(net)
-        best = None
+        # A move takes one pin, or every free pin that reads one net, to a
+        # net of the new function. The move that mends most bits for each
+        # gate that it copies wins.
+        groups = collections.defaultdict(list)
         for instance, pin in candidates:
-            if (instance, pin) in overrides:
-                continue
-            word = overrides.get((instance, pin), routed.net_value(routed.pins[instance][pin][0], current, mask))
+            if (instance, pin) not in overrides:
+                groups[routed.pins[instance][pin][0]].append((instance, pin))
+        moves_tried = [[entry] for entry in candidates if entry not in overrides]
+        moves_tried += [entries for entries in groups.values() if len(entries) > 1]
+        best = None
+        for entries in moves_tried:
+            instance, pin = entries[0]
+            word = routed.net_value(routed.pins[instance][pin][0], current, mask)
             for net in outside.get(word & ~wrong & mask, []):
                 if synth_value(net) == word:
                     continue
-                gain, new_values = what_if(instance, pin, synth_value(net))
+                gain, new_values = what_if_many(entries, synth_value(net))
                 if gain <= 0:
                     continue
-                # The move that copies fewest gates wins, and among those
-                # the one that mends most bits.
                 cost = len(cone(net, built))
-                score = (-cost, gain)
+                score = (gain / (cost + 1), gain, -len(entries))
                 if best is None or score > best[0]:
-                    best = (score, instance, pin, net, new_values, cost)
+                    best = (score, entries, net, new_values, cost)
         if best is None:
             break
-        _, instance, pin, net, new_values, cost = best
-        overrides[(instance, pin)] = synth_value(net)
+        _, entries, net, new_values, cost = best
+        for instance, pin in entries:
+            overrides[(instance, pin)] = synth_value(net)
+            substitutions.append((instance, pin, net))
         current.update(new_values)
         built.update(cone(net, built))
-        substitutions.append((instance, pin, net))
-        print(f"eco patch: {instance}/{pin} takes {net}, {cost} gates, "
-              f"{difference} wrong bits before", file=sys.stderr)
+        print(f"eco patch: {' '.join(f'{i}/{p}' for i, p in entries[:4])}{' ..' if len(entries) > 4 else ''} "
+              f"({len(entries)} pins) take {net}, {cost} gates, {difference} wrong bits before", file=sys.stderr)
 
     # Loads still wrong take the new function directly.
     for point in changed:
@@ -770,7 +830,7 @@ def main(protected=()):
     pending.extend(instance for instance in extra if instance not in pending)
     copy_pending(copied_count)
 
-    # Each new cell then moves to the mean of the pins on its nets, in a
+    # Each new cell then moves to the mean of all pins on its nets, in a
     # few rounds, so that chains of new gates spread between their ends.
     entries = cells + flops
     output_of = {}
@@ -784,21 +844,69 @@ def main(protected=()):
             if pin not in library.outputs[entry["master"]]:
                 readers_new[net].append(entry)
     fixed_readers = collections.defaultdict(list)
+    moved_away = set()
     for move in moves:
         point = ("port", move["pin"], 0) if move["instance"] == "port" else (move["instance"], move["pin"], 0)
         fixed_readers[move["to"]].append(place_of_point(point))
-    for _ in range(20):
+        moved_away.add((move["instance"], move["pin"]))
+
+    # A gate that drives many pins takes the stronger master of its kind.
+    stronger = dict(rule.split(":") for rule in arguments.stronger)
+    for entry in entries:
+        for pin, net in entry["pins"]:
+            if pin in library.outputs[entry["master"]] and entry["master"] in stronger:
+                if len(fixed_readers[net]) + len(readers_new[net]) >= arguments.fanout:
+                    entry["master"] = stronger[entry["master"]]
+
+    def net_points(net, entry):
+        points = list(fixed_readers[net])
+        points.extend(other["place"] for other in readers_new[net] if other is not entry)
+        if net in output_of:
+            if output_of[net] is not entry:
+                points.append(output_of[net]["place"])
+            return points
+        points.append(place_of_net(net))
+        for load in routed.loads.get(net, []):
+            if (load[0], pin_label(routed, load)) not in moved_away:
+                points.append(place_of_instance(load[0]))
+        return points
+
+    def settle(rounds):
+        for _ in range(rounds):
+            for entry in entries:
+                points = []
+                for pin, net in entry["pins"]:
+                    points.extend(net_points(net, entry))
+                entry["target"] = mean(points) or entry.get("target") or entry["place"]
+                if "spare" not in entry:
+                    entry["place"] = entry["target"]
+
+    settle(20)
+
+    # Spares: each new cell takes the free spare of its master nearest to
+    # the mean of the pins on its nets. The choice is made again from the
+    # places of the spares taken, until it holds.
+    spares = collections.defaultdict(list)
+    if arguments.spares:
+        for name, cell in routed.by_name.items():
+            if name.startswith(arguments.spares) and not name.startswith(arguments.spares + "tie"):
+                spares[cell].append((name, place_of_instance(name)))
+        for round_number in range(8):
+            taken = set()
+            before = [entry.get("spare") for entry in entries]
+            for entry in sorted(entries, key=lambda e: len(spares[e["master"]])):
+                free = [spare for spare in spares[entry["master"]] if spare[0] not in taken]
+                if not free:
+                    sys.exit(f"the spare pool has no free {entry['master']} for {entry['name']}")
+                name, place = min(free, key=lambda spare: (distance(spare[1], entry["target"]), spare[0]))
+                taken.add(name)
+                entry["spare"] = name
+                entry["place"] = place
+            settle(1)
+            if before == [entry.get("spare") for entry in entries]:
+                break
         for entry in entries:
-            points = []
-            for pin, net in entry["pins"]:
-                if pin in library.outputs[entry["master"]]:
-                    points.extend(fixed_readers[net])
-                    points.extend(other["place"] for other in readers_new[net] if other is not entry)
-                elif net in output_of:
-                    points.append(output_of[net]["place"])
-                else:
-                    points.append(place_of_net(net))
-            entry["place"] = mean(points) or entry["place"]
+            entry["distance"] = distance(entry["place"], entry["target"])
 
     # ------------------------------------------------------------------
     # Dead gates of the routed netlist
@@ -849,6 +957,27 @@ def main(protected=()):
                     if not loads[net] and net in routed.driver and routed.is_gate(routed.driver[net][0]):
                         queue.append(routed.driver[net][0])
 
+    # A spare flop keeps its output net, which its scan chain reads, so
+    # the patch reads that net in place of a new one.
+    for entry in flops:
+        if "spare" not in entry:
+            continue
+        output = next(pin for pin in library.outputs[routed.cell(entry["spare"])])
+        own = routed.pins[entry["spare"]][output][0]
+        old = new_net(entry["name"])
+        for other in entries:
+            other["pins"] = [(pin, own if net == old else net) for pin, net in other["pins"]]
+        for move in moves:
+            if move["to"] == old:
+                move["to"] = own
+
+    # With a spare pool, the gates that the patch leaves without loads
+    # stay where they are.
+    unloaded = removed if arguments.spares else []
+    if arguments.spares:
+        removed, removed_set = [], set()
+    used_spares = {entry["spare"] for entry in entries if "spare" in entry}
+
     # ------------------------------------------------------------------
     # Check by a second simulation
     # ------------------------------------------------------------------
@@ -858,7 +987,7 @@ def main(protected=()):
     instances = []
     move_of = {(move["instance"], move["pin"]): move["to"] for move in moves}
     for cell, instance, pins in routed.netlist.instances:
-        if instance in removed_set:
+        if instance in removed_set or instance in used_spares:
             continue
         new_pins = {}
         for pin, nets in pins.items():
@@ -908,7 +1037,8 @@ def main(protected=()):
             for entry in entries:
                 x, y = entry["place"] if entry["place"] else (None, None)
                 pins = " ".join(f"{pin} {tcl_word(net)}" for pin, net in entry["pins"])
-                stream.write(f"  {{{tcl_word(entry['name'])} {entry['master']} {number(x)} {number(y)} {{{pins}}}}}\n")
+                name = entry.get("spare", entry["name"])
+                stream.write(f"  {{{tcl_word(name)} {entry['master']} {number(x)} {number(y)} {{{pins}}}}}\n")
             stream.write("}\n\n")
         stream.write("# instance pin from to; the instance 'port' names an output port\n")
         stream.write("set eco_moves {\n")
@@ -916,10 +1046,11 @@ def main(protected=()):
             stream.write(f"  {{{tcl_word(move['instance'])} {tcl_word(move['pin'])} "
                          f"{tcl_word(move['from'])} {tcl_word(move['to'])}}}\n")
         stream.write("}\n\n")
-        stream.write("set eco_removed {\n")
-        for instance in removed:
-            stream.write(f"  {tcl_word(instance)}\n")
-        stream.write("}\n")
+        for variable, names in (("eco_removed", removed), ("eco_unloaded", unloaded)):
+            stream.write(f"set {variable} {{\n")
+            for instance in names:
+                stream.write(f"  {tcl_word(instance)}\n")
+            stream.write("}\n\n")
 
     summary = {
         "routed": arguments.routed,
@@ -934,6 +1065,12 @@ def main(protected=()):
         "loads_wrong_after_patch": len(mismatches),
         "gates_added_by_cell": dict(collections.Counter(entry["master"] for entry in cells)),
         "gates_removed_by_cell": dict(collections.Counter(routed.cell(name) for name in removed)),
+        "gates_unloaded": len(unloaded),
+        "gates_unloaded_by_cell": dict(collections.Counter(routed.cell(name) for name in unloaded)),
+        "unloaded": unloaded,
+        "spares_used": sorted(used_spares),
+        "spare_distance_um": {"mean": sum(e.get("distance", 0) for e in cells + flops) / max(1, len(cells + flops)),
+                              "max": max([e.get("distance", 0) for e in cells + flops] or [0])},
         "moves": moves,
         "removed": removed,
         "cells": cells + flops,
@@ -941,7 +1078,7 @@ def main(protected=()):
     with open(arguments.report, "w") as stream:
         json.dump(summary, stream, indent=1)
     print(f"eco patch: {changed_before} of {len(sinks)} loads change; {len(cells)} gates and {len(flops)} flops "
-          f"added, {len(moves)} pins moved, {len(removed)} gates removed; "
+          f"added, {len(moves)} pins moved, {len(removed)} gates removed, {len(unloaded)} left unloaded; "
           f"{len(mismatches)} loads wrong in the second simulation")
     if mismatches:
         print("eco patch: wrong after the patch: " + " ".join("/".join(map(str, p)) for p in mismatches[:10]))

@@ -79,6 +79,12 @@ foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1
 }
 puts "eco top: [dict size $changeable] cells on failing paths and their buffer trees"
 
+# Rev B changes no cell of the top, so a path that fails with the new
+# slice views stops the run, and is mended in rev A.
+if {[dict size $changeable] > 0} {
+  error "eco top: [dict size $changeable] cells on failing paths, and rev B may change no cell of the top"
+}
+
 set start_master {}
 set start_place  {}
 foreach inst [$block getInsts] {
