@@ -229,13 +229,12 @@ sources.VSS = [
 # Frozen since rev A
 # ------------------------------------------------------------------
 
-# The top keeps its rev-A layout. Only the buffers of the store-high
-# broadcast to the slices are sized or added, since rev A's slices left
-# that input unread and the top never timed it.
+# The top keeps its rev-A layout. Rev A's slices already read the
+# store-high broadcast, so the top built and timed it in rev A.
 [frozen]
 start  = "build/flow/sumbing_tdq/10_final.def"
-keep   = ["ports", "logic", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "rev B's slices read cmd_store_high, so the top's buffers to them are sized and added again"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+reason = "rev B changes the slices' metal alone, and the top keeps its layout as it is"
 
 # Outline frozen at RTL freeze
 [[goal]]

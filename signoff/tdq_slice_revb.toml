@@ -64,24 +64,13 @@ reason = "scan flops replace the plain ones after the floorplan and the four cha
 # Frozen since rev A
 # ------------------------------------------------------------------
 
-# Rev B is a patch on the routed rev-A slice. Its new gates and the
-# store_high flop go into free sites, and the new flop joins a clock leaf
-# of the bank arbiter. The rev-A gates that the patch leaves without
-# loads are removed, and are listed here by name as the patch reports
-# them, with _21702_ and _21720_, which legalization moved.
+# Rev B is a metal-only change of the routed rev-A slice: the patch
+# rewires spare cells of rev A's pool, and every cell, fill included,
+# keeps its master and place.
 [frozen]
 start  = "build/flow/tdq_slice/10_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the rev-B grant rule adds the store_high flop on an arbiter clock leaf and removes the rev-A gates that drive nothing once the patch has moved their loads"
-except = [
-  "u_store.store_high*", "_21702_", "_21720_", "_21974_", "_21980_", "_21983_", "_21984_",
-  "_21985_", "_21987_", "_21988_", "_21989_", "_21994_", "_21995_", "_22008_", "_22009_",
-  "_22010_", "_22011_", "_22012_", "_22013_", "_22014_", "_22015_", "_22148_", "_22157_",
-  "_22426_", "_22823_", "_22825_", "_22827_", "_22828_", "_22829_", "_22830_", "_22832_",
-  "_22833_", "_22838_", "_22839_", "_22850_", "_22851_", "_22853_", "_22854_", "_22859_",
-  "_22860_", "_23582_", "_34292_", "_34293_", "_34294_", "_34298_", "_34299_", "_34301_",
-  "_34659_", "hold7712", "rebuffer1190"
-]
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+reason = "rev B rewires the spare pool and the rev-A gates whose loads it takes, in metal alone"
 
 # ------------------------------------------------------------------
 # Outline frozen at RTL freeze
