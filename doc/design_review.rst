@@ -7,7 +7,7 @@ plan was reviewed again in the same way. Findings DR-1 to DR-7 come from the fir
 5.5 from the second. M-1 and M-2 were found later by the bank arbiter model, and L-1 to L-6 by a
 reading of the routed layouts' constraints, floorplan, scripts, pictures and run records before
 hand-off. DR-8 and DR-9 come from the review of the release 1.1 plan (specification, sections 11.1
-and 14.6). Each finding is listed below with its failing case, its severity, the fix now in the
+and 14.6), and DR-10 to DR-13 from the review of the release 1.2 plan (specification, section 16). Each finding is listed below with its failing case, its severity, the fix now in the
 Specification, with its section, and the test or run that covers it. The models are named by their
 titles, and the project's own checks by their make targets.
 
@@ -160,4 +160,37 @@ titles, and the project's own checks by their make targets.
 |         | to a repair after routing.     |          | surplus and makes the last     |                          |
 |         |                                |          | repair on extracted parasitics |                          |
 |         |                                |          | (section 14.6).                |                          |
++---------+--------------------------------+----------+--------------------------------+--------------------------+
+| DR-10   | Spare flops on a leaf behind a | high     | Spare flops join the free      | the macro clock check of |
+|         | clock gate stop in scan shift  |          | clock net before the tree is   | the slice; the scan      |
+|         | and reset, since the only      |          | built, so they take            | shift check of rev A and |
+|         | gates at the banks follow the  |          | free-running leaves of the     | rev B at both levels     |
+|         | bank enables, and would load   |          | store band, never a gated leaf | (not run on the pool     |
+|         | the macro gates, which must    |          | (section 16.1).                | yet)                     |
+|         | drive their macro pins alone.  |          |                                |                          |
++---------+--------------------------------+----------+--------------------------------+--------------------------+
+| DR-11   | The clock tree stage's sweep   | medium   | Spares are made before the     | the pool count by master |
+|         | of idle buffers removes spare  |          | chains are stitched, the sweep | after every stage of the |
+|         | inverters, buffers and hold    |          | passes over dont_touch cells,  | rev-A flow, which stops  |
+|         | buffers, or stops on a         |          | and the rev-B script clears a  | where a count falls; the |
+|         | dont_touch cell; spare flops   |          | spare's dont_touch while it    | floorplan check's chain  |
+|         | made after stitching end on no |          | rewires it (section 16.1).     | count                    |
+|         | chain; a dont_touch spare      |          |                                |                          |
+|         | refuses a rewire.              |          |                                |                          |
++---------+--------------------------------+----------+--------------------------------+--------------------------+
+| DR-12   | Rev B cannot close timing      | high     | A trial rev B on every rev-A   | make revb-trial in the   |
+|         | without resizing, and a kept   |          | layout; the flop beside the    | release call; the rev-B  |
+|         | store_high flop at its pin     |          | arbiter; spares by the mean of | sign-off under [frozen]  |
+|         | sits about 80 um from the      |          | each net's pins; strong        | base_layers. The trial   |
+|         | channel.                       |          | masters for four loads or      | misses by 8.1 ps at SS   |
+|         |                                |          | more; the enable cones left    | (runs/revb_pool_1), so   |
+|         |                                |          | out; a 120 ps setup reserve on | this finding is open     |
+|         |                                |          | the bank paths in rev A        |                          |
+|         |                                |          | (sections 16, 16.1).           |                          |
++---------+--------------------------------+----------+--------------------------------+--------------------------+
+| DR-13   | The kit has no 2:1 mux and no  | low      | A mux is an AOI22 and an       | the pool count by master |
+|         | antenna rule, so a mux count   |          | inverter, and the rev-B script | in section 16.1, read    |
+|         | cannot be met and a diode      |          | inserts no cell, so no antenna | from the rev-A database; |
+|         | clause does nothing.           |          | cell either.                   | the ECO script's cell    |
+|         |                                |          |                                | check                    |
 +---------+--------------------------------+----------+--------------------------------+--------------------------+

@@ -339,3 +339,24 @@ with rev A works with rev B, and rev B only changes when egress beats, descripto
 holds happen while the store is more than three quarters full. In rev B an NI whose reads keep
 meeting a write's bank delays the descriptors of new tokens until its reads move on, but it cannot
 deadlock the block, because every read ends.
+
+8.1 Masks of a rev-B respin
+---------------------------
+
+Rev B is built as a metal-only change of rev A. Every cell of rev A, fill included, keeps its master
+and place, and rev B rewires spare cells that rev A carries (Specification, section 16.1). The GDS
+layers that differ between the two revisions are read from a comparison of their GDS files
+(``make gds-layers``, which fails where any other layer or any cell other than a via differs). They
+are given below for the trial rev B of the working build (``runs/revb_pool_1``). That trial misses
+setup by 8.1 ps, so the list is not yet that of a signed-off rev B, and the top was not compared.
+
+=========  ===========================================  ===========================================
+Level      Layers that differ                           Layers equal
+=========  ===========================================  ===========================================
+tdq_slice  M1 to M6, V1 to V5 (GDS 19, 20, 21, 25, 30,  every other layer of the slice's GDS, the
+           35, 40, 45, 50, 55, 60, datatype 0)          base layers up to V0 and the pin datatypes
+                                                        among them
+=========  ===========================================  ===========================================
+
+A respin from rev A to rev B therefore changes the metal and via masks from M1 to M6. The base
+layers, and with them the cells and the fill, stay as in rev A.

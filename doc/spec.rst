@@ -1396,49 +1396,120 @@ region utilization, keep-outs, pin sides and density, macro orientation, chains 
 ==============
 
 After netlist freeze one functional change is made in the slice's bank arbiter (section 6.2). It
-awaits the NI owner's approval, so both revisions ship. The frozen design's RTL and scripts stay as
-they are, so that make rebuilds rev A. Rev B is a patch that make applies to a copy, holding the
-change to ``tdq_bank_arbiter`` and the ``+test=revb`` run, and a script on the routed slice database
-that changes the grant logic in place. The top's netlist does not change. It takes the new slice
-views and is timed and merged again. The limits of the change are given below.
+awaits the NI owner's approval, so both revisions ship, and if the approval comes after rev A's
+masks are made, rev B must be made on rev A's base layers with new metal masks alone. The frozen
+design's RTL and scripts stay as they are, so that make rebuilds rev A. Rev B is a patch that make
+applies to a copy, holding the change to ``tdq_bank_arbiter`` and the ``+test=revb`` run, and a
+script on the routed slice database that rewires spare cells of rev A (section 16.1). The top's
+netlist and layout do not change. It takes the new slice views and is timed and merged again. The
+limits of the change are given below. The slice's cells are counted as placed cells: every
+instance of the routed slice but fill, tap cells and macros.
 
 ====================  ============================================================
 Item                  Limit
 ====================  ============================================================
 Logic                 about 40 to 80 gates and at most two flops on the banks'
-                      enable and address paths, measured on the rev A netlist
-Cells added or moved  under 1% of the slice's cells, about 230 of the 23,263 of
-                      the release 1.1 slice
-New flops             join existing clock leaves and scan chains
-Frozen                macros, power grid, clock tree and all other placement
+                      address paths, the command queues' pops and the write
+                      queue, measured on the routed rev A netlist
+Cells                 none added, removed, moved or resized at either level, fill
+                      included; patch gates are spares of rev A's pool. The
+                      earlier bound of under 1% of the slice's placed cells (240
+                      of release 1.1's 24,007) is kept for the spares wired
+Enables               the banks' chip enables and their clock gates' enables keep
+                      their rev-A logic
+Frozen                base layers, clock tree, pins, pin order and outline at both
+                      levels, with no exception for cells
+Trial                 rev A's layout is accepted only when rev B on it meets setup
+                      and hold at SS and FF on extracted parasitics
 Proof                 routed rev B slice equal to the patched RTL
 Sign-off              a separate configuration with the same limits, a [frozen]
                       table and separate targets
 Bench                 ``+test=revb`` and the ten runs of section 15.3 on rev B
 ====================  ============================================================
 
-The queue level and the hold path already exist in rev A. The store_high register is written in
-rev A's RTL too, but nothing reads it there, so synthesis removes it and the patch adds it back as
-one scan flop, on a clock leaf of the bank arbiter and in the nearest scan chain. The patch adds the
-new write priority and changes the bank enables and addresses, the command queues' pops and the
-write queue's pop and level through the grants. It is computed from the routed rev A netlist and
-the rev B synthesis by ``eco/eco_patch.py``, which reuses rev A's logic wherever a net already has
-the needed function, and is applied to the routed slice by ``flow/eco_slice.tcl``. The top takes
-the new slice views and is repaired only on paths that fail with them (``flow/eco_top.tcl``).
+The queue level, the hold path and the ``store_high`` register already exist in rev A. Rev A keeps
+``store_high`` although nothing reads it there (the flow's kept-register list), so the
+``cmd_store_high`` broadcast and its port buffer are built and timed in rev A at both levels, and the
+flop stands beside the arbiter's ``read1_first`` flop, where the rev-B logic that reads it lies. The
+patch adds the new write priority and changes the bank addresses, the command queues' pops and the
+write queue's pop and level through the grants. It is computed by ``eco/eco_patch.py`` as the
+difference between the routed rev A netlist and the rev-B function synthesized onto the pool's
+masters alone, with the arbiter kept as a module so that its grants are nets. It reuses rev A's
+nets wherever one already has the needed function, may move every free pin of a net at once or to
+the complement of a new net behind an inverter, and leaves the fan-in of the banks' chip enables
+and their clock gates' enables as it is, since rev B does not change the enable function. Each
+patch gate takes the free spare of its master nearest to the mean of all pins on its nets, and the
+stronger master of its kind where it drives four loads or more. Rev-A gates that lose their loads
+stay in place with their outputs unloaded. ``flow/eco_slice.tcl`` rewires the spares and the moved
+pins, routes only the nets whose pins change, and stops if any cell is added, removed, moved or
+resized. The top's script (``flow/eco_top.tcl``) stops rather than change a cell.
 
 A second simulation from other random words checks every load of the patched netlist. Where it
 finds a load wrong, a move in that load's fan-in was missed by the signatures, and the patch is
-made again with that fan-in left as it is. On the release 1.1 slice the bank enables, which rev B
-does not change, came out wrong in the first patch, and the second patch adds 95 gates and one
-flop, moves 129 pins and removes 47 gates. That is more than the 40 to 80 gates expected, because
-rev A and rev B are synthesized apart and their mappings of the arbiter's neighbourhood differ more
-than in release 1.0, whose patch added 68 gates. Seeds 2 to 4 of the signatures gave correct patches
-of 93 to 105 gates. The cells added, resized or moved stay under 1% of the slice's cells.
+made again with that fan-in left as it is.
+
+The two methods are compared below. Release 1.1 copied gates of the full library and placed new
+cells. Release 1.2's figures are those of the trial of ``runs/revb_pool_1``, which misses setup at
+SS by 8.1 ps, so release 1.2 is not signed off.
+
+==========================  ====================================  ====================================
+Figure                      Release 1.1 (new cells)               Release 1.2 work (spare pool)
+==========================  ====================================  ====================================
+Slice gates                 95 added, 1 flop, 1 port buffer       81 spares wired, no flop
+Slice rev-A gates           47 removed, 7 resized                 23 left unloaded, none resized
+Pins moved                  129                                   137
+Top cells                   4 resized                             none (top not run)
+Cells added or moved        105 of 24,007 placed cells (0.437%)   0 of 24,211
+Base layers                 changed                               equal (``[frozen]`` base_layers)
+==========================  ====================================  ====================================
 
 The change has two consequences that rev A does not have, both derived in section 6.3. Dispatch is
 held for about a dozen cycles after each write that loses its bank while the store is high, and a
 write can wait for as long as both ports keep its bank busy, so rev B has no store latency bound of
 its own. Neither can deadlock, and the write queue stays within four words.
+
+16.1 Spare pool
+---------------
+
+The slice carries a pool of spare cells for a metal-only change, made after global placement and
+before the scan chains are stitched (``flow/spare_pool.tcl``, settings in
+``flow/tdq_slice.settings.tcl``). Its masters follow what the rev-B patch needs when mapped onto
+them. The kit has no 2:1 mux, so a mux is an AOI22 and an inverter. Its counts are given below.
+
+======================  =========  ======================  ==========================
+Master                  Beside     South and combine       Use
+                        arbiter    bands
+======================  =========  ======================  ==========================
+INVx1, INVx4            36, 14     4, 2                    inverters at two strengths
+BUFx2, BUFx4            6, 4       2, 2                    buffers at two strengths
+NAND2x1, NAND2x2        18, 8      4, 2                    with the strong one for
+NOR2x1, NOR2x2          18, 8      4, 2                    the bank select nets
+AND2x2, AND2x4          64, 12     4, 2
+OR2x2                   30         4
+XOR2x1, XNOR2x1         8, 8       2, 2
+AOI21x1, OAI21x1        8, 18      4, 4
+AOI22x1, OAI22x1        8, 6       4, 4                    a mux is an AOI22 and INV
+HB1xp67                 8          4                       hold buffers
+SDFHx1                  4          4                       the store's scan flop
+TIELOx1                 36         8                       one for eight spares
+======================  =========  ======================  ==========================
+
+All are LVT. The near share lies within 15 um of the arbiter's ``read1_first`` flop, spread over
+the free sites row by row and dealt a master at a time, and the banded share is split between the
+south band and the combine band. That is 346 spares and 44 tie cells, 390 of the slice's 24,211
+placed cells (1.61%). Every input is tied low through the tie cell of its group, outputs are open,
+and the gates and tie cells keep dont_touch, so repair leaves them and the clock tree stage's sweep
+of idle buffers passes them over. The rev-B script clears a spare's dont_touch while it rewires it.
+
+Spare flops take the free clock net before the tree is built, so the tree builder puts them on
+free-running leaves of the store band and never behind a clock gate. Their D input is tied low,
+their scan enable is ``scan_en``, and they are stitched into the chains with the other flops. Each
+stage of the rev-A flow writes the pool's count by master, and the flow stops where a count falls.
+
+Rev A also repairs the paths into the banks against a setup uncertainty of 150 ps at the banks'
+clock pins, in the flow only, which leaves about 120 ps for the patch on the address paths that
+rev B lengthens most. The pool's leakage and the spare flops' clock power on the sign-off workload
+were not measured.
 
 17 RTL freeze
 =============

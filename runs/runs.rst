@@ -113,3 +113,8 @@ configurations on the working build of the release 1.1 layout, which wrote
 single ``make signoff`` call on a clean checkout of commit f99f947 under the
 release bars, the release run of release 1.1 (``release_1_1.rst``). Its
 figures equal the record rows.
+
+The revb_pool_1 runs (``revb_pool_1.rst``) are the first rev-A slices with
+the spare pool and the trials of the metal-only rev B on them, on the working
+build. Their last trial misses setup at SS by 8.1 ps. No sign-off run of a
+whole configuration was made on them.

@@ -13,12 +13,28 @@ weights them, accumulates them in FP32 and emits BF16. Eight identical slices
 
 ![The routed top with its eight slices](doc/sumbing_tdq.png)
 
-**Status: release 1.1, signed off at both levels in rev A and rev B.**
+**Status: release 1.1 (commit f99f947) is the signed-off release. Release
+1.2, rev B as a metal-only change, is in progress on main and not signed
+off.**
+
+Release 1.2 designs a pool of 346 spare cells and 44 tie cells into the rev-A
+slice beside the bank arbiter, keeps the `store_high` flop in rev A so that
+the broadcast into it is timed in both revisions, and remakes rev B as a
+rewiring of spares with no cell added, removed, moved or resized
+(specification, section 16). On the working build the rev-B slice passes the
+sign-off's `[frozen]` check with base layers and no cell exception, is proved
+equal to the rev-B synthesis, and changes the M1 to M6 and V1 to V5 masks
+alone (runs/revb_pool_1). Its patch takes 81 spare gates, one over the 40
+to 80 expected. The trial of rev B that rev A must pass before
+it is accepted (`make revb-trial`) misses setup at SS by 8.1 ps, so
+`make signoff` on main stops at that step. The rev-A top, the rev-B top and
+the sign-off of the four configurations were not run on the pool.
+
 Release 1.1 keeps release 1.0's function, pins, outline, bus order, port
 budgets and limits, and recovers power in the slices and area in the top.
-Each slice's five SRAM macros are now clocked through clock gates of their
+Each slice's five SRAM macros are clocked through clock gates of their
 own, which saves 5.60 mW a slice (15%) on the sign-off workload, and the top
-holds 8,123 hold cells in place of 12,105. The release run was one
+holds 8,123 hold cells in place of 12,105. Its release run was one
 `make signoff` call on a clean checkout of commit f99f947 with an empty build
 folder and no HOME (runs/release_1_1). In 88 minutes it ran the bench with
 its macro clock checker, rebuilt both levels from the RTL to GDS, applied
@@ -27,7 +43,9 @@ gave SIGNOFF PASS under the release bars for `tdq_slice`, `sumbing_tdq`,
 `tdq_slice_revb` and `sumbing_tdq_revb`. The own checks of both revisions,
 the clock figures, the SRAM clock pins and the hand-off packages followed,
 and every step passed. The release notes are in
-[doc/release_1.1.rst](doc/release_1.1.rst).
+[doc/release_1.1.rst](doc/release_1.1.rst). Release 1.1 stays buildable:
+`git checkout f99f947` and `make signoff` in a clean build folder rebuild
+and sign it off.
 
 Release 1.0 is commit ace5e17 (release notes in
 [doc/release_1.0.rst](doc/release_1.0.rst), run record runs/release_1_0). It
@@ -97,6 +115,16 @@ configurations, written by record runs of the same build before the release
 call; they equal the release run's reports, whose record checks passed.
 
 ## Open items and known limits
+
+- Release 1.2 is open. The rev-B trial on the pool misses setup at SS by
+  8.1 ps on the write queue's head registers and a bank address, because the
+  patch copies grant and select logic eight to eleven spares deep
+  (runs/revb_pool_1). The strong inverter of the pool has fewer than twice
+  the patch's need beside the arbiter (14 against 9). The rev-A and rev-B
+  tops, the four sign-off runs, the scan shift check of the pool's chains,
+  the rev-B bench on the routed rev-B slice and the pool's leakage and clock
+  power were not run, and `signoff/pending` lists nothing for them because
+  no sign-off run was made. The README's targets table is release 1.1's.
 
 - Five mutants survive within the bars, one in the slice draw and four in the
   top draw, the same mutations as in release 1.0. For each the run record of
