@@ -151,7 +151,7 @@ $(REVB_SLICE)/patch.key: $(SLICE)/10_final.v $(SLICE)/10_final.def $(ECO_SYNTH_P
 $(REVB_SLICE)/patch.tcl: $(REVB_SLICE)/patch.key
 	@echo "eco patch tdq_slice rev B on the spare pool"
 	@python3 eco/eco_patch.py --width 16384 --liberty $(KIT_LIBS) \
-	  --protect 'fakeram*:ce_in' 'ICG*:ENA' --spares spare_ --stronger $(POOL_STRONGER) \
+	  --protect 'fakeram*:ce_in' 'ICG*:ENA' --spares spare_ --stronger $(POOL_STRONGER) --buffer BUFx4_ASAP7_75t_L \
 	  --routed $(SLICE)/10_final.v --def $(SLICE)/10_final.def --synth $(ECO_SYNTH_POOL)/tdq_slice.flat.v \
 	  --tcl $@.new --report $(REVB_SLICE)/patch.json > $(REVB_SLICE)/patch.log 2>&1 \
 	  || { tail -5 $(REVB_SLICE)/patch.log; exit 1; }

@@ -26,7 +26,8 @@ keeps its pins.
 
 With a spare pool, every copied gate takes the free spare of its master
 nearest to the mean of all pins on its nets, a gate with many loads
-takes the stronger master, and the routed gates that lose their loads
+takes the stronger master or, lacking one, drives them through a spare
+buffer, and the routed gates that lose their loads
 stay in place. Without one, the copies are new cells and the dead gates
 are removed.
 
@@ -371,6 +372,9 @@ def main(protected=()):
     parser.add_argument("--stronger", nargs="*", default=[],
                         help="WEAK:STRONG masters; a gate with --fanout loads or more takes the strong one")
     parser.add_argument("--fanout", type=int, default=4)
+    parser.add_argument("--buffer", default="BUFx4_ASAP7_75t_L",
+                        help="buffer put after a gate with --buffer-fanout loads or more that has no stronger master")
+    parser.add_argument("--buffer-fanout", type=int, default=6)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -655,6 +659,8 @@ def main(protected=()):
 
     built = set()
     substitutions = []
+
+
     while True:
         wrong = 0
         difference = 0
@@ -829,6 +835,28 @@ def main(protected=()):
         flops.append({"name": instance, "master": twin, "place": where, "pins": connections})
     pending.extend(instance for instance in extra if instance not in pending)
     copy_pending(copied_count)
+
+    # A gate with many loads and no stronger master drives them through
+    # a buffer.
+    if arguments.buffer:
+        strong = {rule.split(":")[0] for rule in arguments.stronger}
+        for entry in list(cells):
+            if entry["master"] in strong:
+                continue
+            output = next((net for pin, net in entry["pins"] if pin in library.outputs[entry["master"]]), None)
+            readers = [move for move in moves if move["to"] == output]
+            new_readers = [other for other in cells + flops if other is not entry and
+                           any(net == output for pin, net in other["pins"] if pin not in library.outputs[other["master"]])]
+            if output is None or len(readers) + len(new_readers) < arguments.buffer_fanout:
+                continue
+            buffered = output + "_buffered"
+            for move in readers:
+                move["to"] = buffered
+            for other in new_readers:
+                other["pins"] = [(pin, buffered if net == output and pin not in library.outputs[other["master"]] else net)
+                                 for pin, net in other["pins"]]
+            cells.append({"name": entry["name"] + "_buffer", "source": entry["source"], "master": arguments.buffer,
+                          "place": entry["place"], "pins": [("A", output), ("Y", buffered)]})
 
     # Each new cell then moves to the mean of all pins on its nets, in a
     # few rounds, so that chains of new gates spread between their ends.
@@ -1058,6 +1086,7 @@ def main(protected=()):
         "signature_bits": width,
         "loads_compared": len(sinks),
         "loads_changed": changed_before,
+        "changed_loads": sorted({f"{point[0]}/{point[1]}" if point[0] != "port" else point[1] for point in changed}),
         "pins_moved": len(moves),
         "gates_added": len(cells),
         "flops_added": [entry["name"] for entry in flops],

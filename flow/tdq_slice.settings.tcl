@@ -90,10 +90,30 @@ set spare_tie          TIELOx1_ASAP7_75t_L
 set spare_tie_fanout   8
 set spare_bands        {{1.5 2.0 52.5 34.0} {1.5 176.0 52.5 243.0}}
 
-# Rev A repairs the paths into the banks, which rev B lengthens most,
-# against this setup uncertainty in ps, the sign-off's 30 and a reserve
-# for the patch.
-set revb_reserve       {{u_store.g_bank*.u_sram.u_ram/clk} 150}
+# Rev A repairs the paths whose ends rev B changes against this setup
+# uncertainty in ps, the sign-off's 30 and a reserve for the patch. The
+# ends are the clock pins of the banks, of the store's queue registers
+# and clock gates that the grants steer, and of the arbiter's flop.
+set revb_reserve {
+  {
+    u_store.g_bank*.u_sram.u_ram/clk
+    u_store.commit*/CLK
+    u_store.fill_valid*/CLK
+    u_store.u_arbiter.read1_first*/CLK
+    u_store.g_command*.u_queue.head*/CLK
+    u_store.g_command*.u_queue.level*/CLK
+    u_store.g_command*.u_queue.read_pointer*/CLK
+    u_store.g_command*.u_queue.u_head_gate.u_icg/CLK
+    u_store.u_write_queue.head*/CLK
+    u_store.u_write_queue.level*/CLK
+    u_store.u_write_queue.read_pointer*/CLK
+    u_store.u_write_queue.write_pointer*/CLK
+    u_store.u_write_queue.stored_valid*/CLK
+    u_store.u_write_queue.u_head_gate.u_icg/CLK
+    u_store.u_write_queue.g_entry*.u_gate.u_icg/CLK
+  }
+  150
+}
 
 #                        master              arbiter  bands
 set spare_pool {
