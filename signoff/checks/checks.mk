@@ -227,3 +227,20 @@ own-checks:
 	test $$failed -eq 0
 
 include signoff/checks/clock.mk
+
+# ------------------------------------------------------------------
+# Store-high broadcast
+# ------------------------------------------------------------------
+
+# Rev B reads store_high, so rev A keeps the flop and times the
+# broadcast into it at both levels.
+store-high-paths:
+	@dir=$(CHECKS)/store_high; rm -rf $$dir; mkdir -p $$dir; failed=0; \
+	DESIGN=tdq_slice WORK_DIR=$(SLICE) $(call check_layout_quiet,signoff/checks/store_high_paths.tcl,$$dir/tdq_slice.log) \
+	  || failed=1; \
+	DESIGN=sumbing_tdq WORK_DIR=$(TOP) $(call check_layout_quiet,signoff/checks/store_high_paths.tcl,$$dir/sumbing_tdq.log) \
+	  || failed=1; \
+	grep -h '^store high\|^STORE HIGH' $$dir/tdq_slice.log $$dir/sumbing_tdq.log; \
+	test $$failed -eq 0
+
+.PHONY: store-high-paths
