@@ -15,6 +15,7 @@ import sys
 RAILS          = ("VDD", "VSS")
 STANDARD_CELL  = re.compile(r"_ASAP7_75t_[A-Z]+$")
 HOLD_BUFFER    = re.compile(r"^HB\w*_ASAP7_75t_[A-Z]+$")
+SPARE_PREFIX   = "spare_"
 ACTIVITY_LINE  = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}\s*$')
 FEED_DROP_LINE = re.compile(r"^\s*(pass|fail)\s+drop/(\w+):\s+([-+\d.eE]+) %")
 INSERTED_LINE  = re.compile(r"\[INFO RSZ-0032\] Inserted (\d+) hold buffers")
@@ -188,6 +189,7 @@ def liberty_clock_energy(folder, cell, pin="clk"):
 def read_netlist(path):
     cells = 0
     hold = 0
+    spares = 0
     macros = {}
     instance = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
     keywords = {"module", "input", "output", "inout", "wire", "assign", "reg", "endmodule"}
@@ -199,13 +201,15 @@ def read_netlist(path):
             cell, name = match.group(1), match.group(2).lstrip("\\")
             if STANDARD_CELL.search(cell):
                 cells += 1
-                if HOLD_BUFFER.match(cell) or name.startswith("hold"):
+                if name.startswith(SPARE_PREFIX):
+                    spares += 1
+                elif HOLD_BUFFER.match(cell) or name.startswith("hold"):
                     hold += 1
             else:
                 macros[name] = cell
     if cells == 0:
         raise FigureError(f"{path} holds no standard cell")
-    return cells, hold, macros
+    return cells, hold, spares, macros
 
 
 def read_hold_table(path):
@@ -334,13 +338,14 @@ def read_level(gather, root, config):
     figures["macro_added_mw"] = beyond_macro
     figures["macro_liberty_mw"] = figures["macro_power_mw"] - beyond_macro
 
-    cells, hold, netlist_macros = netlist
+    cells, hold, spares, netlist_macros = netlist
     if cells != round(figures["placed_cells"]):
         gather.fault(f"{config}: the final netlist has {cells} standard cells, "
                      f"the report places {figures['placed_cells']:.0f}")
     if set(netlist_macros) != set(macros):
         gather.fault(f"{config}: macros of the final netlist and of instances.tsv differ")
     figures["hold_cells"] = hold
+    figures["spare_cells"] = spares
     figures["macros"] = macros
     return figures
 
@@ -513,16 +518,18 @@ def print_macros(names, before, after):
 def print_cells_and_timing(names, before, after):
     rows = [
         compare("Placed cells", before["placed_cells"], after["placed_cells"], 0),
+        compare("Spare and tie cells", before["spare_cells"], after["spare_cells"], 0),
         compare("Hold cells", before["hold_cells"], after["hold_cells"], 0),
-        compare("Other cells", before["placed_cells"] - before["hold_cells"],
-                after["placed_cells"] - after["hold_cells"], 0),
+        compare("Other cells", before["placed_cells"] - before["hold_cells"] - before["spare_cells"],
+                after["placed_cells"] - after["hold_cells"] - after["spare_cells"], 0),
         compare("Worst setup slack (ps)", before["setup_slack_ns"] * 1e3,
                 after["setup_slack_ns"] * 1e3, 1),
         compare("Worst hold slack (ps)", before["hold_slack_ns"] * 1e3,
                 after["hold_slack_ns"] * 1e3, 1),
     ]
-    table("Placed standard cells and the worst slack over every mode and corner are listed below. Hold "
-          "cells are the HB cells and the cells named by hold repair in the final netlist.",
+    table("Placed standard cells and the worst slack over every mode and corner are listed below. Spare "
+          "and tie cells are those of the spare pool. Hold cells are the other HB cells and the cells "
+          "named by hold repair in the final netlist.",
           ["Figure", names[0], names[1], "Change"], rows)
 
 
