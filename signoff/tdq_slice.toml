@@ -48,17 +48,6 @@ name = "fakeram_256x64"
 name = "fakeram7_64x21"
 
 # ------------------------------------------------------------------
-# Structure
-# ------------------------------------------------------------------
-
-# The store-high flag reaches every slice at the command latency, but
-# only the rev B bank arbiter reads it.
-[[allow]]
-what   = "unread_input"
-names  = ["cmd_store_high"]
-reason = "rev A's write always wins a bank, so the three-quarters flag that rev B's arbiter reads is registered at the pin and not used further; it is kept so that the ECO changes the grant logic alone"
-
-# ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------
 
