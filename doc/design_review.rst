@@ -179,14 +179,16 @@ titles, and the project's own checks by their make targets.
 |         | refuses a rewire.              |          |                                |                          |
 +---------+--------------------------------+----------+--------------------------------+--------------------------+
 | DR-12   | Rev B cannot close timing      | high     | A trial rev B on every rev-A   | make revb-trial in the   |
-|         | without resizing, and a kept   |          | layout; the flop beside the    | release call; the rev-B  |
-|         | store_high flop at its pin     |          | arbiter; spares by the mean of | sign-off under [frozen]  |
-|         | sits about 80 um from the      |          | each net's pins; strong        | base_layers. The trial   |
-|         | channel.                       |          | masters for four loads or      | misses by 8.1 ps at SS   |
-|         |                                |          | more; the enable cones left    | (runs/revb_pool_1), so   |
-|         |                                |          | out; a 120 ps setup reserve on | this finding is open     |
-|         |                                |          | the bank paths in rev A        |                          |
-|         |                                |          | (sections 16, 16.1).           |                          |
+|         | without the resizing it is now |          | layout; the flop beside the    | release call (+7.7 ps    |
+|         | denied, and a kept store_high  |          | arbiter; spares by the mean of | setup at SS, +3.4 ps     |
+|         | flop at its pin sits about 80  |          | each net's pins; strong        | hold at FF on the        |
+|         | um from the channel.           |          | masters for four loads or more | working build); make     |
+|         |                                |          | and a spare buffer after a     | store-high-paths; the    |
+|         |                                |          | weak gate with six; the enable | rev-B sign-off under     |
+|         |                                |          | cones left out; a 120 ps setup | [frozen] base_layers     |
+|         |                                |          | reserve in rev A on every end  |                          |
+|         |                                |          | that rev B changes (sections   |                          |
+|         |                                |          | 16, 16.1).                     |                          |
 +---------+--------------------------------+----------+--------------------------------+--------------------------+
 | DR-13   | The kit has no 2:1 mux and no  | low      | A mux is an AOI22 and an       | the pool count by master |
 |         | antenna rule, so a mux count   |          | inverter, and the rev-B script | in section 16.1, read    |

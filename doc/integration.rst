@@ -344,19 +344,18 @@ deadlock the block, because every read ends.
 ---------------------------
 
 Rev B is built as a metal-only change of rev A. Every cell of rev A, fill included, keeps its master
-and place, and rev B rewires spare cells that rev A carries (Specification, section 16.1). The GDS
-layers that differ between the two revisions are read from a comparison of their GDS files
-(``make gds-layers``, which fails where any other layer or any cell other than a via differs). They
-are given below for the trial rev B of the working build (``runs/revb_pool_1``). That trial misses
-setup by 8.1 ps, so the list is not yet that of a signed-off rev B, and the top was not compared.
+and place at both levels, and rev B rewires spare cells that the rev-A slice carries
+(Specification, section 16.1). The GDS layers that differ between the two revisions are read from
+a comparison of their GDS files (``make gds-layers``, which fails where any other layer or any cell
+other than a via differs) and are listed below.
 
-=========  ===========================================  ===========================================
-Level      Layers that differ                           Layers equal
-=========  ===========================================  ===========================================
-tdq_slice  M1 to M6, V1 to V5 (GDS 19, 20, 21, 25, 30,  every other layer of the slice's GDS, the
-           35, 40, 45, 50, 55, 60, datatype 0)          base layers up to V0 and the pin datatypes
-                                                        among them
-=========  ===========================================  ===========================================
+===========  ==========================================  ==============================================
+Level        Layers that differ                          Layers equal
+===========  ==========================================  ==============================================
+tdq_slice    M1 to M6 and V1 to V5 (GDS 19, 20, 21, 25,  every other layer of the slice's GDS, the base
+             30, 35, 40, 45, 50, 55, 60, datatype 0)     layers up to V0 and the pin datatypes among them
+sumbing_tdq  the same, all inside the slices             the top's own shapes on every layer
+===========  ==========================================  ==============================================
 
 A respin from rev A to rev B therefore changes the metal and via masks from M1 to M6. The base
 layers, and with them the cells and the fill, stay as in rev A.

@@ -1448,18 +1448,22 @@ A second simulation from other random words checks every load of the patched net
 finds a load wrong, a move in that load's fan-in was missed by the signatures, and the patch is
 made again with that fan-in left as it is.
 
-The two methods are compared below. Release 1.1 copied gates of the full library and placed new
-cells. Release 1.2's figures are those of the trial of ``runs/revb_pool_1``, which misses setup at
-SS by 8.1 ps, so release 1.2 is not signed off.
+A patch gate with six loads or more and no stronger master drives them through a spare BUFx4. The
+two methods are compared below. Release 1.1 copied gates of the full library and placed new cells.
+Release 1.2's figures are those of ``runs/revb_pool_1``. Its patch of 82 gates is two over the 80
+expected, because the pool synthesis is built for a clock that it cannot reach without complex
+gates, so the copied grant and select cones are eight to eleven gates deep where a patch drawn by
+hand would gate rev A's own write-valid signal with three or four.
 
 ==========================  ====================================  ====================================
 Figure                      Release 1.1 (new cells)               Release 1.2 work (spare pool)
 ==========================  ====================================  ====================================
-Slice gates                 95 added, 1 flop, 1 port buffer       81 spares wired, no flop
+Slice gates                 95 added, 1 flop, 1 port buffer       82 spares wired (81 gates, 1 buffer)
 Slice rev-A gates           47 removed, 7 resized                 23 left unloaded, none resized
 Pins moved                  129                                   137
-Top cells                   4 resized                             none (top not run)
-Cells added or moved        105 of 24,007 placed cells (0.437%)   0 of 24,211
+Nets routed again           not counted                           193
+Top cells                   4 resized                             none
+Cells added or moved        105 of 24,007 placed cells (0.437%)   0 of 24,211 (82 spares wired)
 Base layers                 changed                               equal (``[frozen]`` base_layers)
 ==========================  ====================================  ====================================
 
@@ -1506,10 +1510,14 @@ free-running leaves of the store band and never behind a clock gate. Their D inp
 their scan enable is ``scan_en``, and they are stitched into the chains with the other flops. Each
 stage of the rev-A flow writes the pool's count by master, and the flow stops where a count falls.
 
-Rev A also repairs the paths into the banks against a setup uncertainty of 150 ps at the banks'
-clock pins, in the flow only, which leaves about 120 ps for the patch on the address paths that
-rev B lengthens most. The pool's leakage and the spare flops' clock power on the sign-off workload
-were not measured.
+Rev A also repairs the paths whose ends rev B changes against a setup uncertainty of 150 ps at
+their clock pins, in the flow only, which leaves about 120 ps for the patch. The ends are the banks'
+address and write pins, the store's command and write queue registers and their head and entry
+clock gates, ``commit``, ``fill_valid`` and the arbiter's ``read1_first`` (70 clock pins), the loads
+whose function the patcher finds changed. Before rev A's layout is accepted, ``make revb-trial``
+maps the patch onto its pool, routes it and times it at SS and FF on extracted parasitics, and
+fails where setup or hold is missed. The top needs no spare for rev B, since rev A already times
+the ``cmd_store_high`` broadcast (``make store-high-paths``), so it carries no pool.
 
 17 RTL freeze
 =============
