@@ -279,7 +279,7 @@ signoff-top: $(TOP)/10_final.def $(TOP)/10_final.gds
 # figures, the SRAM clock pins and the hand-off views. The first
 # step that fails ends the run. The rev-B top follows the rev-B slice,
 # whose run its levels check reads.
-SIGNOFF_STEPS := tb route-slice revb-trial signoff-slice route-top store-high-paths signoff-top eco-revb-slice eco-revb-top gds-layers eco-revb-bench \
+SIGNOFF_STEPS := tb route-slice revb-trial signoff-slice route-top store-high-paths signoff-top eco-revb-slice eco-revb-top check-top-frozen gds-layers eco-revb-bench \
                  signoff-revb-slice signoff-revb-top own-checks own-checks-revb \
                  clock-figures clock-figures-revb macro-clocks macro-clocks-revb hold-cells handoff
 

@@ -379,15 +379,17 @@ if {$hold_worst < $recovery_hold_margin} {
 
 # Timed flat across both levels, the input budgets count from the
 # register nearest the mean of all flops, slices' included, which lies
-# about 21 ps earlier at SS than the top's own reference. Each input end
-# short of that at SS gets hold cells before its pin, the smallest that
-# close the gap, while its setup keeps the flow's margin.
+# earlier than the top's own reference at both corners. Each input end
+# short of that gets hold cells before its pin, the smallest that close
+# the gap, while its setup keeps the flow's margin.
 proc input_ends_short {} {
   set ends {}
-  foreach path [find_timing_paths -path_delay min -scenes slow -slack_max $::flat_input_margin \
-                  -group_path_count 100000 -endpoint_path_count 1] {
-    if {[get_property [get_property $path startpoint] is_port]} {
-      lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  foreach {scene margin} $::flat_input_margin {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $margin \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      if {[get_property [get_property $path startpoint] is_port]} {
+        lappend ends [list [get_full_name [get_property $path endpoint]] [expr {$margin - [get_property $path slack]}]]
+      }
     }
   }
   return $ends
@@ -407,14 +409,17 @@ if {[llength $ends] > 0} {
   }
   global_route -start_incremental
   foreach round {1 2 3} {
+    set done {}
     foreach end $ends {
-      lassign $end pin slack
+      lassign $end pin short
+      if {[dict exists $done $pin]} continue
+      dict set done $pin 1
       set setup [get_property [lindex [find_timing_paths -to [get_pins $pin] -path_delay max -scenes slow] 0] slack]
-      if {$setup < $setup_margin + $flat_input_margin} {
-        puts "hold recovery: $pin short of $flat_input_margin ps at SS, setup $setup ps leaves no room"
+      if {$setup < $setup_margin + $short} {
+        puts "hold recovery: $pin short by $short ps of the flat margin, setup $setup ps leaves no room"
         continue
       }
-      set cell [expr {$::flat_input_margin - $slack > 20 ? $flat_hold_cells(large) : $flat_hold_cells(small)}]
+      set cell [expr {$short > 20 ? $flat_hold_cells(large) : $flat_hold_cells(small)}]
       insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name flathold -net_name flathold_net
     }
     set ends [input_ends_short]
@@ -432,13 +437,13 @@ if {[llength $ends] > 0} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  puts "hold recovery: [llength $flat_cells] cells on input ends short at SS, [llength $ends] ends left short"
+  puts "hold recovery: [llength $flat_cells] cells on input ends short of the flat margins, [llength $ends] ends left short"
   route_again $touched flat
   extract_routed flat
   set ends [input_ends_short]
-  puts "hold recovery: after routing, [llength $ends] input ends short of $flat_input_margin ps at SS"
+  puts "hold recovery: after routing, [llength $ends] input ends short of the flat margins"
 } else {
-  puts "hold recovery: every input end keeps $flat_input_margin ps at SS"
+  puts "hold recovery: every input end keeps the flat margins ($flat_input_margin ps)"
 }
 
 # ------------------------------------------------------------------

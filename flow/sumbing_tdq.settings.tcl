@@ -175,9 +175,10 @@ set recovery_setup_guard 10
 set recovery_hold_margin 7
 
 # Flat timing across both levels counts the input budgets from a slice
-# register 21 ps earlier at SS than the top's reference, so input ends
-# are given that much hold slack at SS.
-set flat_input_margin    22
+# register about 21 ps earlier at SS than the top's reference, and about
+# 10 ps earlier at FF, so input ends are given that much hold slack, in
+# ps, at each corner.
+set flat_input_margin    {slow 22 fast 14}
 array set flat_hold_cells {small HB1xp67_ASAP7_75t_R large HB2xp67_ASAP7_75t_R}
 
 # ------------------------------------------------------------------
