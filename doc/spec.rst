@@ -1208,7 +1208,10 @@ at FF, so the last repair aims 4 ps past the flow's margin. Flat timing
 across both levels counts the input budgets from the register nearest the
 mean of all flops, the slices' included, which lies about 21 ps earlier at
 SS than the top's own reference. The stage therefore gives every input end
-22 ps of hold slack at SS, which took two cells. The counts
+22 ps of hold slack at SS, which took two cells in release 1.1. The same
+reference lies earlier at FF too, where flat timing read one input end of
+the release 1.2 top at -2.8 ps, so from release 1.2 the stage also gives
+every input end 14 ps of hold slack at FF, which took 325 cells. The counts
 after each step are listed below (release 1.1 run; the routed stage counts
 the HB cells only).
 
