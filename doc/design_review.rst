@@ -165,8 +165,8 @@ titles, and the project's own checks by their make targets.
 |         | clock gate stop in scan shift  |          | clock net before the tree is   | the slice; the scan      |
 |         | and reset, since the only      |          | built, so they take            | shift check of rev A and |
 |         | gates at the banks follow the  |          | free-running leaves of the     | rev B at both levels     |
-|         | bank enables, and would load   |          | store band, never a gated leaf | (not run on the pool     |
-|         | the macro gates, which must    |          | (section 16.1).                | yet)                     |
+|         | bank enables, and would load   |          | store band, never a gated leaf | (make own-checks and     |
+|         | the macro gates, which must    |          | (section 16.1).                | own-checks-revb)         |
 |         | drive their macro pins alone.  |          |                                |                          |
 +---------+--------------------------------+----------+--------------------------------+--------------------------+
 | DR-11   | The clock tree stage's sweep   | medium   | Spares are made before the     | the pool count by master |

@@ -1405,8 +1405,9 @@ design's RTL and scripts stay as they are, so that make rebuilds rev A. Rev B is
 applies to a copy, holding the change to ``tdq_bank_arbiter`` and the ``+test=revb`` run, and a
 script on the routed slice database that rewires spare cells of rev A (section 16.1). The top's
 netlist and layout do not change. It takes the new slice views and is timed and merged again. The
-limits of the change are given below. The slice's cells are counted as placed cells: every
-instance of the routed slice but fill, tap cells and macros.
+limits of the change are given below. The slice's cells are counted as placed cells: the
+standard cells of the routed netlist, which leaves out fill, tap cells and macros, as the sign-off
+counts them.
 
 ====================  ============================================================
 Item                  Limit
@@ -1459,14 +1460,14 @@ gates, so the copied grant and select cones are eight to eleven gates deep where
 hand would gate rev A's own write-valid signal with three or four.
 
 ==========================  ====================================  ====================================
-Figure                      Release 1.1 (new cells)               Release 1.2 work (spare pool)
+Figure                      Release 1.1 (new cells)               Release 1.2 (spare pool)
 ==========================  ====================================  ====================================
 Slice gates                 95 added, 1 flop, 1 port buffer       82 spares wired (81 gates, 1 buffer)
 Slice rev-A gates           47 removed, 7 resized                 23 left unloaded, none resized
 Pins moved                  129                                   137
 Nets routed again           not counted                           193
 Top cells                   4 resized                             none
-Cells added or moved        105 of 24,007 placed cells (0.437%)   0 of 24,211 (82 spares wired)
+Cells added or moved        105 of 24,007 placed cells (0.437%)   0 of 24,182 (82 spares wired)
 Base layers                 changed                               equal (``[frozen]`` base_layers)
 ==========================  ====================================  ====================================
 
@@ -1503,8 +1504,11 @@ TIELOx1                 36         8                       one for eight spares
 
 All are LVT. The near share lies within 15 um of the arbiter's ``read1_first`` flop, spread over
 the free sites row by row and dealt a master at a time, and the banded share is split between the
-south band and the combine band. That is 346 spares and 44 tie cells, 390 of the slice's 24,211
-placed cells (1.61%). Every input is tied low through the tie cell of its group, outputs are open,
+south band and the combine band. That is 346 spares and 44 tie cells, 390 of the slice's 24,182
+placed cells (1.61%). On the sign-off workload the pool costs 0.42 uW of leakage at the power
+corner and 10.0 uW of clock power in its eight flops, and its gates switch nothing (record run of
+the release 1.2 slice, power run's instance table). Every input is tied low through the tie cell
+of its group, outputs are open,
 and the gates and tie cells keep dont_touch, so repair leaves them and the clock tree stage's sweep
 of idle buffers passes them over. The rev-B script clears a spare's dont_touch while it rewires it.
 

@@ -43,8 +43,8 @@ SDFHx1                4                   4              0            yes
 Tie cells (TIELOx1)   36                  8
 ====================  ==================  =============  ===========  ==============
 
-That is 346 spares and 44 tie cells, 390 of the slice's 24,211 placed cells (1.61%, spares alone
-1.43%). Placed cells here are every instance of the routed slice but fill, tap cells and macros.
+That is 346 spares and 44 tie cells, 390 of the slice's 24,182 placed cells (1.61%, spares alone
+1.43%). Placed cells here are the standard cells of the routed netlist, as the sign-off counts them.
 The near box is 15 um around the arbiter's ``read1_first`` flop (33.51, 142.12). The strong
 inverter (INVx4) has fewer than twice the patch's need beside the arbiter, which is a listed miss.
 
