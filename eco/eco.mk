@@ -192,7 +192,9 @@ REVB_SLICE_VIEWS := $(REVB_SLICE)/tdq_slice.lef $(foreach corner,slow typical fa
 $(filter %.lib,$(REVB_SLICE_VIEWS)): $(REVB_SLICE)/tdq_slice.lef ;
 
 # The routed netlist against the patched RTL
-$(REVB_SLICE)/equiv.key: $(REVB_SLICE)/10_final.v $(REVB_SRC)/applied FORCE
+# The proof takes its hints from the rev-B synthesis on the whole
+# library, which is also the sign-off's synthesized netlist of rev B.
+$(REVB_SLICE)/equiv.key: $(REVB_SLICE)/10_final.v $(REVB_SRC)/applied $(ECO_SYNTH_REV_B)/tdq_slice.v FORCE
 	$(call content_key,$(REVB_SLICE)/10_final.v $(call eco_files,$(REVB_SRC),tdq_slice,files) tools/tools.mk tools/remove_port.py)
 
 $(REVB_SLICE)/equiv/report.json: $(REVB_SLICE)/equiv.key
@@ -282,7 +284,7 @@ eco-revb-slice: $(REVB_SLICE)/10_final.gds $(REVB_SLICE_VIEWS) $(REVB_SLICE)/equ
 
 eco-revb-top: $(REVB_TOP)/10_final.gds
 
-signoff-revb-slice: eco-revb-slice $(REVB_DESIGNS)/tdq_slice.json
+signoff-revb-slice: eco-revb-slice $(REVB_DESIGNS)/tdq_slice.json $(ECO_SYNTH_REV_B)/tdq_slice.v
 	signoff run signoff/tdq_slice_revb.toml --out build/signoff/tdq_slice_revb $(SIGNOFF_ARGS)
 
 # After the slice's own run, which the top's levels check reads. The
