@@ -118,3 +118,9 @@ The revb_pool_1 runs (``revb_pool_1.rst``) are the first rev-A slices with
 the spare pool and the trials of the metal-only rev B on them, on the working
 build. Their last trial misses setup at SS by 8.1 ps. No sign-off run of a
 whole configuration was made on them.
+
+The release_1_2 record rows are the whole runs with ``--record`` of the four
+configurations on the working build of the release 1.2 layout (commit
+f826c0d), which wrote ``runs/signoff.csv``. The rev-B top's run ended
+SIGNOFF OPEN on its frozen check, a tool fault on the pending list. The
+release calls of release 1.2 are recorded in ``release_1_2.rst``.

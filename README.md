@@ -13,25 +13,35 @@ weights them, accumulates them in FP32 and emits BF16. Eight identical slices
 
 ![The routed top with its eight slices](doc/sumbing_tdq.png)
 
-**Status: release 1.1 (commit f99f947) is the signed-off release. Release
-1.2, rev B as a metal-only change, is in progress on main and not signed
-off.**
+**Status: release 1.2, rev B as a metal-only change. Rev A at both levels
+and the rev-B slice give SIGNOFF PASS; the rev-B top gives SIGNOFF OPEN on
+one tool fault.**
 
-Release 1.2 designs a pool of 346 spare cells and 44 tie cells into the rev-A
-slice beside the bank arbiter, keeps the `store_high` flop in rev A so that
-the broadcast into it is timed in both revisions, and remakes rev B as a
-rewiring of spares with no cell added, removed, moved or resized
-(specification, section 16). On the working build the rev-B slice passes the
-sign-off's `[frozen]` check with base layers and no cell exception, is proved
-equal to the rev-B synthesis, and changes the M1 to M6 and V1 to V5 masks
-alone (runs/revb_pool_1). Its patch takes 81 spare gates, one over the 40
-to 80 expected. The trial of rev B that rev A must pass before
-it is accepted (`make revb-trial`) misses setup at SS by 8.1 ps, so
-`make signoff` on main stops at that step. The rev-A top, the rev-B top and
-the sign-off of the four configurations were not run on the pool.
+Release 1.2 keeps release 1.1's function, pins, outline, bus order, port
+budgets, limits and testbench, and changes how rev B is made. The rev-A slice
+carries a pool of 346 spare cells and 44 tie cells beside the bank arbiter and
+in the south and combine bands, and keeps the `store_high` flop that only
+rev B reads, so the broadcast into it is built and timed in rev A at both
+levels. Rev B rewires 82 spares and 137 pins of the routed rev-A slice and
+adds, removes, moves or resizes no cell at either level; the GDS of both
+levels differ on M1 to M6 and V1 to V5 alone. Rev A is accepted only after a
+trial of that patch on it meets setup and hold on extracted parasitics
+(specification, section 16; runs/revb_pool_1). The release notes are in
+[doc/release_1.2.rst](doc/release_1.2.rst).
 
-Release 1.1 keeps release 1.0's function, pins, outline, bus order, port
-budgets and limits, and recovers power in the slices and area in the top.
+The rev-B top's own layout equals rev A's byte for byte, and the sign-off's
+frozen check refuses a start layout equal to the final one ("frozen.start is
+the final layout itself"). That item is on `signoff/pending` as a tool fault,
+`make check-top-frozen` compares the two layouts in its place, and the
+rev-B top is run without the release bars, which admit no open item; every
+other check of it passed. The first release call (`make signoff`) on a
+clean checkout of commit f826c0d stopped at the rev-B slice's equivalence
+proof for want of a make dependency, fixed in commit 7d2a63b. Both calls are
+recorded in runs/release_1_2.
+
+Release 1.1 (commit f99f947) keeps release 1.0's function, pins, outline,
+bus order, port budgets and limits, and recovers power in the slices and
+area in the top.
 Each slice's five SRAM macros are clocked through clock gates of their
 own, which saves 5.60 mW a slice (15%) on the sign-off workload, and the top
 holds 8,123 hold cells in place of 12,105. Its release run was one
@@ -42,7 +52,7 @@ the rev-B ECO to the routed slice and top with its equivalence proof, and
 gave SIGNOFF PASS under the release bars for `tdq_slice`, `sumbing_tdq`,
 `tdq_slice_revb` and `sumbing_tdq_revb`. The own checks of both revisions,
 the clock figures, the SRAM clock pins and the hand-off packages followed,
-and every step passed. The release notes are in
+and every step passed. Its release notes are in
 [doc/release_1.1.rst](doc/release_1.1.rst). Release 1.1 stays buildable:
 `git checkout f99f947` and `make signoff` in a clean build folder rebuild
 and sign it off.
@@ -61,8 +71,9 @@ area, and each level's sign-off bounds its width and height as goals. Release
 1.1 changed the frozen RTL once, in the SRAM wrappers, with its reason in
 section 17.1. `make handoff` holds both levels' LEF pins, outline and pin
 order to release 1.0's. Rev B, the late ECO in the slice's bank arbiter, is an
-RTL and testbench patch in eco/ and a script on the routed slice and top, and
-leaves the frozen sources as they are. `signoff/pending` lists no open item.
+RTL and testbench patch in eco/ and a metal-only rewiring of the routed
+slice's spares, and leaves the frozen sources as they are. `signoff/pending`
+lists one item, the rev-B top's frozen check, as a tool fault.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the notes for chip integration in
@@ -72,76 +83,74 @@ decided something has a record in [runs/](runs/runs.rst).
 
 ## Targets and results
 
-The figures below come from the release run of commit f99f947
-(runs/release_1_1): the sign-off command's reports of the four
-configurations and the own checks that the run made. Timing is the worst
-slack over both modes, setup at SS and hold at FF. The SRAMs have typical
-Liberty only, so every timing, power and IR figure that rests on them is an
-estimate.
+The figures below come from the record runs of release 1.2's layout on the
+working build of commit f826c0d (runs/signoff.csv, runs/revb_pool_1) and its
+own checks; the release calls are recorded in runs/release_1_2. Timing is the worst slack over both modes, setup at SS
+and hold at FF. The SRAMs have typical Liberty only, so every timing, power
+and IR figure that rests on them is an estimate. Cell counts give the spare
+pool apart.
 
 | Target | Limit | Slice | Top | Source |
 |---|---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | >= 0 | +44.8 ps | +61.2 ps | sign-off |
-| Hold at FF, 8 ps | >= 0 | +6.2 ps | +4.6 ps | sign-off |
-| Rev B setup and hold | >= 0 | +44.5 ps, +6.1 ps | +61.4 ps, +4.7 ps | sign-off |
-| Flat timing, both levels | >= 0 | setup +40.1 ps, hold +1.9 ps at SS and +2.8 ps at FF (rev B +2.7 ps) | | own check, both revisions |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | >= 0 | +30.0 ps | +40.7 ps | sign-off |
+| Hold at FF, 8 ps | >= 0 | +7.9 ps | +5.4 ps | sign-off |
+| Rev B setup and hold | >= 0 | +21.9 ps, +7.5 ps | +40.7 ps, +5.4 ps | sign-off |
+| Rev-B trial on rev A's pool | >= 0 | +7.7 ps setup at SS, +3.4 ps hold at FF | | own check (make revb-trial) |
+| Flat timing, both levels | >= 0 | setup +29.9 ps, hold +13.4 ps at SS and +3.5 ps at FF (rev B +21.6, +13.4, +3.3) | | own check, both revisions |
+| Store-high broadcast in rev A | >= 0 | +126.6 ps setup, +41.4 ps hold | +222.2 ps, +117.5 ps | own check |
 | Fabric clock 400 MHz, 75 ps | >= 0 | no hclk | within the top's figures | sign-off |
 | Modes | func, shift | both timed | both timed | constraints/ |
 | Dispatch, two-rank tokens | <= 2.0 cycles a block | | 2.000 | bench run workload |
 | Store latency without contention | <= 14 cycles | | 13 | bench run latency |
-| Power on the sign-off workload | | 32.11 mW (37.71 in release 1.0) | 270.94 mW with the slices (315.45) | sign-off |
-| SLVT share | <= 28% | 17.71% | 3.85% (15.53% over all levels) | own checks |
+| Power on the sign-off workload | | 32.38 mW (32.11 in release 1.1) | 273.06 mW with the slices (270.94) | sign-off |
+| SLVT share | <= 28% | 18.29% | 1.38% (15.59% over all levels) | own checks |
 | Starting utilization of the slice | 52% | 52.13% | | own checks |
 | Outline, frozen | about 2:1 | 54.054 x 246.24 um | 539.73 x 273.51 um (1.97:1) | specification, section 12 |
 | die_area_um2 | 13,310.8 / 147,622.1 um2 | 13,310.3 | 147,621.6 | sign-off goals |
 | Channels between slices | <= 12 um | | 11.90 um | own checks |
 | Signal layers | slice M1-M6, top M1-M7 | M2-M6 | M2-M7 | sign-off |
-| Static IR drop, sign-off feed | 0.8% slice, 2.2% top | 0.38% VDD, 0.29% VSS | 1.00% VDD, 1.10% VSS | sign-off |
-| Static IR drop, both levels | 3% each rail | slice fed at the top's vias 0.41% VDD, 0.33% VSS | sums 1.41% VDD, 1.44% VSS | own checks |
+| Static IR drop, sign-off feed | 0.8% slice, 2.2% top | 0.55% VDD, 0.53% VSS | 1.01% VDD, 1.06% VSS | sign-off |
+| Static IR drop, both levels | 3% each rail | slice fed at the top's vias 0.58% VDD, 0.56% VSS | sums 1.58% VDD, 1.62% VSS | own checks |
 | DRC, router markers, LVS | 0, 0, clean | 0, 0, clean | 0, 0, clean | sign-off (sampled windows, pins) |
-| Placed cells, all levels | about 250,000 | 24,007 each | 35,879 | 227,935 in all (-8.8%), own checks |
+| Placed cells, all levels | about 250,000 | 24,182 each, 390 of them spare and tie cells | 36,762 | 230,218 in all (-7.9%), 3,120 of them the pools, own checks |
 | SRAM macros | 40 | 5 each | | 40 in all |
+| Spare pool | about 1 to 1.5% of the slice | 346 spares (1.43%) and 44 tie cells | none needed | specification, section 16.1 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 19 | 27, 19 | sign-off |
 | Line and branch coverage | 90% | 97.7%, 95.6% | 99.0%, 98.0% | sign-off |
-| ECO size in the slice | < 1% of cells, about 40 to 80 gates, 2 flops | 105 cells (0.437%): 98 added (95 gates, 1 flop, 1 port buffer, 1 repair buffer), 7 resized, 47 removed | 4 cells resized | own checks |
+| ECO size | about 40 to 80 gates, 2 flops, metal only | 82 spares (81 gates, 1 buffer), no flop; 0 cells added, removed, moved or resized | 0 cells changed | own checks, sign-off frozen |
+| Mask layers that rev B changes | | M1-M6, V1-V5 | the same, inside the slices | own check (make gds-layers) |
 
-The top's cell count includes 8,123 hold cells, 4,121 of them inserted by
-hold repair, against 12,105 and 8,085 in release 1.0 (specification, section
-14.6). The slice's SRAM clock pins are driven by their gates with 40, 25 and
-18 ps of slew at SS, TT and FF and lie within 7.4 ps of the flops' mean
-latency (section 11.1). The rev-B patch is larger than the 40 to 80 gates
-expected (section 16). runs/signoff.csv holds the figures of the four
-configurations, written by record runs of the same build before the release
-call; they equal the release run's reports, whose record checks passed.
+The top's cell count includes 8,534 hold cells, against 8,123 in release 1.1
+(specification, section 14.6). The slice's SRAM clock pins stay driven by
+their gates alone. runs/signoff.csv holds the figures of the four
+configurations, written by the record runs.
 
 ## Open items and known limits
 
-- Release 1.2 is open. The rev-B trial on the pool misses setup at SS by
-  8.1 ps on the write queue's head registers and a bank address, because the
-  patch copies grant and select logic eight to eleven spares deep
-  (runs/revb_pool_1). The strong inverter of the pool has fewer than twice
-  the patch's need beside the arbiter (14 against 9). The rev-A and rev-B
-  tops, the four sign-off runs, the scan shift check of the pool's chains,
-  the rev-B bench on the routed rev-B slice and the pool's leakage and clock
-  power were not run, and `signoff/pending` lists nothing for them because
-  no sign-off run was made. The README's targets table is release 1.1's.
-
+- The rev-B top's frozen check is open as a tool fault: the sign-off stops
+  with "frozen.start is the final layout itself" because rev B leaves the
+  top's own layout unchanged. `make check-top-frozen` stands in for it, and
+  the rev-B top is run without the release bars (runs/revb_pool_1, section
+  5).
+- The rev-B patch wires 82 spares, two over the 80 expected, because it
+  copies cones from a synthesis onto the pool's masters that are eight to
+  eleven gates deep. The pool holds 14 strong inverters beside the arbiter
+  against a need of 9, under twice the need. The trial meets setup by 7.7 ps,
+  with 120 ps reserved in rev A on every end that rev B changes.
+- The slice's IR drop rose to 0.55% on VDD and 0.53% on VSS from 0.38% and
+  0.29%, within its 0.8%, and the top holds 411 more hold cells than in
+  release 1.1, 325 of them for input ends that flat timing reads against an
+  earlier reference at FF.
 - Five mutants survive within the bars, one in the slice draw and four in the
   top draw, the same mutations as in release 1.0. For each the run record of
   release 1.0 gives the reason why no port can show it under the inputs that
   the interface allows (runs/release_1_0, section 8). The sign-off command's
   proof did not settle them, so they stay survivors.
-- The rev-B patch adds 95 gates, more than the 40 to 80 expected, because
-  rev A and rev B are synthesized apart (specification, section 16). Its
-  [frozen] table names the 47 removed rev-A gates one by one, which holds
-  only while rev A is rebuilt with the same gate names.
-- The top's hold is met with +4.6 ps at FF, less than release 1.0's +7.7 ps,
-  because the cells that gave the extra slack were removed. Flat timing
-  across both levels meets hold with +1.9 ps at SS and +2.8 ps at FF. It
-  counts the input budgets from a slice register about 21 ps earlier at SS
-  than the top's own reference, and the input ends were given hold slack
-  for that after it first failed at -10.5 ps (specification, section
-  14.6.3).
+- The top's hold is met with +5.4 ps at FF. Flat timing across both levels
+  meets hold with +13.4 ps at SS and +3.5 ps at FF. It counts the input
+  budgets from a slice register earlier than the top's own reference at
+  both corners, so the input ends are given 22 ps of hold slack at SS and
+  14 ps at FF (specification, section 14.6.3).
 - Clocking the top's input port registers ahead of the mean was tried on
   release 1.0's placed top and not taken, because it left the input setup
   with about 1 ps (specification, section 14.6.5).
@@ -159,14 +168,17 @@ call; they equal the release run's reports, whose record checks passed.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the freeze
-check, the sign-off command's lock, source and testbench checks on both levels
+check, the self-test of the GDS layer comparison, the sign-off command's lock, source and testbench checks on both levels
 with coverage and mutants on the top, the slice's synthesis and layout through
 placement, the equivalence proof of the placed slice against the RTL, the
 early sign-off of both levels and the floorplan check. `make signoff` runs the
 bench with its SRAM clock checker, rebuilds every level from
-the RTL to GDS, applies the rev-B ECO to the routed slice and top with its
-equivalence proof, runs the whole sign-off of each level in both revisions
-under the release bars,
+the RTL to GDS with the slice's spare pool, makes the trial of rev B on the
+routed slice before rev A is accepted, times the store-high broadcast,
+applies the metal-only rev-B patch to the routed slice with its equivalence
+proof, compares the rev-B top with rev A's and the GDS layers of both
+revisions, runs the whole sign-off of each level in both revisions under the
+release bars (the rev-B top without them, for its tool fault),
 the rev-B bench, the project's own checks of both revisions (with the ECO
 size and the slice's drop at its real feed), the clock figures, the SRAM
 clock pins and the hold cells, and gathers the hand-off views; it stops at the first step that fails. `make handoff` alone
