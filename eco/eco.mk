@@ -274,7 +274,7 @@ check-top-frozen: $(TOP)/10_final.def $(REVB_TOP)/10_final.def
 .PHONY: check-top-frozen
 
 # Mask layers that differ between the revisions, at both levels
-gds-layers: $(REVB_SLICE)/10_final.gds $(REVB_TOP)/10_final.gds
+gds-layers: $(SLICE)/10_final.gds $(TOP)/10_final.gds $(REVB_SLICE)/10_final.gds $(REVB_TOP)/10_final.gds
 	@$(MAKE) --no-print-directory check-gds-layers GDS_A=$(SLICE)/10_final.gds GDS_B=$(REVB_SLICE)/10_final.gds \
 	  GDS_TOP=tdq_slice GDS_REPORT=build/checks/gds_layers/tdq_slice.txt
 	@$(MAKE) --no-print-directory check-gds-layers GDS_A=$(TOP)/10_final.gds GDS_B=$(REVB_TOP)/10_final.gds \
