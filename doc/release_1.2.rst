@@ -47,8 +47,8 @@ is on the pending list as a tool fault, with an own byte comparison in its place
 ==========================
 
 The figures below come from the sign-off reports and own checks of release 1.1's release run and
-of the record runs of release 1.2's layout (working build of commit f826c0d), on the same sign-off
-workload. They were written by
+of release 1.2's release call (commit 7d2a63b), whose figures equal the record runs', on the same
+sign-off workload. They were written by
 ``runs/release_figures.py``. Power, IR drop and timing through the SRAMs rest on their typical
 models and are estimates.
 

@@ -37,5 +37,62 @@ signoff-top             SIGNOFF PASS sumbing_tdq, 30 passed
 eco-revb-slice          stopped at the equivalence proof, as above
 ======================  =======================================================================
 
-Commit 7d2a63b makes the proof and the rev-B sign-off depend on that synthesis. Call 2 runs on a
-fresh clone of commit 7d2a63b.
+Commit 7d2a63b makes the proof and the rev-B sign-off depend on that synthesis.
+
+Call 2, on a fresh clone of commit 7d2a63b, started at 09:15:36 UTC and ended with
+``make signoff: 22 steps passed in 83 min`` (real 83 min). A scratch build of the rev-B steps and
+two CI runs shared the machine for part of it. Its steps and results are listed below in the order
+in which they ran.
+
+======================  =======================================================================
+Step                    Result
+======================  =======================================================================
+tb                      ten bench runs pass with the macro clock checker
+route-slice             rev A slice with its spare pool from the RTL to GDS, pool counts equal
+                        after every stage
+revb-trial              REVB TRIAL PASS: setup +7.7 ps at SS, hold +3.4 ps at FF, 82 spares
+signoff-slice           SIGNOFF PASS tdq_slice, 29 passed
+route-top               rev A top around the slice views, hold recovery, GDS with the slices
+store-high-paths        slice +126.6 ps setup, +41.4 ps hold; top +222.2 ps, +117.5 ps
+signoff-top             SIGNOFF PASS sumbing_tdq, 30 passed
+eco-revb-slice          82 spares wired, 137 pins moved, no cell changed; routed rev-B slice
+                        EQUIVALENT to the patched RTL
+eco-revb-top            no failing path, no cell changed
+check-top-frozen        the rev-B top's DEF equals rev A's, 317,446 statements
+gds-layers              both levels: M1 to M6 and V1 to V5 differ, no base layer
+eco-revb-bench          rev-B runs pass on the patched RTL with the checker
+signoff-revb-slice      SIGNOFF PASS tdq_slice_revb, 30 passed
+signoff-revb-top        SIGNOFF OPEN sumbing_tdq_revb, 30 passed, frozen open (tool fault)
+own-checks              9 passed, 0 failed or not run
+own-checks-revb         10 passed, 0 failed or not run
+clock-figures           both levels, both modes, slow and fast
+clock-figures-revb      both levels, both modes, slow and fast
+macro-clocks            5 macro clock pins at SS, TT and FF, all driven by their gates
+macro-clocks-revb       the same on the rev-B slice
+hold-cells              8,534 hold cells in the top
+handoff                 20 files in each of ``rev_a`` and ``rev_b``, pins, outline and pin order
+                        of both levels equal to release 1.0's
+======================  =======================================================================
+
+The three runs under the release bars passed their record checks against ``runs/signoff.csv``. The
+rev-B top ran without them, for the tool fault on the pending list. The tables of
+``doc/release_1.2.rst``, written by ``runs/release_figures.py`` from the working build, came out the
+same from this call's build.
+
+The sums of the hand-off GDS files are listed below. The rev-A slice's GDS equals the working
+build's byte for byte.
+
+========  ===================  ================================================================
+Package   File                 SHA-256
+========  ===================  ================================================================
+rev_a     ``sumbing_tdq.gds``  eebe1ecbcbce2980c6af7aaa0b3344d10893d87496a4181add0e82d93516e39f
+rev_a     ``tdq_slice.gds``    4788d25b9be37925a26d4bb0c2a1321ff078bc7278f05d38e3795b4b6935c625
+rev_b     ``sumbing_tdq.gds``  fb6d4980c44724d3694a174d021a4681e8011524cc77dc033f93abb6ca0d5912
+rev_b     ``tdq_slice.gds``    7fa0ee3a478347a2e69bee1ba77d2d1c3cec1905b970d5f3fc230010421a87f0
+========  ===================  ================================================================
+
+2 Not run
+---------
+
+The gate-level macro clock checker, DRC beyond the sampled windows and LVS with devices, timing
+with slow or fast SRAM models, the Murphi models, and a rebuild of release 1.1.

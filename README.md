@@ -34,9 +34,12 @@ frozen check refuses a start layout equal to the final one ("frozen.start is
 the final layout itself"). That item is on `signoff/pending` as a tool fault,
 `make check-top-frozen` compares the two layouts in its place, and the
 rev-B top is run without the release bars, which admit no open item; every
-other check of it passed. The first release call (`make signoff`) on a
-clean checkout of commit f826c0d stopped at the rev-B slice's equivalence
-proof for want of a make dependency, fixed in commit 7d2a63b. Both calls are
+other check of it passed. The release call (`make signoff`) on a clean
+checkout of commit 7d2a63b, with an empty build folder and no HOME, passed
+its 22 steps in 83 minutes: SIGNOFF PASS for `tdq_slice`, `sumbing_tdq` and
+`tdq_slice_revb`, SIGNOFF OPEN for `sumbing_tdq_revb` on that one item, and
+every own check of both revisions. A first call on commit f826c0d stopped at
+the rev-B slice's equivalence proof for want of a make dependency. Both are
 recorded in runs/release_1_2.
 
 Release 1.1 (commit f99f947) keeps release 1.0's function, pins, outline,
