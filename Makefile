@@ -156,11 +156,13 @@ $(filter %.lib,$(SLICE_VIEWS)): $(SLICE)/tdq_slice.lef ;
 # Hand-off views of the routed slice
 SLICE_HANDOFF := $(SLICE_VIEWS) $(SLICE)/10_final.gds $(SLICE)/10_final.v $(SLICE)/10_final.spef
 
+# Every stage of the top times against the slice's views, so each stage
+# is redone when their content changes, even where the floorplan is not.
 $(eval $(call layout_stage,sumbing_tdq,1_floorplan,flow/floorplan_top.tcl,$(TOP)/synth/sumbing_tdq.v $(SLICE_VIEWS),flow/pin_order.tcl flow/sumbing_tdq.pins))
-$(eval $(call layout_stage,sumbing_tdq,2_power_grid,flow/power_grid_top.tcl,$(TOP)/1_floorplan.odb))
-$(eval $(call layout_stage,sumbing_tdq,3_scan_swap,flow/scan_swap.tcl,$(TOP)/2_power_grid.odb))
-$(eval $(call layout_stage,sumbing_tdq,4_global_place,flow/global_place.tcl,$(TOP)/3_scan_swap.odb))
-$(eval $(call layout_stage,sumbing_tdq,5_detail_place,flow/detail_place.tcl,$(TOP)/4_global_place.odb))
+$(eval $(call layout_stage,sumbing_tdq,2_power_grid,flow/power_grid_top.tcl,$(TOP)/1_floorplan.odb,$(SLICE_VIEWS)))
+$(eval $(call layout_stage,sumbing_tdq,3_scan_swap,flow/scan_swap.tcl,$(TOP)/2_power_grid.odb,$(SLICE_VIEWS)))
+$(eval $(call layout_stage,sumbing_tdq,4_global_place,flow/global_place.tcl,$(TOP)/3_scan_swap.odb,$(SLICE_VIEWS)))
+$(eval $(call layout_stage,sumbing_tdq,5_detail_place,flow/detail_place.tcl,$(TOP)/4_global_place.odb,$(SLICE_VIEWS)))
 
 $(TOP)/5_detail_place.def $(TOP)/5_detail_place.v: $(TOP)/5_detail_place.odb ;
 
@@ -168,12 +170,12 @@ $(TOP)/5_detail_place.png: $(TOP)/5_detail_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=0.4 EXTRA_LEFS=$(SLICE)/tdq_slice.lef \
 	  openroad -exit -no_init -no_splash -log $(TOP)/picture.log flow/picture.tcl > /dev/null 2>&1
 
-$(eval $(call layout_stage,sumbing_tdq,6_clock_tree,flow/clock_tree.tcl,$(TOP)/5_detail_place.odb))
-$(eval $(call layout_stage,sumbing_tdq,7_timing_repair,flow/timing_repair.tcl,$(TOP)/6_clock_tree.odb,flow/corners.tcl))
-$(eval $(call layout_stage,sumbing_tdq,8_global_route,flow/global_route.tcl,$(TOP)/7_timing_repair.odb,flow/corners.tcl))
-$(eval $(call layout_stage,sumbing_tdq,9_detail_route,flow/detail_route.tcl,$(TOP)/8_global_route.odb,flow/corners.tcl))
-$(eval $(call layout_stage,sumbing_tdq,9_hold_recovery,flow/hold_recovery.tcl,$(TOP)/9_detail_route.odb,flow/corners.tcl))
-$(eval $(call layout_stage,sumbing_tdq,10_final,flow/finish.tcl,$(TOP)/9_hold_recovery.odb,flow/corners.tcl))
+$(eval $(call layout_stage,sumbing_tdq,6_clock_tree,flow/clock_tree.tcl,$(TOP)/5_detail_place.odb,$(SLICE_VIEWS)))
+$(eval $(call layout_stage,sumbing_tdq,7_timing_repair,flow/timing_repair.tcl,$(TOP)/6_clock_tree.odb,flow/corners.tcl $(SLICE_VIEWS)))
+$(eval $(call layout_stage,sumbing_tdq,8_global_route,flow/global_route.tcl,$(TOP)/7_timing_repair.odb,flow/corners.tcl $(SLICE_VIEWS)))
+$(eval $(call layout_stage,sumbing_tdq,9_detail_route,flow/detail_route.tcl,$(TOP)/8_global_route.odb,flow/corners.tcl $(SLICE_VIEWS)))
+$(eval $(call layout_stage,sumbing_tdq,9_hold_recovery,flow/hold_recovery.tcl,$(TOP)/9_detail_route.odb,flow/corners.tcl $(SLICE_VIEWS)))
+$(eval $(call layout_stage,sumbing_tdq,10_final,flow/finish.tcl,$(TOP)/9_hold_recovery.odb,flow/corners.tcl $(SLICE_VIEWS)))
 
 $(TOP)/10_final.def $(TOP)/10_final.v $(TOP)/10_final.spef: $(TOP)/10_final.odb ;
 
