@@ -26,6 +26,7 @@ include model/model.mk
 include signoff/checks/checks.mk
 include eco/eco.mk
 include signoff/checks/gds_layers.mk
+include signoff/checks/pool_need.mk
 
 # ------------------------------------------------------------------
 # Kit and sources
@@ -313,7 +314,7 @@ check-floorplan-top: $(TOP)/5_detail_place.def
 
 # Everything that runs on every landing; each step runs even after another
 # has failed, and the last line counts them.
-CI_STEPS := check-freeze check-gds-layers-test function-slice function-top place-slice equiv-slice early-slice early-top check-floorplan
+CI_STEPS := check-freeze check-gds-layers-test check-pool-need-test function-slice function-top place-slice equiv-slice early-slice early-top check-floorplan
 
 ci:
 	@passed=0; failed=0; \

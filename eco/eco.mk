@@ -240,7 +240,8 @@ $(REVB_TOP)/10_final.gds: $(REVB_TOP)/gds.key
 
 # Rev A's layout is accepted only where the metal-only rev B, mapped
 # onto its spares, routed and timed on extracted parasitics, meets setup
-# and hold at both corners.
+# and hold at both corners, and where the pool holds at least twice the
+# patch's need of each master beside the arbiter.
 revb-trial: $(REVB_SLICE)/10_final.odb
 	@mkdir -p build/checks
 	@grep -h '^eco after at\|^eco: ' $(REVB_SLICE)/10_final.log > build/checks/revb_trial.txt
@@ -254,6 +255,8 @@ revb-trial: $(REVB_SLICE)/10_final.odb
 	  print("REVB TRIAL FAIL: no timing at " + ", ".join(sorted(missing)) if missing else \
 	        "REVB TRIAL FAIL: " + "; ".join(bad) if bad else "REVB TRIAL PASS"); \
 	  sys.exit(1 if missing or bad else 0)' build/checks/revb_trial.txt
+	@python3 signoff/checks/pool_need.py --def $(SLICE)/10_final.def --patch $(REVB_SLICE)/patch.json \
+	  --settings flow/tdq_slice.settings.tcl --report build/checks/pool_need.txt
 
 # The top's own layout is the same in both revisions, byte for byte. This
 # stands in for the sign-off's frozen check of the rev-B top, which stops

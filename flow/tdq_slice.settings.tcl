@@ -118,14 +118,14 @@ set revb_reserve {
 #                        master              arbiter  bands
 set spare_pool {
                          INVx1_ASAP7_75t_L       36      4
-                         INVx4_ASAP7_75t_L       14      2
+                         INVx4_ASAP7_75t_L       20      2
                          BUFx2_ASAP7_75t_L        6      2
                          BUFx4_ASAP7_75t_L        4      2
                          NAND2x1_ASAP7_75t_L     18      4
                          NAND2x2_ASAP7_75t_L      8      2
                          NOR2x1_ASAP7_75t_L      18      4
                          NOR2x2_ASAP7_75t_L       8      2
-                         AND2x2_ASAP7_75t_L      64      4
+                         AND2x2_ASAP7_75t_L      58      4
                          AND2x4_ASAP7_75t_L      12      2
                          OR2x2_ASAP7_75t_L       30      4
                          XOR2x1_ASAP7_75t_L       8      2
