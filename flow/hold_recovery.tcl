@@ -374,21 +374,33 @@ if {$hold_worst < $recovery_hold_margin} {
 }
 
 # ------------------------------------------------------------------
-# Input ends against the flat reference
+# Input and block ends against the flat reference
 # ------------------------------------------------------------------
 
 # Timed flat across both levels, the input budgets count from the
 # register nearest the mean of all flops, slices' included, which lies
-# earlier than the top's own reference at both corners. Each input end
-# short of that gets hold cells before its pin, the smallest that close
-# the gap, while its setup keeps the flow's margin.
-proc input_ends_short {} {
+# earlier than the top's own reference at both corners. A path that a
+# hardened block launches into the top also arrives earlier flat than
+# against the block's timing view, whose clock pin load slows the leaf
+# buffer that drives it. Each such end short of its flat margin gets
+# hold cells before its pin, the smallest that close the gap, while its
+# setup keeps the flow's margin.
+proc flat_ends_short {} {
   set ends {}
-  foreach {scene margin} $::flat_input_margin {
-    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $margin \
-                    -group_path_count 100000 -endpoint_path_count 1] {
-      if {[get_property [get_property $path startpoint] is_port]} {
-        lappend ends [list [get_full_name [get_property $path endpoint]] [expr {$margin - [get_property $path slack]}]]
+  foreach {kind margins} [list port $::flat_input_margin block $::flat_block_margin] {
+    foreach {scene margin} $margins {
+      foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $margin \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        set start [get_property $path startpoint]
+        if {$kind eq "port"} {
+          set taken [get_property $start is_port]
+        } else {
+          set taken [expr {![get_property $start is_port]
+                           && [get_property [get_cells -of_objects $start] ref_name] in $::flat_blocks}]
+        }
+        if {$taken} {
+          lappend ends [list [get_full_name [get_property $path endpoint]] [expr {$margin - [get_property $path slack]}]]
+        }
       }
     }
   }
@@ -396,7 +408,7 @@ proc input_ends_short {} {
 }
 
 set flat_cells {}
-set ends [input_ends_short]
+set ends [flat_ends_short]
 if {[llength $ends] > 0} {
   set present {}
   set locked  {}
@@ -422,7 +434,7 @@ if {[llength $ends] > 0} {
       set cell [expr {$short > 20 ? $flat_hold_cells(large) : $flat_hold_cells(small)}]
       insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name flathold -net_name flathold_net
     }
-    set ends [input_ends_short]
+    set ends [flat_ends_short]
     if {[llength $ends] == 0} break
   }
   set touched {}
@@ -437,13 +449,13 @@ if {[llength $ends] > 0} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  puts "hold recovery: [llength $flat_cells] cells on input ends short of the flat margins, [llength $ends] ends left short"
+  puts "hold recovery: [llength $flat_cells] cells on input and block ends short of the flat margins, [llength $ends] ends left short"
   route_again $touched flat
   extract_routed flat
-  set ends [input_ends_short]
-  puts "hold recovery: after routing, [llength $ends] input ends short of the flat margins"
+  set ends [flat_ends_short]
+  puts "hold recovery: after routing, [llength $ends] input and block ends short of the flat margins"
 } else {
-  puts "hold recovery: every input end keeps the flat margins ($flat_input_margin ps)"
+  puts "hold recovery: every input and block end keeps the flat margins (inputs $flat_input_margin, blocks $flat_block_margin ps)"
 }
 
 # ------------------------------------------------------------------

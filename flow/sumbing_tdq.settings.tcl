@@ -179,6 +179,15 @@ set recovery_hold_margin 7
 # 10 ps earlier at FF, so input ends are given that much hold slack, in
 # ps, at each corner.
 set flat_input_margin    {slow 22 fast 14}
+
+# Flat timing reads a path that a slice launches into the top earlier at
+# FF than the flow does against the slice's view, since the view's clock
+# pin load slows the leaf buffer that drives the slice's clock pin, and
+# the flow times both corners in one session: combine stage register
+# spare_data_q[60] of region 3 read +12.4 ps in the flow and -2.2 ps flat.
+# Ends launched by these blocks get this hold slack, in ps, at FF.
+set flat_blocks          {tdq_slice}
+set flat_block_margin    {fast 20}
 array set flat_hold_cells {small HB1xp67_ASAP7_75t_R large HB2xp67_ASAP7_75t_R}
 
 # ------------------------------------------------------------------
