@@ -179,16 +179,19 @@ titles, and the project's own checks by their make targets.
 |         | refuses a rewire.              |          |                                |                          |
 +---------+--------------------------------+----------+--------------------------------+--------------------------+
 | DR-12   | Rev B cannot close timing      | high     | A trial rev B on every rev-A   | make revb-trial in the   |
-|         | without the resizing it is now |          | layout; the flop beside the    | release call (+7.7 ps    |
-|         | denied, and a kept store_high  |          | arbiter; spares by the mean of | setup at SS, +3.4 ps     |
-|         | flop at its pin sits about 80  |          | each net's pins; strong        | hold at FF on the        |
-|         | um from the channel.           |          | masters for four loads or more | working build); make     |
-|         |                                |          | and a spare buffer after a     | store-high-paths; the    |
-|         |                                |          | weak gate with six; the enable | rev-B sign-off under     |
-|         |                                |          | cones left out; a 120 ps setup | [frozen] base_layers     |
-|         |                                |          | reserve in rev A on every end  |                          |
-|         |                                |          | that rev B changes (sections   |                          |
-|         |                                |          | 16, 16.1).                     |                          |
+|         | without the resizing it is now |          | layout; the flop beside the    | release call, with the   |
+|         | denied, and a kept store_high  |          | arbiter; spares by the mean of | pool count against the   |
+|         | flop at its pin sits about 80  |          | each net's pins; of rev-A nets | patch's need (+9.4 ps    |
+|         | um from the channel.           |          | with a needed function the     | setup at SS, +8.2 ps     |
+|         |                                |          | earliest; strong masters for   | hold at FF on the        |
+|         |                                |          | four loads or more and a spare | working build); make     |
+|         |                                |          | buffer after a weak gate with  | store-high-paths; the    |
+|         |                                |          | six; the enable cones left     | rev-B sign-off under     |
+|         |                                |          | out; a 120 ps setup reserve in | [frozen] base_layers     |
+|         |                                |          | rev A on every end that rev B  |                          |
+|         |                                |          | changes; twice the need of     |                          |
+|         |                                |          | each master beside the arbiter |                          |
+|         |                                |          | (sections 16, 16.1).           |                          |
 +---------+--------------------------------+----------+--------------------------------+--------------------------+
 | DR-13   | The kit has no 2:1 mux and no  | low      | A mux is an AOI22 and an       | the pool count by master |
 |         | antenna rule, so a mux count   |          | inverter, and the rev-B script | in section 16.1, read    |

@@ -1211,9 +1211,17 @@ SS than the top's own reference. The stage therefore gives every input end
 22 ps of hold slack at SS, which took two cells in release 1.1. The same
 reference lies earlier at FF too, where flat timing read one input end of
 the release 1.2 top at -2.8 ps, so from release 1.2 the stage also gives
-every input end 14 ps of hold slack at FF, which took 325 cells. The counts
-after each step are listed below (release 1.1 run; the routed stage counts
-the HB cells only).
+every input end 14 ps of hold slack at FF, which took 325 cells. A path
+that a slice launches into the top also arrives earlier flat than against
+the slice's timing view, whose clock pin load slows the top's leaf buffer
+that drives the slice's clock pin (26.6 ps against 21.3 ps flat at FF), and
+the flow's two-corner session read one such end 14.6 ps above flat timing.
+On release 1.2's second layout flat timing read such an end at -4.4 ps, so
+the stage also gives every end that a slice launches 20 ps of hold slack at
+FF; with the input ends that took 264 cells, and flat timing then met hold
+with +4.6 ps at FF (``runs/revb_pool_2``, section 8). The counts after each
+step are listed below (release 1.1 run; the routed stage counts the HB cells
+only).
 
 =======================================  ========  =========
 Step                                     Inserted  Hold cells
@@ -1439,7 +1447,8 @@ patch adds the new write priority and changes the bank addresses, the command qu
 write queue's pop and level through the grants. It is computed by ``eco/eco_patch.py`` as the
 difference between the routed rev A netlist and the rev-B function synthesized onto the pool's
 masters alone, with the arbiter kept as a module so that its grants are nets. It reuses rev A's
-nets wherever one already has the needed function, may move every free pin of a net at once or to
+nets wherever one already has the needed function, taking of several such nets the one with the
+earliest estimated arrival (by gate levels and distance), may move every free pin of a net at once or to
 the complement of a new net behind an inverter, and leaves the fan-in of the banks' chip enables
 and their clock gates' enables as it is, since rev B does not change the enable function. Each
 patch gate takes the free spare of its master nearest to the mean of all pins on its nets, and the
@@ -1454,7 +1463,7 @@ made again with that fan-in left as it is.
 
 A patch gate with six loads or more and no stronger master drives them through a spare BUFx4. The
 two methods are compared below. Release 1.1 copied gates of the full library and placed new cells.
-Release 1.2's figures are those of ``runs/revb_pool_1``. Its patch of 82 gates is two over the 80
+Release 1.2's figures are those of its second layout (``runs/revb_pool_2``). Its patch of 82 gates is two over the 80
 expected, because the pool synthesis is built for a clock that it cannot reach without complex
 gates, so the copied grant and select cones are eight to eleven gates deep where a patch drawn by
 hand would gate rev A's own write-valid signal with three or four.
@@ -1463,11 +1472,11 @@ hand would gate rev A's own write-valid signal with three or four.
 Figure                      Release 1.1 (new cells)               Release 1.2 (spare pool)
 ==========================  ====================================  ====================================
 Slice gates                 95 added, 1 flop, 1 port buffer       82 spares wired (81 gates, 1 buffer)
-Slice rev-A gates           47 removed, 7 resized                 23 left unloaded, none resized
+Slice rev-A gates           47 removed, 7 resized                 24 left unloaded, none resized
 Pins moved                  129                                   137
-Nets routed again           not counted                           193
+Nets routed again           not counted                           188
 Top cells                   4 resized                             none
-Cells added or moved        105 of 24,007 placed cells (0.437%)   0 of 24,182 (82 spares wired)
+Cells added or moved        105 of 24,007 placed cells (0.437%)   0 of 23,958 (82 spares wired)
 Base layers                 changed                               equal (``[frozen]`` base_layers)
 ==========================  ====================================  ====================================
 
@@ -1488,11 +1497,11 @@ them. The kit has no 2:1 mux, so a mux is an AOI22 and an inverter. Its counts a
 Master                  Beside     South and combine       Use
                         arbiter    bands
 ======================  =========  ======================  ==========================
-INVx1, INVx4            36, 14     4, 2                    inverters at two strengths
+INVx1, INVx4            36, 20     4, 2                    inverters at two strengths
 BUFx2, BUFx4            6, 4       2, 2                    buffers at two strengths
 NAND2x1, NAND2x2        18, 8      4, 2                    with the strong one for
 NOR2x1, NOR2x2          18, 8      4, 2                    the bank select nets
-AND2x2, AND2x4          64, 12     4, 2
+AND2x2, AND2x4          58, 12     4, 2
 OR2x2                   30         4
 XOR2x1, XNOR2x1         8, 8       2, 2
 AOI21x1, OAI21x1        8, 18      4, 4
@@ -1504,11 +1513,15 @@ TIELOx1                 36         8                       one for eight spares
 
 All are LVT. The near share lies within 15 um of the arbiter's ``read1_first`` flop, spread over
 the free sites row by row and dealt a master at a time, and the banded share is split between the
-south band and the combine band. That is 346 spares and 44 tie cells, 390 of the slice's 24,182
-placed cells (1.61%). On the sign-off workload the pool costs 0.42 uW of leakage at the power
-corner and 10.0 uW of clock power in its eight flops, and its gates switch nothing (record run of
-the release 1.2 slice, power run's instance table). Every input is tied low through the tie cell
-of its group, outputs are open,
+south band and the combine band. That is 346 spares and 44 tie cells, 390 of the slice's 23,958
+placed cells (1.63%; the spares alone 1.44%). Placed cells are the standard cells of the routed
+netlist as the sign-off counts them, and this count is the base of the pool's share. Legalization
+moves a few spares over the box's edge; ``make revb-trial`` counts each master beside the arbiter
+in the routed DEF and fails under twice the patch's need (``runs/revb_pool_2``, section 3). On the
+sign-off workload the pool costs 0.42 uW of leakage at the power corner and 10.1 uW of clock power
+in its eight flops, and its gates switch nothing (record run of the second release 1.2 slice,
+power run's instance table). Every input is tied low through the tie cell of its group, outputs
+are open,
 and the gates and tie cells keep dont_touch, so repair leaves them and the clock tree stage's sweep
 of idle buffers passes them over. The rev-B script clears a spare's dont_touch while it rewires it.
 

@@ -124,3 +124,10 @@ configurations on the working build of the release 1.2 layout (commit
 f826c0d), which wrote ``runs/signoff.csv``. The rev-B top's run ended
 SIGNOFF OPEN on its frozen check, a tool fault on the pending list. The
 release calls of release 1.2 are recorded in ``release_1_2.rst``.
+
+The revb_pool_2 runs (``revb_pool_2.rst``) are release 1.2's second layout
+on the working build: the pool with twice the patch's need of every master
+beside the arbiter, the patcher's choice of the earliest rev-A net, the top
+rebuilt with flat hold margins for the ends that a slice launches, and the
+whole runs with ``--record`` of the four configurations, which wrote
+``runs/signoff.csv``. The release call on it is call 3 in ``release_1_2.rst``.
