@@ -9,8 +9,13 @@ how rev B is made. Rev A now carries a pool of spare cells, and rev B is a rewir
 in metal alone, so that a late approval of rev B needs new metal masks only. Both revisions of the
 slice ``tdq_slice`` and the top ``sumbing_tdq`` were rebuilt. Rev A at both levels and the rev-B
 slice are signed off, and the rev-B top is open on one tool fault (section 4). The release run is
-``make signoff`` on a clean checkout of commit 7d2a63b, recorded as run ``release_1_2`` with the
-first call on commit f826c0d, which stopped for a missing make dependency.
+``make signoff`` on a clean checkout of commit e74eb3d, call 4 of run ``release_1_2``, on release
+1.2's second layout. Call 3, on the same commit, ran in a folder with no lock beside it, so the
+sign-off took its lock check as not applicable, and it was stopped by hand. Call 2, on commit
+7d2a63b, signed off the first layout, whose pool held fewer strong inverters beside the arbiter
+than twice the patch's need; call 1, on commit f826c0d, stopped for a missing make dependency.
+Their figures are kept in that run record and in ``runs/revb_pool_1``; the figures below are the
+second layout's.
 
 1 Changes
 =========
@@ -29,17 +34,22 @@ against 120 ps more setup uncertainty than the sign-off's, in the flow only, to 
 patch.
 
 Rev B's patch is the difference between the routed rev-A netlist and the rev-B function synthesized
-onto the pool's masters. It reuses rev-A nets wherever one has the needed function, leaves the
+onto the pool's masters. It reuses rev-A nets wherever one has the needed function, taking of
+several such nets the one with the earliest estimated arrival, leaves the
 banks' chip enables and their clock gates' enables as they are, and takes for each gate the free
 spare of its master nearest to the mean of the pins on its nets. The rev-A gates that lose their
 loads stay in place. Only the nets whose pins change are routed again, and no cell is added,
 removed, moved or resized at either level. Rev A's layout is accepted only after a trial of this
-patch on it meets setup and hold at SS and FF on extracted parasitics (``make revb-trial``).
+patch on it meets setup and hold at SS and FF on extracted parasitics and the pool holds at least
+twice the patch's need of each master beside the arbiter (``make revb-trial``).
 
-Two fixes of the top came with the rebuild. Flat timing across both levels read one input end at
+Three fixes of the top came with the rebuild. Flat timing across both levels read one input end at
 -2.8 ps hold at FF, because it counts the input budgets from a slice register earlier than the
 top's own reference at FF as well as at SS, so the hold recovery stage now gives input ends 14 ps
-of hold slack at FF besides the 22 ps at SS. The rev-B top's own layout equals rev A's byte for
+of hold slack at FF besides the 22 ps at SS. On the second layout it read an end that a slice
+launches at -4.4 ps at FF, since the slice's timing view slows the top's leaf buffer at the
+slice's clock pin, so such ends now get 20 ps of hold slack at FF. Each stage of the top's flow
+is also redone when the slice's timing views change. The rev-B top's own layout equals rev A's byte for
 byte, and the sign-off's frozen check refuses a start layout equal to the final one, so that item
 is on the pending list as a tool fault, with an own byte comparison in its place (section 4).
 
@@ -47,8 +57,8 @@ is on the pending list as a tool fault, with an own byte comparison in its place
 ==========================
 
 The figures below come from the sign-off reports and own checks of release 1.1's release run and
-of release 1.2's release call (commit 7d2a63b), whose figures equal the record runs', on the same
-sign-off workload. They were written by
+of release 1.2's release call on its second layout (commit e74eb3d, call 4), whose figures equal
+the record runs', on the same sign-off workload. They were written by
 ``runs/release_figures.py``. Power, IR drop and timing through the SRAMs rest on their typical
 models and are estimates.
 
@@ -61,15 +71,15 @@ The slice's power in mW on the sign-off workload is listed below. Internal, swit
 Power (mW)           release 1.1  release 1.2  Change
 ===================  ===========  ===========  ======
 Workload (ns)               2555         2555       0
-Total                     32.107       32.384  +0.277
-Macros                    20.710       20.707  -0.003
-Clock network              1.551        1.903  +0.352
-Sequential                 4.128        4.131  +0.002
-Combinational              5.718        5.643  -0.075
-Internal                  13.790       14.067  +0.277
-Switching                  5.202        5.199  -0.003
-Leakage                    0.715        0.718  +0.002
-Macros from Liberty        8.310        8.307  -0.003
+Total                     32.107       32.042  -0.065
+Macros                    20.710       20.708  -0.002
+Clock network              1.551        1.491  -0.060
+Sequential                 4.128        4.161  +0.032
+Combinational              5.718        5.683  -0.035
+Internal                  13.790       13.775  -0.015
+Switching                  5.202        5.143  -0.059
+Leakage                    0.715        0.724  +0.009
+Macros from Liberty        8.310        8.308  -0.002
 Macros added              12.400       12.400   0.000
 ===================  ===========  ===========  ======
 
@@ -102,12 +112,12 @@ Placed standard cells and the worst slack over every mode and corner are listed 
 ======================  ===========  ===========  ======
 Figure                  release 1.1  release 1.2  Change
 ======================  ===========  ===========  ======
-Placed cells                  24007        24182    +175
+Placed cells                  24007        23958     -49
 Spare and tie cells               0          390    +390
-Hold cells                     1231         1222      -9
-Other cells                   22776        22570    -206
-Worst setup slack (ps)         44.8         30.0   -14.9
-Worst hold slack (ps)           6.2          7.9    +1.7
+Hold cells                     1231         1112    -119
+Other cells                   22776        22456    -320
+Worst setup slack (ps)         44.8         37.8    -7.0
+Worst hold slack (ps)           6.2          8.4    +2.3
 ======================  ===========  ===========  ======
 
 2.2 Top
@@ -119,16 +129,16 @@ The top's power in mW is listed below. Internal, switching and leakage power are
 Power (mW)           release 1.1  release 1.2  Change
 ===================  ===========  ===========  ======
 Workload (ns)               2555         2555       0
-Total                    270.943      273.058  +2.115
-Macros                   256.859      259.073  +2.214
-Clock network              3.254        2.954  -0.301
-Sequential                 6.684        6.643  -0.041
-Combinational              4.146        4.389  +0.243
-Internal                   8.511        8.253  -0.258
-Switching                  5.521        5.695  +0.174
-Leakage                    0.053        0.038  -0.015
+Total                    270.943      270.511  -0.432
+Macros                   256.859      256.338  -0.521
+Clock network              3.254        3.163  -0.092
+Sequential                 6.684        6.652  -0.032
+Combinational              4.146        4.358  +0.212
+Internal                   8.511        8.365  -0.146
+Switching                  5.521        5.764  +0.243
+Leakage                    0.053        0.044  -0.008
 Macros from Liberty        0.000        0.000   0.000
-Macros added             256.859      259.073  +2.214
+Macros added             256.859      256.338  -0.521
 ===================  ===========  ===========  ======
 
 The top holds no SRAM of its own. Its macros are the slices, listed below with the power that the top counts for each.
@@ -137,8 +147,8 @@ The top holds no SRAM of its own. Its macros are the slices, listed below with t
 Figure                             release 1.1  release 1.2  Change
 =================================  ===========  ===========  ======
 Slices                                       8            8       0
-Power per slice in the top (mW)         32.107       32.384  +0.277
-Power of the slice's own run (mW)       32.107       32.384  +0.277
+Power per slice in the top (mW)         32.107       32.042  -0.065
+Power of the slice's own run (mW)       32.107       32.042  -0.065
 =================================  ===========  ===========  ======
 
 Placed standard cells and the worst slack over every mode and corner are listed below. Spare and tie cells are those of the spare pool. Hold cells are the other HB cells and the cells named by hold repair in the final netlist.
@@ -146,12 +156,12 @@ Placed standard cells and the worst slack over every mode and corner are listed 
 ======================  ===========  ===========  ======
 Figure                  release 1.1  release 1.2  Change
 ======================  ===========  ===========  ======
-Placed cells                  35879        36762    +883
+Placed cells                  35879        36233    +354
 Spare and tie cells               0            0       0
-Hold cells                     8123         8534    +411
-Other cells                   27756        28228    +472
-Worst setup slack (ps)         61.2         40.7   -20.6
-Worst hold slack (ps)           4.6          5.4    +0.8
+Hold cells                     8123         8021    -102
+Other cells                   27756        28212    +456
+Worst setup slack (ps)         61.2        109.6   +48.3
+Worst hold slack (ps)           4.6          6.1    +1.5
 ======================  ===========  ===========  ======
 
 The top's hold cells by the interface whose paths they delay are listed below, from the hold cell check. An interface that a build's table leaves out holds none of its hold cells.
@@ -159,28 +169,28 @@ The top's hold cells by the interface whose paths they delay are listed below, f
 ===================  ===========  ===========  ======
 Interface            release 1.1  release 1.2  Change
 ===================  ===========  ===========  ======
-AHB-Lite inputs               39           31      -8
-AHB-Lite outputs              19           19       0
-combine inputs              1404         1582    +178
+AHB-Lite inputs               39           26     -13
+AHB-Lite outputs              19            3     -16
+combine inputs              1404         1453     +49
 combine outputs             1027         1027       0
-descriptors inputs             3           10      +7
-descriptors outputs           28            2     -26
-dispatch inputs             2954         3102    +148
+descriptors inputs             3            2      -1
+descriptors outputs           28           10     -18
+dispatch inputs             2954         2795    -159
 dispatch outputs               1            1       0
-egress inputs                 88          105     +17
-egress outputs              1072         1072       0
-routing inputs               451          473     +22
-scan enable inputs             1            4      +3
+egress inputs                 88          100     +12
+egress outputs              1072         1074      +2
+routing inputs               451          480     +29
+scan enable inputs             1            5      +4
 scan inputs                    2            3      +1
 scan outputs                   3            0      -3
-scan shift, clk              166          203     +37
-scan shift, hclk             209          428    +219
-several interfaces           291           59    -232
-slice to top                  78          255    +177
-top registers, clk           257           76    -181
-top registers, hclk           18           69     +51
-top to slice                  12           13      +1
-total                       8123         8534    +411
+scan shift, clk              166          214     +48
+scan shift, hclk             209          435    +226
+several interfaces           291           43    -248
+slice to top                  78          193    +115
+top registers, clk           257           81    -176
+top registers, hclk           18           67     +49
+top to slice                  12            9      -3
+total                       8123         8021    -102
 ===================  ===========  ===========  ======
 
 The hold buffers that each stage of the top's flow inserted or removed are listed below, from the stage logs. A flow whose final stage reads the detailed route has no hold recovery. The hold recovery log counts HB cells alone, so a hold buffer that setup repair later resized to another buffer is missing there but counted above.
@@ -188,12 +198,12 @@ The hold buffers that each stage of the top's flow inserted or removed are liste
 =============================  ===========  ===========  ======
 Stage                          release 1.1  release 1.2  Change
 =============================  ===========  ===========  ======
-Inserted at timing repair             5631         4761    -870
-Inserted at global route               278           87    -191
-HB cells before hold recovery         9880         8742   -1138
-Removed at hold recovery              1949          638   -1311
-Added at hold recovery                 161           47    -114
-HB cells after hold recovery          8094         8476    +382
+Inserted at timing repair             5631         4262   -1369
+Inserted at global route               278           71    -207
+HB cells before hold recovery         9880         8310   -1570
+Removed at hold recovery              1949          629   -1320
+Added at hold recovery                 161           43    -118
+HB cells after hold recovery          8094         7988    -106
 =============================  ===========  ===========  ======
 
 2.3 IR drop
@@ -204,16 +214,16 @@ Static IR drop in percent of the supply is listed below for each rail. The slice
 ===========================  ===========  ===========  ======
 IR drop (%)                  release 1.1  release 1.2  Change
 ===========================  ===========  ===========  ======
-Slice, own feed, VDD               0.383        0.553  +0.169
-Slice, top's vias, VDD             0.406        0.575  +0.169
-Top, VDD                           1.000        1.008  +0.009
-Slice own feed and top, VDD        1.383        1.561  +0.178
-Slice at vias and top, VDD         1.406        1.583  +0.178
-Slice, own feed, VSS               0.285        0.529  +0.243
-Slice, top's vias, VSS             0.332        0.561  +0.229
-Top, VSS                           1.105        1.060  -0.045
-Slice own feed and top, VSS        1.390        1.588  +0.198
-Slice at vias and top, VSS         1.437        1.621  +0.184
+Slice, own feed, VDD               0.383        0.459  +0.076
+Slice, top's vias, VDD             0.406        0.474  +0.068
+Top, VDD                           1.000        0.998  -0.002
+Slice own feed and top, VDD        1.383        1.457  +0.074
+Slice at vias and top, VDD         1.406        1.472  +0.066
+Slice, own feed, VSS               0.285        0.421  +0.136
+Slice, top's vias, VSS             0.332        0.452  +0.120
+Top, VSS                           1.105        1.080  -0.024
+Slice own feed and top, VSS        1.390        1.501  +0.111
+Slice at vias and top, VSS         1.437        1.533  +0.096
 ===========================  ===========  ===========  ======
 
 
@@ -233,7 +243,7 @@ Patch by master             full library (31 masters)               AND2x2 18, O
                                                                     AND2x4 3, NOR2x2 3, AOI21x1 3, XOR2x1
                                                                     3, XNOR2x1 2, NAND2x2 1, OAI22x1 1,
                                                                     BUFx4 1
-Slice rev-A gates           47 removed, 7 resized                   23 left unloaded in place
+Slice rev-A gates           47 removed, 7 resized                   24 left unloaded in place
 Slice pins moved            129                                     137
 Top cells                   4 resized                               none
 Cells added, removed,       98 added, 47 removed, 7 resized,        0 at both levels, fill included
@@ -241,12 +251,13 @@ resized, moved              2 moved in the slice
 Nets routed again           9 in the top                            204 in the slice (sign-off count),
                                                                     none in the top
 GDS layers that differ      base and metal layers                   M1 to M6, V1 to V5 at both levels
-Worst setup, hold (ps)      slice +44.5, +6.1; top +61.4, +4.7      slice +21.9, +7.5; top +40.7, +5.4
-Power (mW)                  slice 32.14, top 271.19                 slice 32.41, top 273.30
+Worst setup, hold (ps)      slice +44.5, +6.1; top +61.4, +4.7      slice +29.2, +8.5; top +109.6, +6.1
+Power (mW)                  slice 32.14, top 271.19                 slice 32.07, top 270.75
 ==========================  ======================================  ======================================
 
 The trial of rev B on rev A's pool, timed in the flow on extracted parasitics, met setup at SS with
-+7.7 ps and hold at FF with +3.4 ps. The rev-B slice's placed cells and slack against release 1.1's
++9.4 ps and hold at FF with +8.2 ps, and each master that the patch uses has at least twice its
+need beside the arbiter (INVx4 20 for 9; ``runs/revb_pool_2``, section 3). The rev-B slice's placed cells and slack against release 1.1's
 rev B are listed below.
 
 Placed standard cells and the worst slack over every mode and corner are listed below. Spare and tie cells are those of the spare pool. Hold cells are the other HB cells and the cells named by hold repair in the final netlist.
@@ -254,12 +265,12 @@ Placed standard cells and the worst slack over every mode and corner are listed 
 ======================  ===========  ===========  ======
 Figure                  release 1.1  release 1.2  Change
 ======================  ===========  ===========  ======
-Placed cells                  24058        24182    +124
+Placed cells                  24058        23958    -100
 Spare and tie cells               0          390    +390
-Hold cells                     1230         1222      -8
-Other cells                   22828        22570    -258
-Worst setup slack (ps)         44.5         21.9   -22.6
-Worst hold slack (ps)           6.1          7.5    +1.4
+Hold cells                     1230         1112    -118
+Other cells                   22828        22456    -372
+Worst setup slack (ps)         44.5         29.2   -15.3
+Worst hold slack (ps)           6.1          8.5    +2.3
 ======================  ===========  ===========  ======
 
 
@@ -268,12 +279,12 @@ The rev-B top's figures are listed below.
 ======================  ===========  ===========  ======
 Figure                  release 1.1  release 1.2  Change
 ======================  ===========  ===========  ======
-Placed cells                  35879        36762    +883
+Placed cells                  35879        36233    +354
 Spare and tie cells               0            0       0
-Hold cells                     8123         8534    +411
-Other cells                   27756        28228    +472
-Worst setup slack (ps)         61.4         40.7   -20.7
-Worst hold slack (ps)           4.7          5.4    +0.7
+Hold cells                     8123         8021    -102
+Other cells                   27756        28212    +456
+Worst setup slack (ps)         61.4        109.6   +48.2
+Worst hold slack (ps)           4.7          6.1    +1.5
 ======================  ===========  ===========  ======
 
 
@@ -287,29 +298,29 @@ parasitics and 5% OCV, setup at the slow corner and hold at the fast corner.
 ==================================  ==========================  ==============================================
 Target                              Limit                       Release 1.2
 ==================================  ==========================  ==============================================
-Core clock at SS, 0.63 V, 100 C,    setup and hold slack >= 0   setup +30.0 ps slice, +40.7 ps top (rev B
-5% OCV, 30 ps setup and 8 ps hold                               +21.9, +40.7), hold at FF +7.9 ps slice,
-uncertainty, 1.0 GHz                                            +5.4 ps top (rev B +7.5, +5.4)
-Flat timing across both levels      slack >= 0                  setup +29.9 ps, hold +13.4 ps at SS and
-                                                                +3.5 ps at FF (rev B +21.6, +13.4, +3.3)
-Rev-B trial on rev A's pool         setup and hold >= 0         +7.7 ps setup at SS, +3.4 ps hold at FF
-Store-high broadcast in rev A       timed, slack >= 0           slice +126.6 ps setup, +41.4 ps hold; top
-                                                                +222.2 ps, +117.5 ps
-SLVT share                          at most 28% of cells        18.29% slice, 1.38% top, 15.59% in all
+Core clock at SS, 0.63 V, 100 C,    setup and hold slack >= 0   setup +37.8 ps slice, +109.6 ps top (rev B
+5% OCV, 30 ps setup and 8 ps hold                               +29.2, +109.6), hold at FF +8.4 ps slice,
+uncertainty, 1.0 GHz                                            +6.1 ps top (rev B +8.5, +6.1)
+Flat timing across both levels      slack >= 0                  setup +37.8 ps, hold +11.4 ps at SS and
+                                                                +4.6 ps at FF (rev B +28.2, +11.4, +5.2)
+Rev-B trial on rev A's pool         setup and hold >= 0         +9.4 ps setup at SS, +8.2 ps hold at FF
+Store-high broadcast in rev A       timed, slack >= 0           slice +121.3 ps setup, +54.3 ps hold; top
+                                                                +268.4 ps, +126.7 ps
+SLVT share                          at most 28% of cells        21.18% slice, 2.99% top, 18.29% in all
 Starting utilization of the slice   52%                         52.13% in the frozen outline
 Outline, pins and pin order         as release 1.0              equal at both levels in both revisions
 Channels between slices             at most 12 um               11.90 um
-Static IR drop, each rail           0.8% slice, 2.2% top, 3%    slice 0.553% VDD, 0.529% VSS; top 1.008%,
-                                    for both levels             1.060%; sums at the top's vias 1.583%,
-                                                                1.621%
+Static IR drop, each rail           0.8% slice, 2.2% top, 3%    slice 0.459% VDD, 0.421% VSS; top 0.998%,
+                                    for both levels             1.080%; sums at the top's vias 1.472%,
+                                                                1.533%
 Store latency without contention    at most 14 cycles           13 cycles
 Dispatch, two-rank tokens           one block in 2 cycles       2.000 cycles a block
-Placed cells                        about 250,000               230,218 (8 x 24,182 + 36,762), of which 3,120
+Placed cells                        about 250,000               227,897 (8 x 23,958 + 36,233), of which 3,120
                                                                 spare and tie cells (8 x 390)
 SRAM macros                         40                          40, each clocked through its own gate
-Spare pool                          about 1 to 1.5% of the      346 spares and 44 tie cells a slice, 1.43%
-                                    slice's cells, twice the    and 1.61%; twice the need beside the arbiter
-                                    patch's need beside the     for every master but INVx4 (14 for 9)
+Spare pool                          about 1 to 1.5% of the      346 spares and 44 tie cells a slice, 1.44%
+                                    slice's cells, twice the    and 1.63%; at least twice the need beside
+                                    patch's need beside the     the arbiter for every master the patch uses
                                     arbiter
 ECO size                            40 to 80 gates, two flops,  82 spares (81 gates and a buffer), no flop;
                                     metal only                  no cell added, removed, moved or resized
@@ -331,21 +342,21 @@ The items below are open in release 1.2 or limit what its figures mean.
 - The patch wires 82 spares, two over the 80 expected. It copies the grant logic and part of the
   select decode from a synthesis onto the pool's masters, whose cones are eight to eleven gates
   deep, where a patch drawn by hand would gate rev A's own write-valid signal.
-- The pool beside the arbiter holds 14 strong inverters (INVx4) against a need of 9, less than
-  twice the need. Twenty moved rev A's placement so far that its global routes missed setup by
-  34 ps, and the count was taken back.
-- The rev-B trial meets setup by 7.7 ps and hold by 3.4 ps in the flow's own timing. Rev A reserves
-  120 ps of setup for it on every end that rev B changes, in the flow only.
-- The slice's static IR drop rose from 0.383% to 0.553% on VDD and from 0.285% to 0.529% on VSS,
-  within the slice's 0.8%, with the worst VSS point now in the store channel (19.44, 96.66 um)
-  where the reserved paths were repaired. The cause was not analysed further. The architecture
-  planned to keep release 1.1's drop.
-- The top holds 8,534 hold cells, 411 more than release 1.1, 325 of them for the input ends that
-  flat timing reads against an earlier reference at FF.
-- The pool costs the slice 390 cells, 0.42 uW of leakage at the power corner and 10.0 uW of clock
+- The rev-B trial meets setup by 9.4 ps and hold by 8.2 ps in the flow's own timing. Rev A reserves
+  120 ps of setup for it on every end that rev B changes, in the flow only. The patcher chooses
+  among rev-A nets of a needed function by an estimate of 30 ps a gate level and 1 ps a um, set
+  from one failing path (-73.6 ps before the rule, +9.4 ps after) and not fitted further.
+- The slice's static IR drop (0.46% on VDD, 0.42% on VSS) stays above release 1.1's (0.38%,
+  0.29%), within the slice's 0.8%. The power grid is the same; the worst nodes lie at row ends
+  beside the SRAMs, where repair buffers sit on rail stretches fed from one side
+  (``runs/revb_pool_2``, section 7). No stage keeps such cells off those row ends, and the
+  architecture planned to keep release 1.1's drop.
+- The top holds 8,021 hold cells, 102 fewer than release 1.1's 8,123. 264 of them only give the
+  input ends and the ends that a slice launches the hold slack that flat timing needs, since it
+  reads them earlier at FF than the top's own timing does.
+- The pool costs the slice 390 cells, 0.42 uW of leakage at the power corner and 10.1 uW of clock
   power for the eight spare flops on the sign-off workload, read from the power run's instance
-  table. The slice's clock network power rose by 0.35 mW against release 1.1, of which the spare
-  flops take 0.01 mW.
+  table.
 - Five mutants survive within the bars, the same five mutations as in release 1.0.
 - The sign-off DRC draws sampled windows, and LVS traces the GDS's metal and vias to the cells'
   pins and extracts no device. The SRAM models are typical only. The hand-off SPEF is the kit's

@@ -217,7 +217,7 @@ and its placed cells fell from 36,762 to 36,233.
 10 Not run
 ----------
 
-The release call on this layout is recorded in ``release_1_2`` (call 3). The macro clock checker
+The release calls on this layout are recorded in ``release_1_2`` (calls 3 and 4). The macro clock checker
 binds to the RTL wrappers and was not run on the routed netlists. The patcher's delay estimate
 (30 ps a level, 1 ps a um) was set from the failing path's stage delays and not fitted further; no
 other weights were tried.

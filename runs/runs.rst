@@ -65,6 +65,14 @@ release_1_1               tdq_slice    sign-off, PASS      +44.8     0         +
 release_1_1               sumbing_tdq  sign-off, PASS      +61.2     0         +4.6       0         0        539.73 x 273.51 um, 77 %
 release_1_1 rev B         tdq_slice    rev B, PASS         +44.5     0         +6.1       0         0        54.054 x 246.24 um, 55.8 %
 release_1_1 rev B         sumbing_tdq  rev B, PASS         +61.4     0         +4.7       0         0        539.73 x 273.51 um, 77 %
+revb_pool_2 record        tdq_slice    sign-off, PASS      +37.8     0         +8.4       0         0        54.054 x 246.24 um, 55.8 %
+revb_pool_2 record        sumbing_tdq  sign-off, PASS      +109.6    0         +6.1       0         0        539.73 x 273.51 um
+revb_pool_2 rec. rev B    tdq_slice    rev B, PASS         +29.2     0         +8.5       0         0        54.054 x 246.24 um, 55.8 %
+revb_pool_2 rec. rev B    sumbing_tdq  rev B, OPEN         +109.6    0         +6.1       0         0        539.73 x 273.51 um
+release_1_2 call 4        tdq_slice    sign-off, PASS      +37.8     0         +8.4       0         0        54.054 x 246.24 um, 55.8 %
+release_1_2 call 4        sumbing_tdq  sign-off, PASS      +109.6    0         +6.1       0         0        539.73 x 273.51 um
+release_1_2 c4 rev B      tdq_slice    rev B, PASS         +29.2     0         +8.5       0         0        54.054 x 246.24 um, 55.8 %
+release_1_2 c4 rev B      sumbing_tdq  rev B, OPEN         +109.6    0         +6.1       0         0        539.73 x 273.51 um
 ========================  ===========  ==================  ========  ========  =========  ========  =======  ==========================
 
 Synthesis slacks come from the synthesis tool's report with ideal wires and no
@@ -130,4 +138,4 @@ on the working build: the pool with twice the patch's need of every master
 beside the arbiter, the patcher's choice of the earliest rev-A net, the top
 rebuilt with flat hold margins for the ends that a slice launches, and the
 whole runs with ``--record`` of the four configurations, which wrote
-``runs/signoff.csv``. The release call on it is call 3 in ``release_1_2.rst``.
+``runs/signoff.csv``. The release calls on it are calls 3 and 4 in ``release_1_2.rst``.

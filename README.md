@@ -20,13 +20,15 @@ one tool fault.**
 Release 1.2 keeps release 1.1's function, pins, outline, bus order, port
 budgets, limits and testbench, and changes how rev B is made. The rev-A slice
 carries a pool of 346 spare cells and 44 tie cells beside the bank arbiter and
-in the south and combine bands, and keeps the `store_high` flop that only
-rev B reads, so the broadcast into it is built and timed in rev A at both
+in the south and combine bands, with at least twice the rev-B patch's need of
+every master it uses beside the arbiter, and keeps the `store_high` flop that
+only rev B reads, so the broadcast into it is built and timed in rev A at both
 levels. Rev B rewires 82 spares and 137 pins of the routed rev-A slice and
 adds, removes, moves or resizes no cell at either level; the GDS of both
 levels differ on M1 to M6 and V1 to V5 alone. Rev A is accepted only after a
-trial of that patch on it meets setup and hold on extracted parasitics
-(specification, section 16; runs/revb_pool_1). The release notes are in
+trial of that patch on it meets setup and hold on extracted parasitics and
+the pool's count beside the arbiter meets the patch's need (specification,
+section 16; runs/revb_pool_2). The release notes are in
 [doc/release_1.2.rst](doc/release_1.2.rst).
 
 The rev-B top's own layout equals rev A's byte for byte, and the sign-off's
@@ -35,12 +37,13 @@ the final layout itself"). That item is on `signoff/pending` as a tool fault,
 `make check-top-frozen` compares the two layouts in its place, and the
 rev-B top is run without the release bars, which admit no open item; every
 other check of it passed. The release call (`make signoff`) on a clean
-checkout of commit 7d2a63b, with an empty build folder and no HOME, passed
-its 22 steps in 83 minutes: SIGNOFF PASS for `tdq_slice`, `sumbing_tdq` and
+checkout of commit e74eb3d, with an empty build folder and no HOME, passed
+its 22 steps in 82 minutes: SIGNOFF PASS for `tdq_slice`, `sumbing_tdq` and
 `tdq_slice_revb`, SIGNOFF OPEN for `sumbing_tdq_revb` on that one item, and
-every own check of both revisions. A first call on commit f826c0d stopped at
-the rev-B slice's equivalence proof for want of a make dependency. Both are
-recorded in runs/release_1_2.
+every own check of both revisions. It is call 4 of runs/release_1_2, on the
+second layout of release 1.2; call 2, on commit 7d2a63b, had signed off the
+first layout, whose pool held 14 strong inverters beside the arbiter for a
+need of 9. Later commits change documents and the layout pictures only.
 
 Release 1.1 (commit f99f947) keeps release 1.0's function, pins, outline,
 bus order, port budgets and limits, and recovers power in the slices and
@@ -86,44 +89,45 @@ decided something has a record in [runs/](runs/runs.rst).
 
 ## Targets and results
 
-The figures below come from the record runs of release 1.2's layout on the
-working build of commit f826c0d (runs/signoff.csv, runs/revb_pool_1) and its
-own checks; the release calls are recorded in runs/release_1_2. Timing is the worst slack over both modes, setup at SS
-and hold at FF. The SRAMs have typical Liberty only, so every timing, power
+The figures below come from the release call of release 1.2's second layout
+on a clean checkout of commit e74eb3d (call 4 in runs/release_1_2), whose
+sign-off figures equal the record runs' in runs/signoff.csv
+(runs/revb_pool_2), and its own checks. Timing is the worst slack over both
+modes, setup at SS and hold at FF. The SRAMs have typical Liberty only, so every timing, power
 and IR figure that rests on them is an estimate. Cell counts give the spare
 pool apart.
 
 | Target | Limit | Slice | Top | Source |
 |---|---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | >= 0 | +30.0 ps | +40.7 ps | sign-off |
-| Hold at FF, 8 ps | >= 0 | +7.9 ps | +5.4 ps | sign-off |
-| Rev B setup and hold | >= 0 | +21.9 ps, +7.5 ps | +40.7 ps, +5.4 ps | sign-off |
-| Rev-B trial on rev A's pool | >= 0 | +7.7 ps setup at SS, +3.4 ps hold at FF | | own check (make revb-trial) |
-| Flat timing, both levels | >= 0 | setup +29.9 ps, hold +13.4 ps at SS and +3.5 ps at FF (rev B +21.6, +13.4, +3.3) | | own check, both revisions |
-| Store-high broadcast in rev A | >= 0 | +126.6 ps setup, +41.4 ps hold | +222.2 ps, +117.5 ps | own check |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | >= 0 | +37.8 ps | +109.6 ps | sign-off |
+| Hold at FF, 8 ps | >= 0 | +8.4 ps | +6.1 ps | sign-off |
+| Rev B setup and hold | >= 0 | +29.2 ps, +8.5 ps | +109.6 ps, +6.1 ps | sign-off |
+| Rev-B trial on rev A's pool | >= 0 | +9.4 ps setup at SS, +8.2 ps hold at FF | | own check (make revb-trial) |
+| Flat timing, both levels | >= 0 | setup +37.8 ps, hold +11.4 ps at SS and +4.6 ps at FF (rev B +28.2, +11.4, +5.2) | | own check, both revisions |
+| Store-high broadcast in rev A | >= 0 | +121.3 ps setup, +54.3 ps hold | +268.4 ps, +126.7 ps | own check |
 | Fabric clock 400 MHz, 75 ps | >= 0 | no hclk | within the top's figures | sign-off |
 | Modes | func, shift | both timed | both timed | constraints/ |
 | Dispatch, two-rank tokens | <= 2.0 cycles a block | | 2.000 | bench run workload |
 | Store latency without contention | <= 14 cycles | | 13 | bench run latency |
-| Power on the sign-off workload | | 32.38 mW (32.11 in release 1.1) | 273.06 mW with the slices (270.94) | sign-off |
-| SLVT share | <= 28% | 18.29% | 1.38% (15.59% over all levels) | own checks |
+| Power on the sign-off workload | | 32.04 mW (32.11 in release 1.1) | 270.51 mW with the slices (270.94) | sign-off |
+| SLVT share | <= 28% | 21.18% | 2.99% (18.29% over all levels) | own checks |
 | Starting utilization of the slice | 52% | 52.13% | | own checks |
 | Outline, frozen | about 2:1 | 54.054 x 246.24 um | 539.73 x 273.51 um (1.97:1) | specification, section 12 |
 | die_area_um2 | 13,310.8 / 147,622.1 um2 | 13,310.3 | 147,621.6 | sign-off goals |
 | Channels between slices | <= 12 um | | 11.90 um | own checks |
 | Signal layers | slice M1-M6, top M1-M7 | M2-M6 | M2-M7 | sign-off |
-| Static IR drop, sign-off feed | 0.8% slice, 2.2% top | 0.55% VDD, 0.53% VSS | 1.01% VDD, 1.06% VSS | sign-off |
-| Static IR drop, both levels | 3% each rail | slice fed at the top's vias 0.58% VDD, 0.56% VSS | sums 1.58% VDD, 1.62% VSS | own checks |
+| Static IR drop, sign-off feed | 0.8% slice, 2.2% top | 0.46% VDD, 0.42% VSS | 1.00% VDD, 1.08% VSS | sign-off |
+| Static IR drop, both levels | 3% each rail | slice fed at the top's vias 0.47% VDD, 0.45% VSS | sums 1.47% VDD, 1.53% VSS | own checks |
 | DRC, router markers, LVS | 0, 0, clean | 0, 0, clean | 0, 0, clean | sign-off (sampled windows, pins) |
-| Placed cells, all levels | about 250,000 | 24,182 each, 390 of them spare and tie cells | 36,762 | 230,218 in all (-7.9%), 3,120 of them the pools, own checks |
+| Placed cells, all levels | about 250,000 | 23,958 each, 390 of them spare and tie cells | 36,233 | 227,897 in all (-8.8%), 3,120 of them the pools, own checks |
 | SRAM macros | 40 | 5 each | | 40 in all |
-| Spare pool | about 1 to 1.5% of the slice | 346 spares (1.43%) and 44 tie cells | none needed | specification, section 16.1 |
+| Spare pool | about 1 to 1.5% of the slice, twice the patch's need beside the arbiter | 346 spares (1.44%) and 44 tie cells; twice the need of every master used (INVx4 20 for 9) | none needed | specification, section 16.1; make revb-trial |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 19 | 27, 19 | sign-off |
 | Line and branch coverage | 90% | 97.7%, 95.6% | 99.0%, 98.0% | sign-off |
 | ECO size | about 40 to 80 gates, 2 flops, metal only | 82 spares (81 gates, 1 buffer), no flop; 0 cells added, removed, moved or resized | 0 cells changed | own checks, sign-off frozen |
 | Mask layers that rev B changes | | M1-M6, V1-V5 | the same, inside the slices | own check (make gds-layers) |
 
-The top's cell count includes 8,534 hold cells, against 8,123 in release 1.1
+The top's cell count includes 8,021 hold cells, against 8,123 in release 1.1
 (specification, section 14.6). The slice's SRAM clock pins stay driven by
 their gates alone. runs/signoff.csv holds the figures of the four
 configurations, written by the record runs.
@@ -134,26 +138,35 @@ configurations, written by the record runs.
   with "frozen.start is the final layout itself" because rev B leaves the
   top's own layout unchanged. `make check-top-frozen` stands in for it, and
   the rev-B top is run without the release bars (runs/revb_pool_1, section
-  5).
+  5). Version 1.6d of the sign-off still stops so (runs/revb_pool_2,
+  section 5).
 - The rev-B patch wires 82 spares, two over the 80 expected, because it
   copies cones from a synthesis onto the pool's masters that are eight to
-  eleven gates deep. The pool holds 14 strong inverters beside the arbiter
-  against a need of 9, under twice the need. The trial meets setup by 7.7 ps,
-  with 120 ps reserved in rev A on every end that rev B changes.
-- The slice's IR drop rose to 0.55% on VDD and 0.53% on VSS from 0.38% and
-  0.29%, within its 0.8%, and the top holds 411 more hold cells than in
-  release 1.1, 325 of them for input ends that flat timing reads against an
-  earlier reference at FF.
+  eleven gates deep. The trial meets setup by 9.4 ps, with 120 ps reserved
+  in rev A on every end that rev B changes. The patcher's delay estimate
+  for choosing among rev-A nets (30 ps a gate level, 1 ps a um) was set
+  from one failing path and not fitted further (runs/revb_pool_2).
+- The slice's IR drop (0.46% on VDD, 0.42% on VSS) is above release 1.1's
+  (0.38%, 0.29%), within its 0.8%. The grid is the same; repair buffers
+  that placement puts at row ends beside the SRAMs, on rail stretches fed
+  from one side, set the worst nodes, and no stage keeps them off those
+  row ends (runs/revb_pool_2, section 7).
+- The top holds 8,021 hold cells (8,123 in release 1.1); 264 of them only
+  give the input ends and the ends that a slice launches the hold slack
+  that flat timing needs, since it reads them earlier at FF than the top's
+  own timing does (specification, section 14.6.3).
 - Five mutants survive within the bars, one in the slice draw and four in the
   top draw, the same mutations as in release 1.0. For each the run record of
   release 1.0 gives the reason why no port can show it under the inputs that
   the interface allows (runs/release_1_0, section 8). The sign-off command's
   proof did not settle them, so they stay survivors.
-- The top's hold is met with +5.4 ps at FF. Flat timing across both levels
-  meets hold with +13.4 ps at SS and +3.5 ps at FF. It counts the input
-  budgets from a slice register earlier than the top's own reference at
-  both corners, so the input ends are given 22 ps of hold slack at SS and
-  14 ps at FF (specification, section 14.6.3).
+- The top's hold is met with +6.1 ps at FF. Flat timing across both
+  levels meets hold with +11.4 ps at SS and +4.6 ps at FF. It counts the input budgets from a
+  slice register earlier than the top's own reference at both corners,
+  and reads paths that a slice launches earlier than the slice's timing
+  view gives, so the input ends are given 22 ps of hold slack at SS and
+  14 ps at FF, and ends that a slice launches 20 ps at FF (specification,
+  section 14.6.3).
 - Clocking the top's input port registers ahead of the mean was tried on
   release 1.0's placed top and not taken, because it left the input setup
   with about 1 ps (specification, section 14.6.5).
@@ -171,13 +184,15 @@ configurations, written by the record runs.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the freeze
-check, the self-test of the GDS layer comparison, the sign-off command's lock, source and testbench checks on both levels
+check, the self-tests of the GDS layer comparison and of the pool's count
+against the patch's need, the sign-off command's lock, source and testbench checks on both levels
 with coverage and mutants on the top, the slice's synthesis and layout through
 placement, the equivalence proof of the placed slice against the RTL, the
 early sign-off of both levels and the floorplan check. `make signoff` runs the
 bench with its SRAM clock checker, rebuilds every level from
 the RTL to GDS with the slice's spare pool, makes the trial of rev B on the
-routed slice before rev A is accepted, times the store-high broadcast,
+routed slice and counts the pool beside the arbiter against the patch's
+need before rev A is accepted, times the store-high broadcast,
 applies the metal-only rev-B patch to the routed slice with its equivalence
 proof, compares the rev-B top with rev A's and the GDS layers of both
 revisions, runs the whole sign-off of each level in both revisions under the
