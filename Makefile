@@ -21,12 +21,14 @@ TOP   := $(FLOW)/sumbing_tdq
 HANDOFF := $(BUILD)/handoff
 
 include tools/tools.mk
+include flow/grades.mk
 include $(wildcard tools/sim_*.mk)
 include model/model.mk
 include signoff/checks/checks.mk
 include eco/eco.mk
 include signoff/checks/gds_layers.mk
 include signoff/checks/pool_need.mk
+include signoff/checks/grades.mk
 
 # ------------------------------------------------------------------
 # Kit and sources
@@ -58,7 +60,7 @@ TOP_RTL   = $(call design_files,sumbing_tdq)
 # Two make calls can check a key at once, so each writes its own copy.
 define content_key
 @mkdir -p $(@D)
-@new=$@.new.$$$$; { echo '$(TOOL_VERSIONS)'; sha256sum $(1); } > $$new \
+@new=$@.new.$$$$; { echo '$(TOOL_VERSIONS)'; echo '$(GRADE_KEY)'; sha256sum $(1); } > $$new \
   && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
@@ -70,6 +72,7 @@ $(SLICE)/synth.key: FORCE
 	$(call content_key,$(SLICE_RTL) tools/synth.tcl flow/tdq_slice.kept constraints/tdq_slice.func.sdc)
 
 $(SLICE)/synth/tdq_slice.v: $(SLICE)/synth.key
+	$(flow_grade_only)
 	@echo "synthesis tdq_slice"
 	@rm -rf $(SLICE)/synth && mkdir -p $(SLICE)/synth
 	@$(call run_synth,tdq_slice,$(SLICE)/synth,$(SLICE_RTL))
@@ -79,6 +82,7 @@ $(TOP)/synth.key: FORCE
 	$(call content_key,$(TOP_RTL) tools/synth.tcl constraints/sumbing_tdq.func.sdc)
 
 $(TOP)/synth/sumbing_tdq.v: $(TOP)/synth.key
+	$(flow_grade_only)
 	@echo "synthesis sumbing_tdq"
 	@rm -rf $(TOP)/synth && mkdir -p $(TOP)/synth
 	@$(call run_synth,sumbing_tdq,$(TOP)/synth,$(TOP_RTL))
@@ -94,6 +98,7 @@ $(FLOW)/$(1)/$(2).key: $(4) FORCE
 	$$(call content_key,$(3) $(4) $(5) flow/libraries.tcl flow/spare_pool.tcl flow/$(1).settings.tcl constraints/$(1).func.sdc)
 
 $(FLOW)/$(1)/$(2).odb: $(FLOW)/$(1)/$(2).key
+	$$(flow_grade_only)
 	@echo "layout $(1) $(2)"
 	@start=$$$$(date +%s); $$(call run_layout,$(1),$(FLOW)/$(1),$(3),$(FLOW)/$(1)/$(2).log) \
 	  && echo "  $$$$(( $$$$(date +%s) - start )) s"
@@ -274,17 +279,58 @@ signoff-slice: $(SLICE)/10_final.def $(SLICE)/10_final.gds
 signoff-top: $(TOP)/10_final.def $(TOP)/10_final.gds
 	signoff run signoff/sumbing_tdq.toml $(SIGNOFF_ARGS)
 
+# The same layouts signed off at the 1.1 GHz grade. Each top reads its
+# own grade's slice run.
+signoff-slice-1100: $(SLICE)/10_final.def $(SLICE)/10_final.gds
+	signoff run signoff/tdq_slice_1100.toml $(SIGNOFF_ARGS)
+
+signoff-top-1100: $(TOP)/10_final.def $(TOP)/10_final.gds
+	signoff run signoff/sumbing_tdq_1100.toml $(SIGNOFF_ARGS)
+
+# A level's sign-off at both grades, side by side, each run's output
+# shown whole when it ends.
+signoff-slice-grades signoff-top-grades signoff-revb-slice-grades signoff-revb-top-grades: signoff-%-grades:
+	@$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-$* signoff-$*-1100 SIGNOFF_ARGS='$(SIGNOFF_ARGS)'
+
+# ------------------------------------------------------------------
+# Own checks at each grade
+# ------------------------------------------------------------------
+
+# The checks whose figures follow the period (flat timing across both
+# levels, the IR sums at the grade's power and the slice's feed) run at
+# each grade on that grade's sign-off runs; the rest run once, on the
+# 1.0 GHz runs. A check reads the SDCs at the grade that it is given.
+OWN_CHECKS_GRADED := check-ir check-slice-feed check-flat-timing
+GRADE_1100_RUNS   := CHECKS=build/checks/grade_1100 SLICE_SIGNOFF=build/signoff/tdq_slice_1100 \
+                     TOP_SIGNOFF=build/signoff/sumbing_tdq_1100 FEED_SLICE_CONFIG=signoff/tdq_slice_1100.toml
+
+own-checks-1000:
+	@$(MAKE) --no-print-directory own-checks GRADE=1000
+
+own-checks-1100:
+	@$(MAKE) --no-print-directory own-checks GRADE=1100 OWN_CHECKS="$(OWN_CHECKS_GRADED)" $(GRADE_1100_RUNS)
+
+clock-figures-1000:
+	@$(MAKE) --no-print-directory clock-figures GRADE=1000
+
+clock-figures-1100:
+	@$(MAKE) --no-print-directory clock-figures GRADE=1100 CHECKS=build/checks/grade_1100
+
+.PHONY: signoff-slice-1100 signoff-top-1100 own-checks-1000 own-checks-1100 clock-figures-1000 clock-figures-1100
+
 # The bench with its macro clock checker, every level from the RTL to
-# GDS, the trial of rev B on the routed slice before rev A is accepted,
-# the metal-only rev-B patch of the routed slice and top with the GDS
-# layers that it changes, the whole sign-off of
-# each level in both revisions, the own checks of both, the clock
-# figures, the SRAM clock pins and the hand-off views. The first
-# step that fails ends the run. The rev-B top follows the rev-B slice,
-# whose run its levels check reads.
-SIGNOFF_STEPS := tb route-slice revb-trial signoff-slice route-top store-high-paths signoff-top eco-revb-slice eco-revb-top check-top-frozen gds-layers eco-revb-bench \
-                 signoff-revb-slice signoff-revb-top own-checks own-checks-revb \
-                 clock-figures clock-figures-revb macro-clocks macro-clocks-revb hold-cells handoff
+# GDS at the 1.1 GHz grade, the trial of rev B on the routed slice before
+# rev A is accepted, the metal-only rev-B patch of the routed slice and
+# top with the GDS layers that it changes, the whole sign-off of each
+# level in both revisions at both grades (the two grades of a level side
+# by side, the slice before the top within each grade), the own checks of
+# both revisions at both grades, the clock figures, the SRAM clock pins
+# and the hand-off views. The first step that fails ends the run.
+SIGNOFF_STEPS := tb route-slice revb-trial signoff-slice-grades route-top store-high-paths signoff-top-grades \
+                 eco-revb-slice eco-revb-top check-top-frozen gds-layers eco-revb-bench \
+                 signoff-revb-slice-grades signoff-revb-top-grades own-checks-1000 own-checks-1100 \
+                 own-checks-revb-1000 own-checks-revb-1100 clock-figures-1000 clock-figures-1100 \
+                 clock-figures-revb-1000 clock-figures-revb-1100 macro-clocks macro-clocks-revb hold-cells handoff
 
 # The release call applies the release bars, under which nothing may
 # stand open and each run's figures must match the run record.
@@ -314,7 +360,7 @@ check-floorplan-top: $(TOP)/5_detail_place.def
 
 # Everything that runs on every landing; each step runs even after another
 # has failed, and the last line counts them.
-CI_STEPS := check-freeze check-gds-layers-test check-pool-need-test function-slice function-top place-slice equiv-slice early-slice early-top check-floorplan
+CI_STEPS := check-freeze check-gds-layers-test check-pool-need-test check-grades-test function-slice function-top place-slice equiv-slice early-slice early-top check-floorplan
 
 ci:
 	@passed=0; failed=0; \

@@ -18,10 +18,12 @@ gds   = "build/flow/sumbing_tdq/10_final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/sumbing_tdq.func.sdc"]
+vars = { CLK_PERIOD_PS = "1000", HCLK_PERIOD_PS = "2500", NOC_BUDGET_PS = "400", ROUTE_BUDGET_PS = "500", AHB_BUDGET_PS = "1250", SCAN_BUDGET_PS = "500" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/sumbing_tdq.shift.sdc"]
+vars = { CLK_PERIOD_PS = "1000", HCLK_PERIOD_PS = "2500", NOC_BUDGET_PS = "400", ROUTE_BUDGET_PS = "500", AHB_BUDGET_PS = "1250", SCAN_BUDGET_PS = "500" }
 
 # ------------------------------------------------------------------
 # Port budgets beyond the specification's
@@ -63,6 +65,7 @@ name = "tdq_slice"
 lef  = "build/flow/tdq_slice/tdq_slice.lef"
 gds  = "build/flow/tdq_slice/10_final.gds"
 lib  = { slow = "build/flow/tdq_slice/tdq_slice.slow.lib", typical = "build/flow/tdq_slice/tdq_slice.typical.lib", fast = "build/flow/tdq_slice/tdq_slice.fast.lib" }
+report = "build/signoff/tdq_slice/report.json"
 
 # ------------------------------------------------------------------
 # Scan

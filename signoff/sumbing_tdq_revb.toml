@@ -21,10 +21,12 @@ gds   = "build/flow/sumbing_tdq_revb/10_final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/sumbing_tdq.func.sdc"]
+vars = { CLK_PERIOD_PS = "1000", HCLK_PERIOD_PS = "2500", NOC_BUDGET_PS = "400", ROUTE_BUDGET_PS = "500", AHB_BUDGET_PS = "1250", SCAN_BUDGET_PS = "500" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/sumbing_tdq.shift.sdc"]
+vars = { CLK_PERIOD_PS = "1000", HCLK_PERIOD_PS = "2500", NOC_BUDGET_PS = "400", ROUTE_BUDGET_PS = "500", AHB_BUDGET_PS = "1250", SCAN_BUDGET_PS = "500" }
 
 # ------------------------------------------------------------------
 # Port budgets beyond the specification's

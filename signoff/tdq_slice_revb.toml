@@ -21,10 +21,12 @@ gds   = "build/flow/tdq_slice_revb/10_final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/tdq_slice.func.sdc"]
+vars = { CLK_PERIOD_PS = "1000", SLICE_BUDGET_PS = "600" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/tdq_slice.shift.sdc"]
+vars = { CLK_PERIOD_PS = "1000", SLICE_BUDGET_PS = "600" }
 
 # ------------------------------------------------------------------
 # Port budgets
