@@ -127,9 +127,11 @@ REVB_TOP   := $(FLOW)/sumbing_tdq_revb
 # buffers and flops are left out of the patch synthesis.
 POOL_GATES := $(shell sed -n 's/^ *\([A-Z][A-Za-z0-9]*_ASAP7_75t_[A-Z]*\) *[0-9]* *[0-9]*$$/\1/p' flow/tdq_slice.settings.tcl \
                 | grep -v '^HB\|^SDF')
-POOL_STRONGER := INVx1_ASAP7_75t_L:INVx4_ASAP7_75t_L NAND2x1_ASAP7_75t_L:NAND2x2_ASAP7_75t_L \
-                 NOR2x1_ASAP7_75t_L:NOR2x2_ASAP7_75t_L AND2x2_ASAP7_75t_L:AND2x4_ASAP7_75t_L \
-                 BUFx2_ASAP7_75t_L:BUFx4_ASAP7_75t_L
+# The gates share one threshold, whose suffix the inverter's row gives.
+POOL_VT := $(or $(patsubst INVx1%,%,$(filter INVx1_%,$(POOL_GATES))),$(error the spare pool has no INVx1))
+POOL_STRONGER := INVx1$(POOL_VT):INVx4$(POOL_VT) NAND2x1$(POOL_VT):NAND2x2$(POOL_VT) \
+                 NOR2x1$(POOL_VT):NOR2x2$(POOL_VT) AND2x2$(POOL_VT):AND2x4$(POOL_VT) \
+                 BUFx2$(POOL_VT):BUFx4$(POOL_VT)
 
 # $(call flatten_netlist,IN,OUT) writes a hierarchical netlist as one
 # module, with the kit's cells and macros as boxes.
@@ -151,7 +153,7 @@ $(REVB_SLICE)/patch.key: $(SLICE)/10_final.v $(SLICE)/10_final.def $(ECO_SYNTH_P
 $(REVB_SLICE)/patch.tcl: $(REVB_SLICE)/patch.key
 	@echo "eco patch tdq_slice rev B on the spare pool"
 	@python3 eco/eco_patch.py --width 16384 --liberty $(KIT_LIBS) \
-	  --protect 'fakeram*:ce_in' 'ICG*:ENA' --spares spare_ --stronger $(POOL_STRONGER) --buffer BUFx4_ASAP7_75t_L \
+	  --protect 'fakeram*:ce_in' 'ICG*:ENA' --spares spare_ --stronger $(POOL_STRONGER) --inverter INVx1$(POOL_VT) --buffer BUFx4$(POOL_VT) \
 	  --routed $(SLICE)/10_final.v --def $(SLICE)/10_final.def --synth $(ECO_SYNTH_POOL)/tdq_slice.flat.v \
 	  --tcl $@.new --report $(REVB_SLICE)/patch.json > $(REVB_SLICE)/patch.log 2>&1 \
 	  || { tail -5 $(REVB_SLICE)/patch.log; exit 1; }
@@ -232,7 +234,7 @@ $(REVB_TOP)/10_final.gds: $(REVB_TOP)/gds.key
 # Targets
 # ------------------------------------------------------------------
 
-.PHONY: eco-revb-slice eco-revb-top signoff-revb-slice signoff-revb-top revb-trial gds-layers
+.PHONY: eco-revb-slice eco-revb-top signoff-revb-slice signoff-revb-top signoff-revb-slice-1100 signoff-revb-top-1100 revb-trial gds-layers
 
 # ------------------------------------------------------------------
 # Trial of rev B on rev A
@@ -299,6 +301,13 @@ signoff-revb-slice: eco-revb-slice $(REVB_DESIGNS)/tdq_slice.json $(ECO_SYNTH_RE
 signoff-revb-top: eco-revb-top $(REVB_DESIGNS)/sumbing_tdq.json check-top-frozen
 	signoff run signoff/sumbing_tdq_revb.toml --out build/signoff/sumbing_tdq_revb $(filter-out --release,$(SIGNOFF_ARGS))
 
+# The same at the 1.1 GHz grade, each top after its own grade's slice
+signoff-revb-slice-1100: eco-revb-slice $(REVB_DESIGNS)/tdq_slice_1100.json $(ECO_SYNTH_REV_B)/tdq_slice.v
+	signoff run signoff/tdq_slice_revb_1100.toml --out build/signoff/tdq_slice_revb_1100 $(SIGNOFF_ARGS)
+
+signoff-revb-top-1100: eco-revb-top $(REVB_DESIGNS)/sumbing_tdq_1100.json check-top-frozen
+	signoff run signoff/sumbing_tdq_revb_1100.toml --out build/signoff/sumbing_tdq_revb_1100 $(filter-out --release,$(SIGNOFF_ARGS))
+
 # ------------------------------------------------------------------
 # Own checks of rev B
 # ------------------------------------------------------------------
@@ -308,16 +317,33 @@ signoff-revb-top: eco-revb-top $(REVB_DESIGNS)/sumbing_tdq.json check-top-frozen
 # is that of the frozen floorplan, which rev B shares.
 OWN_CHECKS_REVB = $(OWN_CHECKS) check-eco
 
+REVB_GRADE_SUFFIX ?=
+REVB_CHECKS       ?= build/checks/rev_b
+
 own-checks-revb: $(REVB_SRC)/applied
-	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS_REVB)" CHECKS=build/checks/rev_b \
+	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS_REVB)" CHECKS=$(REVB_CHECKS) \
 	  SCAN_SLICE_NETLIST=$(REVB_SLICE)/10_final.v SCAN_TOP_NETLIST=$(REVB_TOP)/10_final.v \
 	  SLICE_CHECK_DB=$(REVB_SLICE)/10_final.odb TOP_CHECK_DB=$(REVB_TOP)/10_final.odb \
-	  SLICE_SIGNOFF=build/signoff/tdq_slice_revb TOP_SIGNOFF=build/signoff/sumbing_tdq_revb \
-	  FEED_SLICE_CONFIG=signoff/tdq_slice_revb.toml \
+	  SLICE_SIGNOFF=build/signoff/tdq_slice_revb$(REVB_GRADE_SUFFIX) TOP_SIGNOFF=build/signoff/sumbing_tdq_revb$(REVB_GRADE_SUFFIX) \
+	  FEED_SLICE_CONFIG=signoff/tdq_slice_revb$(REVB_GRADE_SUFFIX).toml \
 	  CONTROLS_FILES="$(addprefix $(REVB_SRC)/,$(ECO_TB_MODELS)) $(ECO_TB_CELLS) \
 	    $(call eco_files,$(REVB_SRC),sumbing_tdq,files) signoff/checks/sumbing_tdq_controls_tb.sv"
 
-.PHONY: own-checks-revb
+# At each grade, as for rev A: the graded checks alone at 1.1 GHz
+own-checks-revb-1000:
+	@$(MAKE) --no-print-directory own-checks-revb GRADE=1000
+
+own-checks-revb-1100:
+	@$(MAKE) --no-print-directory own-checks-revb GRADE=1100 OWN_CHECKS_REVB="$(OWN_CHECKS_GRADED)" \
+	  REVB_GRADE_SUFFIX=_1100 REVB_CHECKS=build/checks/rev_b_1100
+
+clock-figures-revb-1000:
+	@$(MAKE) --no-print-directory clock-figures-revb GRADE=1000
+
+clock-figures-revb-1100:
+	@$(MAKE) --no-print-directory clock-figures-revb GRADE=1100 CHECKS=build/checks/grade_1100
+
+.PHONY: own-checks-revb own-checks-revb-1000 own-checks-revb-1100 clock-figures-revb-1000 clock-figures-revb-1100
 
 # ------------------------------------------------------------------
 # Rev-B hand-off

@@ -225,6 +225,20 @@ proc spare_find {prefix} {
 
 # The pool's count by master is written after each stage and compared
 # with the stage before. A count that falls stops the flow.
+# Once the tree is built, the spare flops need no more of the tree
+# builder and take dont_touch as the gates do, so that repair leaves
+# their master (at 1.1 GHz the setup repair sized one up).
+proc spare_flops_hold {} {
+  set held 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [spare_is_flop [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+  puts "spare pool: $held spare flops hold their master"
+}
+
 proc spare_pool_check {stage {previous ""}} {
   global work_dir spare_pool
   if {![info exists spare_pool]} return

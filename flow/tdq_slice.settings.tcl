@@ -82,7 +82,11 @@ set place_density      0.62
 # Spares for a metal-only rev B, made after global placement and before
 # the chains are stitched. Each master has a count within spare_reach of
 # the bank arbiter's flop and a count spread over the south and combine
-# bands. The kept store_high flop stands beside the same flop.
+# bands. The kept store_high flop stands beside the same flop. The
+# gates are SLVT: rev B can neither resize nor swap a cell, and its patch
+# runs eight to eleven spares deep into the banks' addresses, which at
+# 1.1 GHz missed setup by 62 ps on LVT spares (runs/gap_run_1). Hold
+# buffers and flops stay LVT.
 set spare_anchor       u_store.u_arbiter.read1_first
 set spare_reach        15.0
 set unread_flops       {u_store.store_high}
@@ -117,23 +121,23 @@ set revb_reserve {
 
 #                        master              arbiter  bands
 set spare_pool {
-                         INVx1_ASAP7_75t_L       36      4
-                         INVx4_ASAP7_75t_L       20      2
-                         BUFx2_ASAP7_75t_L        6      2
-                         BUFx4_ASAP7_75t_L        4      2
-                         NAND2x1_ASAP7_75t_L     18      4
-                         NAND2x2_ASAP7_75t_L      8      2
-                         NOR2x1_ASAP7_75t_L      18      4
-                         NOR2x2_ASAP7_75t_L       8      2
-                         AND2x2_ASAP7_75t_L      58      4
-                         AND2x4_ASAP7_75t_L      12      2
-                         OR2x2_ASAP7_75t_L       30      4
-                         XOR2x1_ASAP7_75t_L       8      2
-                         XNOR2x1_ASAP7_75t_L      8      2
-                         AOI21x1_ASAP7_75t_L      8      4
-                         OAI21x1_ASAP7_75t_L     18      4
-                         AOI22x1_ASAP7_75t_L      8      4
-                         OAI22x1_ASAP7_75t_L      6      4
+                         INVx1_ASAP7_75t_SL      32      4
+                         INVx4_ASAP7_75t_SL      20      2
+                         BUFx2_ASAP7_75t_SL       6      2
+                         BUFx4_ASAP7_75t_SL       4      2
+                         NAND2x1_ASAP7_75t_SL    18      4
+                         NAND2x2_ASAP7_75t_SL     8      2
+                         NOR2x1_ASAP7_75t_SL     18      4
+                         NOR2x2_ASAP7_75t_SL      8      2
+                         AND2x2_ASAP7_75t_SL     50      4
+                         AND2x4_ASAP7_75t_SL     12      2
+                         OR2x2_ASAP7_75t_SL      36      4
+                         XOR2x1_ASAP7_75t_SL      8      2
+                         XNOR2x1_ASAP7_75t_SL     8      2
+                         AOI21x1_ASAP7_75t_SL    12      4
+                         OAI21x1_ASAP7_75t_SL    18      4
+                         AOI22x1_ASAP7_75t_SL     8      4
+                         OAI22x1_ASAP7_75t_SL     6      4
                          HB1xp67_ASAP7_75t_L      8      4
                          SDFHx1_ASAP7_75t_L       4      4
 }

@@ -36,6 +36,7 @@ set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_output
 # Repair
 # ------------------------------------------------------------------
 
+spare_flops_hold
 revb_reserve_apply
 estimate_parasitics -placement
 report_worst_slack -max
