@@ -242,7 +242,7 @@ $(TOP)/equiv/report.json: $(TOP)/equiv.key
 .PHONY: synth-slice synth-top place-slice picture-slice equiv-slice place-top picture-top equiv-top
 .PHONY: route-slice picture-slice-routed views-slice signoff-slice
 .PHONY: route-top picture-top-routed signoff-top views-top handoff-rev-a
-.PHONY: function-slice function-top early-slice early-top check-floorplan check-floorplan-top ci clean signoff
+.PHONY: function-slice function-top function-1100 early-slice early-top check-floorplan check-floorplan-top ci clean signoff
 
 synth-slice:   $(SLICE)/synth/tdq_slice.v
 synth-top:     $(TOP)/synth/sumbing_tdq.v
@@ -270,6 +270,11 @@ function-slice:
 # because the slice is tested where it stands.
 function-top:
 	signoff run signoff/sumbing_tdq.toml --only $(FUNCTION_CHECKS),coverage,mutants -j 8
+
+# The same sources and bench at the 1.1 GHz grade, with clk at 0.909 ns
+# and hclk at 2.2725 ns.
+function-1100:
+	signoff run signoff/sumbing_tdq_1100.toml --only $(FUNCTION_CHECKS)
 
 # Whole sign-off of the routed slice
 signoff-slice: $(SLICE)/10_final.def $(SLICE)/10_final.gds
@@ -360,7 +365,7 @@ check-floorplan-top: $(TOP)/5_detail_place.def
 
 # Everything that runs on every landing; each step runs even after another
 # has failed, and the last line counts them.
-CI_STEPS := check-freeze check-gds-layers-test check-pool-need-test check-grades-test function-slice function-top place-slice equiv-slice early-slice early-top check-floorplan
+CI_STEPS := check-freeze check-gds-layers-test check-pool-need-test check-grades-test function-slice function-top function-1100 place-slice equiv-slice early-slice early-top check-floorplan
 
 ci:
 	@passed=0; failed=0; \

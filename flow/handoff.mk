@@ -86,11 +86,22 @@ define handoff_level
 @cp $(2)/$(3).pins.txt $(1)/
 endef
 
+# Each speed grade's figures for the SDCs, which read them from the
+# environment, written from flow/grades.mk.
+# $(call handoff_grade,DIR,GRADE)
+define handoff_grade
+@{ echo "# Written by make from flow/grades.mk: the $(2) MHz grade's periods and budgets in ps."; \
+  echo "# Source this before the SDCs, which read them from the environment."; \
+  $(foreach i,1 2 3 4 5 6 7,echo "set ::env($(word $(i),$(GRADE_VARS))) $(word $(i),$(GRADE_$(2)))";) } > $(1)/grade_$(2).tcl
+endef
+
 # $(call handoff,DIR,SLICE_DIR,TOP_DIR)
 define handoff
 @mkdir -p $(1)
 $(call handoff_level,$(1),$(2),tdq_slice)
 $(call handoff_level,$(1),$(3),sumbing_tdq)
+$(call handoff_grade,$(1),1000)
+$(call handoff_grade,$(1),1100)
 @cd $(1) && LC_ALL=C sha256sum $$(LC_ALL=C ls | grep -v '^MANIFEST') > MANIFEST.sha256.new \
   && sha256sum --check --quiet MANIFEST.sha256.new && mv MANIFEST.sha256.new MANIFEST.sha256
 @echo "hand-off views in $(1): $$(grep -c . $(1)/MANIFEST.sha256) files"
@@ -99,7 +110,7 @@ endef
 # $(call level_views,LEVEL_DIR,DESIGN)
 level_views = $(1)/10_final.gds $(1)/$(2).lef $(foreach corner,slow typical fast,$(1)/$(2).$(corner).lib) \
               $(1)/10_final.v $(1)/10_final.spef $(1)/$(2).pins.txt \
-              constraints/$(2).func.sdc constraints/$(2).shift.sdc
+              constraints/$(2).func.sdc constraints/$(2).shift.sdc flow/grades.mk
 
 $(HANDOFF)/rev_a/MANIFEST.sha256: $(call level_views,$(SLICE),tdq_slice) $(call level_views,$(TOP),sumbing_tdq) $(FRAMES)
 	@rm -rf $(@D)
