@@ -377,9 +377,10 @@ if {$hold_worst < $recovery_hold_margin} {
 # Input and block ends against the flat reference
 # ------------------------------------------------------------------
 
-# Timed flat across both levels, the input budgets count from the
+# Timed flat across both levels, the port budgets count from the
 # register nearest the mean of all flops, slices' included, which lies
-# earlier than the top's own reference at both corners. A path that a
+# earlier than the top's own reference at both corners for the inputs,
+# and later at FF for the outputs (their hold requirement). A path that a
 # hardened block launches into the top also arrives earlier flat than
 # against the block's timing view, whose clock pin load slows the leaf
 # buffer that drives it. Each such end short of its flat margin gets
@@ -387,13 +388,15 @@ if {$hold_worst < $recovery_hold_margin} {
 # setup keeps the flow's margin.
 proc flat_ends_short {} {
   set ends {}
-  foreach {kind margins} [list port $::flat_input_margin block $::flat_block_margin] {
+  foreach {kind margins} [list port $::flat_input_margin block $::flat_block_margin output $::flat_output_margin] {
     foreach {scene margin} $margins {
       foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $margin \
                       -group_path_count 100000 -endpoint_path_count 1] {
         set start [get_property $path startpoint]
         if {$kind eq "port"} {
           set taken [get_property $start is_port]
+        } elseif {$kind eq "output"} {
+          set taken [get_property [get_property $path endpoint] is_port]
         } else {
           set taken [expr {![get_property $start is_port]
                            && [get_property [get_cells -of_objects $start] ref_name] in $::flat_blocks}]
@@ -407,8 +410,21 @@ proc flat_ends_short {} {
   return $ends
 }
 
+# The pin before which an end's hold cell goes: the end itself, or for an
+# output port the input of the buffer that drives it, whose net the flow
+# holds with dont_touch.
+proc flat_end_target {end} {
+  if {[llength [get_ports -quiet $end]] == 0} {
+    return [list [get_pins $end] [get_pins $end]]
+  }
+  set port   [get_ports $end]
+  set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+  return [list $port [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+}
+
 set flat_cells {}
 set ends [flat_ends_short]
+puts "hold recovery: [llength $ends] input, block and output ends short of the flat margins before recovery"
 if {[llength $ends] > 0} {
   set present {}
   set locked  {}
@@ -426,13 +442,14 @@ if {[llength $ends] > 0} {
       lassign $end pin short
       if {[dict exists $done $pin]} continue
       dict set done $pin 1
-      set setup [get_property [lindex [find_timing_paths -to [get_pins $pin] -path_delay max -scenes slow] 0] slack]
+      lassign [flat_end_target $pin] end_object load_pins
+      set setup [get_property [lindex [find_timing_paths -to $end_object -path_delay max -scenes slow] 0] slack]
       if {$setup < $setup_margin + $short} {
         puts "hold recovery: $pin short by $short ps of the flat margin, setup $setup ps leaves no room"
         continue
       }
       set cell [expr {$short > 20 ? $flat_hold_cells(large) : $flat_hold_cells(small)}]
-      insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name flathold -net_name flathold_net
+      insert_buffer -buffer_cell $cell -load_pins $load_pins -buffer_name flathold -net_name flathold_net
     }
     set ends [flat_ends_short]
     if {[llength $ends] == 0} break
@@ -449,13 +466,13 @@ if {[llength $ends] > 0} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  puts "hold recovery: [llength $flat_cells] cells on input and block ends short of the flat margins, [llength $ends] ends left short"
+  puts "hold recovery: [llength $flat_cells] cells on input, block and output ends short of the flat margins, [llength $ends] ends left short"
   route_again $touched flat
   extract_routed flat
   set ends [flat_ends_short]
-  puts "hold recovery: after routing, [llength $ends] input and block ends short of the flat margins"
+  puts "hold recovery: after routing, [llength $ends] input, block and output ends short of the flat margins"
 } else {
-  puts "hold recovery: every input and block end keeps the flat margins (inputs $flat_input_margin, blocks $flat_block_margin ps)"
+  puts "hold recovery: every input, block and output end keeps the flat margins (inputs $flat_input_margin, blocks $flat_block_margin, outputs $flat_output_margin ps)"
 }
 
 # ------------------------------------------------------------------

@@ -188,6 +188,14 @@ set flat_input_margin    {slow 22 fast 14}
 # Ends launched by these blocks get this hold slack, in ps, at FF.
 set flat_blocks          {tdq_slice}
 set flat_block_margin    {fast 20}
+# Flat timing counts the output budgets from a slice register, which the
+# slices' trees clock about 30 ps later at FF than the top's own reference
+# (335.7 against 305.8 ps on release 1.3's first top): output
+# egr0_data[75] read +38.6 ps of hold at FF in the top's sign-off and
+# -1.2 ps flat, and 19 egress data outputs missed flat; 30 outputs read
+# under 40 ps in the sign-off and 599 under 50. Output ends get this
+# hold slack, in ps, at FF.
+set flat_output_margin   {fast 42}
 array set flat_hold_cells {small HB1xp67_ASAP7_75t_R large HB2xp67_ASAP7_75t_R}
 
 # ------------------------------------------------------------------
