@@ -292,10 +292,16 @@ signoff-slice-1100: $(SLICE)/10_final.def $(SLICE)/10_final.gds
 signoff-top-1100: $(TOP)/10_final.def $(TOP)/10_final.gds
 	signoff run signoff/sumbing_tdq_1100.toml $(SIGNOFF_ARGS)
 
-# A level's sign-off at both grades, side by side, each run's output
-# shown whole when it ends.
-signoff-slice-grades signoff-top-grades signoff-revb-slice-grades signoff-revb-top-grades: signoff-%-grades:
-	@$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-$* signoff-$*-1100 SIGNOFF_ARGS='$(SIGNOFF_ARGS)'
+# A level's sign-off in both revisions at both grades, side by side, each
+# run's output shown whole when it ends. Each top follows the slice runs
+# of its revision and grade.
+signoff-slices:
+	@$(MAKE) --no-print-directory -j 4 --output-sync=target signoff-slice signoff-slice-1100 \
+	  signoff-revb-slice signoff-revb-slice-1100 SIGNOFF_ARGS='$(SIGNOFF_ARGS)'
+
+signoff-tops:
+	@$(MAKE) --no-print-directory -j 4 --output-sync=target signoff-top signoff-top-1100 \
+	  signoff-revb-top signoff-revb-top-1100 SIGNOFF_ARGS='$(SIGNOFF_ARGS)'
 
 # ------------------------------------------------------------------
 # Own checks at each grade
@@ -321,21 +327,21 @@ clock-figures-1000:
 clock-figures-1100:
 	@$(MAKE) --no-print-directory clock-figures GRADE=1100 CHECKS=build/checks/grade_1100
 
-.PHONY: signoff-slice-1100 signoff-top-1100 own-checks-1000 own-checks-1100 clock-figures-1000 clock-figures-1100
+.PHONY: signoff-slice-1100 signoff-top-1100 signoff-slices signoff-tops own-checks-1000 own-checks-1100 clock-figures-1000 clock-figures-1100
 
 # The bench with its macro clock checker, every level from the RTL to
 # GDS at the 1.1 GHz grade, the trial of rev B on the routed slice before
 # rev A is accepted, the metal-only rev-B patch of the routed slice and
 # top with the GDS layers that it changes, the whole sign-off of each
-# level in both revisions at both grades (the two grades of a level side
-# by side, the slice before the top within each grade), the own checks of
+# level in both revisions at both grades (the four runs of a level side
+# by side, the slices before the tops), the own checks of
 # both revisions at both grades, the clock figures, the SRAM clock pins
 # and the hand-off views. The first step that fails ends the run.
-SIGNOFF_STEPS := tb route-slice revb-trial signoff-slice-grades route-top store-high-paths signoff-top-grades \
-                 eco-revb-slice eco-revb-top check-top-frozen gds-layers eco-revb-bench \
-                 signoff-revb-slice-grades signoff-revb-top-grades own-checks-1000 own-checks-1100 \
-                 own-checks-revb-1000 own-checks-revb-1100 clock-figures-1000 clock-figures-1100 \
-                 clock-figures-revb-1000 clock-figures-revb-1100 macro-clocks macro-clocks-revb hold-cells handoff
+SIGNOFF_STEPS := tb route-slice revb-trial eco-revb-slice signoff-slices route-top store-high-paths \
+                 eco-revb-top check-top-frozen gds-layers eco-revb-bench signoff-tops \
+                 own-checks-1000 own-checks-1100 own-checks-revb-1000 own-checks-revb-1100 \
+                 clock-figures-1000 clock-figures-1100 clock-figures-revb-1000 clock-figures-revb-1100 \
+                 macro-clocks macro-clocks-revb hold-cells handoff
 
 # The release call applies the release bars, under which nothing may
 # stand open and each run's figures must match the run record.
