@@ -7,7 +7,8 @@ plan was reviewed again in the same way. Findings DR-1 to DR-7 come from the fir
 5.5 from the second. M-1 and M-2 were found later by the bank arbiter model, and L-1 to L-6 by a
 reading of the routed layouts' constraints, floorplan, scripts, pictures and run records before
 hand-off. DR-8 and DR-9 come from the review of the release 1.1 plan (specification, sections 11.1
-and 14.6), and DR-10 to DR-13 from the review of the release 1.2 plan (specification, section 16). Each finding is listed below with its failing case, its severity, the fix now in the
+and 14.6), DR-10 to DR-13 from the review of the release 1.2 plan (specification, section 16), and DR-14 to DR-18
+from the review of the release 1.3 plan (specification, section 14.7). Each finding is listed below with its failing case, its severity, the fix now in the
 Specification, with its section, and the test or run that covers it. The models are named by their
 titles, and the project's own checks by their make targets.
 
@@ -198,4 +199,39 @@ titles, and the project's own checks by their make targets.
 |         | cannot be met and a diode      |          | inserts no cell, so no antenna | from the rev-A database; |
 |         | clause does nothing.           |          | cell either.                   | the ECO script's cell    |
 |         |                                |          |                                | check                    |
++---------+--------------------------------+----------+--------------------------------+--------------------------+
+| DR-14   | At 1.1 GHz rev B has no lever  | high     | The gap run times release      | runs/gap_run_1 (the      |
+|         | for the cut: its trial met     |          | 1.2's rev-B trial at 0.909 ns  | rev-B class, -61.8 ps);  |
+|         | setup by 9.4 ps at 1.0 GHz, it |          | as a class of its own; rev A   | make revb-trial at 0.909 |
+|         | cannot resize or swap a cell,  |          | keeps its 150 ps setup reserve | ns in the release call,  |
+|         | its cones run eight to eleven  |          | on the ends that rev B         | setup and hold met at SS |
+|         | LVT spares deep, and rev A's   |          | changes; the pool's gates are  | and FF, with the pool    |
+|         | reserve hides the class from   |          | SLVT, chosen before rev A's    | count against the        |
+|         | rev A's own timing.            |          | placement from that class      | patch's need             |
+|         |                                |          | (sections 14.7, 16.1).         |                          |
++---------+--------------------------------+----------+--------------------------------+--------------------------+
+| DR-15   | The testbench runs hclk at 2.5 | medium   | The 1.1 GHz design             | the bench and power      |
+|         | core periods, so a 1.1 GHz     |          | descriptions, workload and SDC | checks of                |
+|         | description with hclk at 2.5   |          | run hclk at 2.2725 ns; the     | sumbing_tdq_1100 and     |
+|         | ns fails the bench's clock     |          | AHB-Lite budgets stay 1.25 ns  | sumbing_tdq_revb_1100;   |
+|         | check and the power check.     |          | (section 14.7).                | make check-grades        |
++---------+--------------------------------+----------+--------------------------------+--------------------------+
+| DR-16   | Both grades sign off the same  | medium   | Every top configuration names  | the levels item of each  |
+|         | slice GDS, and the levels      |          | its own grade's slice run as   | top's report, which      |
+|         | check takes the newest slice   |          | the slice's report; each       | names the slice run that |
+|         | run on it, so a top can be     |          | grade signs off the slice      | it read, in the release  |
+|         | judged on the other grade's.   |          | before the top (section 14.7). | record                   |
++---------+--------------------------------+----------+--------------------------------+--------------------------+
+| DR-17   | Port budgets scaled with the   | medium   | The top's budgets stay         | the locked 1.1 GHz       |
+|         | period move part of the cut    |          | absolute: 0.40 ns on the NoC   | limits and the sdc item  |
+|         | onto the neighbours' flops and |          | buses, 0.50 ns on routing and  | of sumbing_tdq_1100;     |
+|         | wires, which are no faster in  |          | descriptors, 1.25 ns on        | make check-grades        |
+|         | the fast part.                 |          | AHB-Lite (sections 14.2,       |                          |
+|         |                                |          | 14.7).                         |                          |
++---------+--------------------------------+----------+--------------------------------+--------------------------+
+| DR-18   | A rev-B configuration that     | low      | Each _revb_1100 configuration  | the included limits in   |
+|         | includes the 1.0 GHz limits is |          | includes its level's _1100     | each fast rev-B report;  |
+|         | held only to a 1.0 ns longest  |          | limits.                        | make check-grades, whose |
+|         | period.                        |          |                                | self-test fails such a   |
+|         |                                |          |                                | configuration            |
 +---------+--------------------------------+----------+--------------------------------+--------------------------+

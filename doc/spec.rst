@@ -645,12 +645,16 @@ the strip to the clock pin of each slice, where the top's tree is balanced again
 insertion delay. ``hclk`` serves only the AHB-Lite block and the hclk side of the crossings at the
 west end of the strip.
 
-========  ========  =======  ========================  ================================
-Clock     func      shift    Setup / hold uncertainty  Serves
-========  ========  =======  ========================  ================================
-``clk``   1.000 ns  10.0 ns  30 / 8 ps                 core, slices, scan chains 0 to 3
-``hclk``  2.500 ns  10.0 ns  75 / 75 ps                AHB-Lite, scan chain 4
-========  ========  =======  ========================  ================================
+========  ========  ========  =======  ========================  ================================
+Clock     func      func      shift    Setup / hold uncertainty  Serves
+          1.0 GHz   1.1 GHz
+========  ========  ========  =======  ========================  ================================
+``clk``   1.000 ns  0.909 ns  10.0 ns  30 / 8 ps                 core, slices, scan chains 0 to 3
+``hclk``  2.500 ns  2.2725 ns 10.0 ns  75 / 75 ps                AHB-Lite, scan chain 4
+========  ========  ========  =======  ========================  ================================
+
+The two speed grades of section 14.7 differ in the functional periods alone; ``hclk`` runs at 2.5
+core periods in both, as the testbench drives it.
 
 The clocks are asynchronous to each other and meet only in the two handshakes of section 9. Every
 crossing signal enters a two-flop synchronizer (``tdq_sync``). The held data that it qualifies is
@@ -1062,11 +1066,23 @@ Ports                                                         Clock  Input    Ou
 ``ahb_``, ``hresetn``                                         hclk   1.25 ns  1.25 ns  10 fF
 ``scan_in``, ``scan_out`` chains 0 to 3                       clk    0.50 ns  0.50 ns  10 fF
 ``scan_in``, ``scan_out`` chain 4                             hclk   0.50 ns  0.50 ns  10 fF
-slice ports                                                   clk    0.60 ns  0.60 ns  5 fF
+slice ports, 1.0 GHz                                          clk    0.60 ns  0.60 ns  5 fF
+slice ports, 1.1 GHz                                          clk    0.51 ns  0.51 ns  5 fF
 ============================================================  =====  =======  =======  =====
 
-The slice budget gives the strip 600 ps of each cycle for the wires between a slice pin and the
-shared logic, and leaves the slice the rest for the short path to the register next to the pin.
+The top's budgets are absolute and the same at both grades (section 14.7). The slice budget gives
+the strip 600 ps of each 1.0 ns cycle for the wires between a slice pin and the shared logic, and
+leaves the slice the rest for the short path to the register next to the pin, or for the read
+multiplexer of an egress FIFO or of the combine buffer (section 14.3).
+
+At 1.1 GHz the strip keeps 510 ps and the slice the same 399 ps as at 1.0 GHz, for two reasons
+read from release 1.2's layouts timed at 0.909 ns (``runs/gap_run_1``). The slice's read
+multiplexers need about 333 ps from the mean clock arrival to the pin (``egr1_data[22]``: the
+launch register and ten cells after it, 37 ps of wire, 30 ps of uncertainty), so a 600 ps strip
+left them 279 ps and they missed by up to 20.5 ps, while the strip itself used at most about 456
+ps: every top path between a slice pin and its partner register met setup at 0.909 ns by 53.1 ps
+or more against the slice's release 1.2 views, which were built for 399 ps. The 91 ps cut of the
+period thus falls on the strip, which keeps about 54 ps of margin.
 
 14.3 Boundary registers
 -----------------------
@@ -1083,7 +1099,8 @@ the ``route_ready`` register through logic, beside its partner register (section
 14.4 Tightest paths
 -------------------
 
-The known tight paths are listed below. Each must fit one 1.0 ns cycle at the slow corner.
+The known tight paths are listed below. Each must fit one cycle of the grade at the slow corner
+(0.909 ns at 1.1 GHz).
 
 +----------------+------------------------------------------+------------------------------------------+
 | Path           | Content                                  | Budget                                   |
@@ -1219,7 +1236,18 @@ the flow's two-corner session read one such end 14.6 ps above flat timing.
 On release 1.2's second layout flat timing read such an end at -4.4 ps, so
 the stage also gives every end that a slice launches 20 ps of hold slack at
 FF; with the input ends that took 264 cells, and flat timing then met hold
-with +4.6 ps at FF (``runs/revb_pool_2``, section 8). The counts after each
+with +4.6 ps at FF (``runs/revb_pool_2``, section 8). Flat, the output
+budgets count from the same register, which on release 1.3's top lies about
+30 ps later at FF than the top's own reference (a slice register at 335.7 ps
+against 305.8 ps), since the slices' flops are most of all flops and their
+trees end later at FF: the first 1.1 GHz top read 19 egress data outputs
+below zero flat at FF, the worst at -1.2 ps with +38.6 ps in the top's own
+sign-off. From release 1.3 the stage gives every output end 42 ps of hold
+slack at FF: the flat margins then took 2,512 cells in all, HB cells before
+the port buffers, against 479 for the input and slice-launched ends alone
+on the same top; flat timing then meets hold with
++5.1 ps at FF and +6.8 ps at SS at both grades (``runs/fast_grade_1``,
+section 4). The counts after each
 step are listed below (release 1.1 run; the routed stage counts the HB cells
 only).
 
@@ -1298,6 +1326,48 @@ cost about 210 cells on other paths, and the setup from the inputs into the
 port registers fell from +25.6 ps to +1.2 ps at SS after the first repair.
 It was not taken into release 1.1, since it leaves the input setup without
 margin and was not carried through routing and sign-off.
+
+14.7 Speed grades
+-----------------
+
+Release 1.3 adds a 1.1 GHz grade to the 1.0 GHz grade of release 1.2. One layout of each revision
+serves both: it is closed at 0.909 ns and signed off at both periods. The grade changes the core
+clock and what follows from it, and nothing else.
+
+==========================  ======================================  ======================================
+Item                        1.0 GHz                                 1.1 GHz
+==========================  ======================================  ======================================
+``clk``, mode ``func``      1.000 ns                                0.909 ns
+``hclk``                    2.500 ns                                2.2725 ns (2.5 core periods)
+mode ``shift``              10 ns, both clocks                      the same
+corners, OCV, uncertainty   section 14.1, section 10.1              the same
+top port budgets            section 14.2                            the same, absolute
+slice port budgets          0.60 ns                                 0.51 ns (section 14.2)
+crossing and reset bounds   one core period, 1.000 ns               one core period, 0.909 ns
+configurations              ``tdq_slice``, ``sumbing_tdq``,         ``tdq_slice_1100``, ``sumbing_tdq_1100``,
+                            ``tdq_slice_revb``,                     ``tdq_slice_revb_1100``,
+                            ``sumbing_tdq_revb``                    ``sumbing_tdq_revb_1100``
+design descriptions         ``designs/NAME.json``                   ``designs/NAME_1100.json``
+==========================  ======================================  ======================================
+
+The top's budgets stay absolute because both grades are signed off at the same slow corner, so the
+NoC port's and the scheduler's flops and wires are no faster in the fast part; budgets scaled with
+the period would move part of the cut onto them. Store latency (13 cycles), the dispatch rate (a
+block every two cycles) and the combine rate (a beat a cycle) are the same in cycles.
+
+Each level and mode keeps one SDC. It reads the grade's periods and budgets, in ps, from the
+configuration's mode variables ``CLK_PERIOD_PS``, ``HCLK_PERIOD_PS``, ``NOC_BUDGET_PS``,
+``ROUTE_BUDGET_PS``, ``AHB_BUDGET_PS`` and ``SCAN_BUDGET_PS`` at the top, ``CLK_PERIOD_PS`` and
+``SLICE_BUDGET_PS`` in the slice, and stops where one is not given. The layout flow closes both
+levels at the 1.1 GHz grade and reads the same figures from ``flow/grades.mk``; ``make
+check-grades`` (in CI, with a self-test) compares the flow's figures, every configuration's mode
+variables and included limits, the fast design descriptions (written by ``designs/grade.py``) and
+each SDC's stop. Each top configuration names its own grade's slice run as the slice's report, and
+within each grade the slice is signed off before the top. The hand-off packages carry
+``grade_1000.tcl`` and ``grade_1100.tcl``, which set the variables for an integrator's timer.
+
+No RTL changed for the fast grade: every class of the gap run closed in the layout (synthesis and
+repair against 0.909 ns, the slice's budget, SLVT spares for rev B; ``runs/fast_grade_1``).
 
 15 Verification
 ===============
@@ -1497,32 +1567,37 @@ them. The kit has no 2:1 mux, so a mux is an AOI22 and an inverter. Its counts a
 Master                  Beside     South and combine       Use
                         arbiter    bands
 ======================  =========  ======================  ==========================
-INVx1, INVx4            36, 20     4, 2                    inverters at two strengths
+INVx1, INVx4            32, 20     4, 2                    inverters at two strengths
 BUFx2, BUFx4            6, 4       2, 2                    buffers at two strengths
 NAND2x1, NAND2x2        18, 8      4, 2                    with the strong one for
 NOR2x1, NOR2x2          18, 8      4, 2                    the bank select nets
-AND2x2, AND2x4          58, 12     4, 2
-OR2x2                   30         4
+AND2x2, AND2x4          50, 12     4, 2
+OR2x2                   36         4
 XOR2x1, XNOR2x1         8, 8       2, 2
-AOI21x1, OAI21x1        8, 18      4, 4
+AOI21x1, OAI21x1        12, 18     4, 4
 AOI22x1, OAI22x1        8, 6       4, 4                    a mux is an AOI22 and INV
 HB1xp67                 8          4                       hold buffers
 SDFHx1                  4          4                       the store's scan flop
 TIELOx1                 36         8                       one for eight spares
 ======================  =========  ======================  ==========================
 
-All are LVT. The near share lies within 15 um of the arbiter's ``read1_first`` flop, spread over
+The gates are SLVT from release 1.3 on, and the hold buffers, flops and tie cells LVT. Rev B can
+neither resize nor swap a cell, and at 1.1 GHz its patch on LVT spares missed setup by 62 ps on
+release 1.2's layout, where nine spares took 324 ps of the failing path (``runs/gap_run_1``); a
+shallower cone would need a change of rev A's frozen arbiter. The 324 SLVT gates count in the
+slice's SLVT share (section 14.5). Release 1.3 also holds OR2x2 36 and AOI21 12 beside the arbiter
+for the patch's 17 and 5, in place of 30 and 8, traded for 8 AND2x2 and 4 INVx1 (``runs/fast_grade_1``).
+The near share lies within 15 um of the arbiter's ``read1_first`` flop, spread over
 the free sites row by row and dealt a master at a time, and the banded share is split between the
-south band and the combine band. That is 346 spares and 44 tie cells, 390 of the slice's 23,958
-placed cells (1.63%; the spares alone 1.44%). Placed cells are the standard cells of the routed
+south band and the combine band. That is 344 spares and 44 tie cells, 388 of the slice's 24,533
+placed cells in release 1.3 (1.58%; the spares alone 1.40%). Placed cells are the standard cells of the routed
 netlist as the sign-off counts them, and this count is the base of the pool's share. Legalization
 moves a few spares over the box's edge; ``make revb-trial`` counts each master beside the arbiter
 in the routed DEF and fails under twice the patch's need (``runs/revb_pool_2``, section 3). On the
-sign-off workload the pool costs 0.42 uW of leakage at the power corner and 10.1 uW of clock power
-in its eight flops, and its gates switch nothing (record run of the second release 1.2 slice,
-power run's instance table). Every input is tied low through the tie cell of its group, outputs
-are open,
-and the gates and tie cells keep dont_touch, so repair leaves them and the clock tree stage's sweep
+sign-off workload the SLVT pool costs 4.03 uW of leakage at the power corner, against 0.42 uW for
+release 1.2's LVT pool, and 14.1 uW in all with the clock power of its eight flops; its gates switch
+nothing (1.0 GHz record run of the release 1.3 slice, power run's instance table). Every input is
+tied low through the tie cell of its group, outputs are open, and the gates and tie cells keep dont_touch, so repair leaves them and the clock tree stage's sweep
 of idle buffers passes them over. The rev-B script clears a spare's dont_touch while it rewires it.
 
 Spare flops take the free clock net before the tree is built, so the tree builder puts them on
