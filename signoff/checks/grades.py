@@ -98,6 +98,7 @@ def check_config(path, grades, findings):
 
 
 def check_designs(folder, grades, findings):
+    sys.dont_write_bytecode = True
     spec = importlib.util.spec_from_file_location("grade", os.path.join(folder, "grade.py"))
     grade_module = importlib.util.module_from_spec(spec)
     spec.loader.exec_module(grade_module)

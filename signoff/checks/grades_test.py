@@ -26,7 +26,8 @@ def copy_tree(folder):
     shutil.copy("flow/grades.mk", os.path.join(folder, "flow"))
     for name in ("signoff", "designs", "constraints"):
         os.makedirs(os.path.join(folder, name), exist_ok=True)
-    for path in glob.glob("signoff/*.toml") + glob.glob("designs/*") + glob.glob("constraints/*.sdc"):
+    for path in glob.glob("signoff/*.toml") + glob.glob("designs/*.json") + glob.glob("designs/*.py") \
+            + glob.glob("constraints/*.sdc"):
         shutil.copy(path, os.path.join(folder, path))
 
 
