@@ -23,11 +23,13 @@ and the block contains every synchronizer between them.
 ===========  ========================================================
 Pin          Requirement
 ===========  ========================================================
-``clk``      1.0 GHz, 30 ps setup and 8 ps hold uncertainty, 10 ns in
-             scan shift. The insertion delay is 467.6 to 494.4 ps at
+``clk``      1.0 GHz or, in the fast part, 1.1 GHz (0.909 ns), 30 ps
+             setup and 8 ps hold uncertainty, 10 ns in scan shift. The insertion delay is 467.6 to 494.4 ps at
              slow and 282.7 to 306.8 ps at fast (Specification,
              section 14.6).
 ``hclk``     400 MHz, 75 ps uncertainty, 10 ns in scan shift. The
+             1.1 GHz grade times it at 2.2725 ns, 2.5 core periods,
+             which covers the fabric's 400 MHz. The
              insertion delay is 159.6 to 163.0 ps at slow and 90.2 to
              95.9 ps at fast.
 ``rst_n``    asynchronous, active low, at least 8 ``clk`` cycles low.
@@ -127,9 +129,16 @@ File                          Content                  Make target         Sign-
                               modes
 ``sumbing_tdq.pins.txt``      pin order along the      ``handoff-rev-a``,  none for rev A,
                               south and west edges     ``handoff-rev-b``   ``signoff/sumbing_tdq_revb.toml``
+``grade_<grade>.tcl``         the periods and port     ``handoff-rev-a``,  the mode variables of each grade's
+                              budgets of the 1000 and  ``handoff-rev-b``   configurations (``_1100`` names for
+                              1100 MHz grades                              1.1 GHz)
 ``MANIFEST.sha256``           sums of the files        ``handoff-rev-a``,  none
                               above                    ``handoff-rev-b``
 ============================  =======================  ==================  ====================================
+
+The SDCs read the grade's periods and budgets, in ps, from the environment and stop where one is
+missing: source ``grade_1000.tcl`` or ``grade_1100.tcl`` before them. Both grades sign off the
+same views (Specification, section 14.7).
 
 The views of release 1.0 in both packages were built by the release run ``release_1_0``, in which
 the four configurations named above gave SIGNOFF PASS. The sign-off runs read each level's routed

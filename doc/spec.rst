@@ -645,13 +645,13 @@ the strip to the clock pin of each slice, where the top's tree is balanced again
 insertion delay. ``hclk`` serves only the AHB-Lite block and the hclk side of the crossings at the
 west end of the strip.
 
-========  ========  ========  =======  ========================  ================================
-Clock     func      func      shift    Setup / hold uncertainty  Serves
+========  ========  =========  =======  ========================  ================================
+Clock     func      func       shift    Setup / hold uncertainty  Serves
           1.0 GHz   1.1 GHz
-========  ========  ========  =======  ========================  ================================
-``clk``   1.000 ns  0.909 ns  10.0 ns  30 / 8 ps                 core, slices, scan chains 0 to 3
-``hclk``  2.500 ns  2.2725 ns 10.0 ns  75 / 75 ps                AHB-Lite, scan chain 4
-========  ========  ========  =======  ========================  ================================
+========  ========  =========  =======  ========================  ================================
+``clk``   1.000 ns  0.909 ns   10.0 ns  30 / 8 ps                 core, slices, scan chains 0 to 3
+``hclk``  2.500 ns  2.2725 ns  10.0 ns  75 / 75 ps                AHB-Lite, scan chain 4
+========  ========  =========  =======  ========================  ================================
 
 The two speed grades of section 14.7 differ in the functional periods alone; ``hclk`` runs at 2.5
 core periods in both, as the testbench drives it.

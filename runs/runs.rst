@@ -73,6 +73,24 @@ release_1_2 call 4        tdq_slice    sign-off, PASS      +37.8     0         +
 release_1_2 call 4        sumbing_tdq  sign-off, PASS      +109.6    0         +6.1       0         0        539.73 x 273.51 um
 release_1_2 c4 rev B      tdq_slice    rev B, PASS         +29.2     0         +8.5       0         0        54.054 x 246.24 um, 55.8 %
 release_1_2 c4 rev B      sumbing_tdq  rev B, OPEN         +109.6    0         +6.1       0         0        539.73 x 273.51 um
+gap_run_1                 tdq_slice    sign-off items      -53.2     -9,725    +8.4       not run   not run  release 1.2 layout at 0.909 ns
+gap_run_1 rev B           tdq_slice    sign-off items      -61.8     -10,310   +8.5       not run   not run  release 1.2 layout at 0.909 ns
+gap_run_1                 sumbing_tdq  sign-off items      +18.6     0         +6.1       not run   not run  release 1.2 layout at 0.909 ns
+fast_grade_1 try 2        tdq_slice    sign-off items      +31.1     0         +9.9       0         not run  54.054 x 246.24 um
+fast_grade_1 try 2 trial  tdq_slice    rev-B trial, FAIL   -87.0     not run   +10.2      0         not run  54.054 x 246.24 um
+fast_grade_1 try 3 trial  tdq_slice    rev-B trial, FAIL   -304.1    not run   +2.2       0         not run  54.054 x 246.24 um
+fast_grade_1 try 4 trial  tdq_slice    rev-B trial, FAIL   -141.6    not run   +2.2       0         not run  54.054 x 246.24 um
+fast_grade_1 try 5 trial  tdq_slice    rev-B trial, PASS   +10.0     0         +2.3       0         not run  54.054 x 246.24 um
+fast_grade_1 try 4        sumbing_tdq  sign-off, PASS      +26.4     0         +5.1       0         0        539.73 x 273.51 um
+fast_grade_1 try 7        sumbing_tdq  final               +21.3     0         +6.8       0         not run  539.73 x 273.51 um
+release_1_3 record        tdq_slice    sign-off, PASS      +59.5     0         +3.9       0         0        54.054 x 246.24 um, 55.6 %
+release_1_3 record 1.1    tdq_slice    sign-off, PASS      +26.1     0         +3.9       0         0        54.054 x 246.24 um, 55.6 %
+release_1_3 record        sumbing_tdq  sign-off, PASS      +118.2    0         +5.1       0         0        539.73 x 273.51 um
+release_1_3 record 1.1    sumbing_tdq  sign-off, PASS      +27.2     0         +5.1       0         0        539.73 x 273.51 um
+release_1_3 rec. rev B    tdq_slice    rev B, PASS         +59.5     0         +3.8       0         0        54.054 x 246.24 um, 55.6 %
+release_1_3 rec. B 1.1    tdq_slice    rev B, PASS         +26.2     0         +3.8       0         0        54.054 x 246.24 um, 55.6 %
+release_1_3 rec. rev B    sumbing_tdq  rev B, OPEN         +118.2    0         +5.1       0         0        539.73 x 273.51 um
+release_1_3 rec. B 1.1    sumbing_tdq  rev B, OPEN         +27.2     0         +5.1       0         0        539.73 x 273.51 um
 ========================  ===========  ==================  ========  ========  =========  ========  =======  ==========================
 
 Synthesis slacks come from the synthesis tool's report with ideal wires and no
@@ -139,3 +157,13 @@ beside the arbiter, the patcher's choice of the earliest rev-A net, the top
 rebuilt with flat hold margins for the ends that a slice launches, and the
 whole runs with ``--record`` of the four configurations, which wrote
 ``runs/signoff.csv``. The release calls on it are calls 3 and 4 in ``release_1_2.rst``.
+
+The gap_run_1 rows (``gap_run_1.rst``) time release 1.2's layouts unchanged at 1.1 GHz with the
+sign-off's parasitics and slack items; the rev-B row is release 1.2's rev-B slice, the trial of
+rev B on rev A's layout. The fast_grade_1 rows (``fast_grade_1.rst``) are the runs that closed
+the layout at 0.909 ns: sign-off items of the slice, the rev-B trials (``make revb-trial``, its
+figures the flow's own on extracted parasitics) and the top, whose try-4 sign-off passed but whose
+flat timing did not. The release_1_3 record rows are the whole runs with ``--record`` of the eight
+configurations on that layout, which wrote ``runs/signoff.csv``; the rows marked 1.1 are the
+``_1100`` configurations at 0.909 ns. The release calls of release 1.3 are recorded in
+``release_1_3.rst``.
