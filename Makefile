@@ -294,14 +294,18 @@ signoff-top-1100: $(TOP)/10_final.def $(TOP)/10_final.gds
 
 # A level's sign-off in both revisions at both grades, side by side, each
 # run's output shown whole when it ends. Each top follows the slice runs
-# of its revision and grade.
+# of its revision and grade. Four runs share the machine at four jobs
+# each: with the sign-off's own default, two slice runs were stopped for
+# want of memory.
+SIDE_BY_SIDE_JOBS := 4
+
 signoff-slices:
 	@$(MAKE) --no-print-directory -j 4 --output-sync=target signoff-slice signoff-slice-1100 \
-	  signoff-revb-slice signoff-revb-slice-1100 SIGNOFF_ARGS='$(SIGNOFF_ARGS)'
+	  signoff-revb-slice signoff-revb-slice-1100 SIGNOFF_ARGS='$(SIGNOFF_ARGS) -j $(SIDE_BY_SIDE_JOBS)'
 
 signoff-tops:
 	@$(MAKE) --no-print-directory -j 4 --output-sync=target signoff-top signoff-top-1100 \
-	  signoff-revb-top signoff-revb-top-1100 SIGNOFF_ARGS='$(SIGNOFF_ARGS)'
+	  signoff-revb-top signoff-revb-top-1100 SIGNOFF_ARGS='$(SIGNOFF_ARGS) -j $(SIDE_BY_SIDE_JOBS)'
 
 # ------------------------------------------------------------------
 # Own checks at each grade
