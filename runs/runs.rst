@@ -91,6 +91,14 @@ release_1_3 rec. rev B    tdq_slice    rev B, PASS         +59.5     0         +
 release_1_3 rec. B 1.1    tdq_slice    rev B, PASS         +26.2     0         +3.8       0         0        54.054 x 246.24 um, 55.6 %
 release_1_3 rec. rev B    sumbing_tdq  rev B, OPEN         +118.2    0         +5.1       0         0        539.73 x 273.51 um
 release_1_3 rec. B 1.1    sumbing_tdq  rev B, OPEN         +27.2     0         +5.1       0         0        539.73 x 273.51 um
+release_1_3 call 3        tdq_slice    sign-off, PASS      +59.5     0         +3.9       0         0        54.054 x 246.24 um, 55.6 %
+release_1_3 call 3 1.1    tdq_slice    sign-off, PASS      +26.1     0         +3.9       0         0        54.054 x 246.24 um, 55.6 %
+release_1_3 call 3        sumbing_tdq  sign-off, PASS      +118.2    0         +5.1       0         0        539.73 x 273.51 um
+release_1_3 call 3 1.1    sumbing_tdq  sign-off, PASS      +27.2     0         +5.1       0         0        539.73 x 273.51 um
+release_1_3 c3 rev B      tdq_slice    rev B, PASS         +59.5     0         +3.8       0         0        54.054 x 246.24 um, 55.6 %
+release_1_3 c3 B 1.1      tdq_slice    rev B, PASS         +26.2     0         +3.8       0         0        54.054 x 246.24 um, 55.6 %
+release_1_3 c3 rev B      sumbing_tdq  rev B, OPEN         +118.2    0         +5.1       0         0        539.73 x 273.51 um
+release_1_3 c3 B 1.1      sumbing_tdq  rev B, OPEN         +27.2     0         +5.1       0         0        539.73 x 273.51 um
 ========================  ===========  ==================  ========  ========  =========  ========  =======  ==========================
 
 Synthesis slacks come from the synthesis tool's report with ideal wires and no
