@@ -104,8 +104,11 @@ decided something has a record in [runs/](runs/runs.rst).
 ## Targets and results
 
 The figures below come from the release call of release 1.3 on a clean
-checkout of commit 53a569c (call 1 in runs/release_1_3), whose sign-off
-figures equal the record runs' in runs/signoff.csv, and its own checks. Each
+checkout of commit d826fa0 (call 3 in runs/release_1_3; calls 1 and 2 stopped
+in the slice sign-offs), whose sign-off figures equal the record runs' in
+runs/signoff.csv, and from its own checks. Figures of release 1.2 in
+parentheses come from its release call (call 4 in runs/release_1_2, commit
+e74eb3d). Each
 routed layout is signed off at both grades: 1.0 GHz (`clk` 1.000 ns, `hclk`
 2.5 ns) and 1.1 GHz (`clk` 0.909 ns, `hclk` 2.2725 ns). Timing is the worst
 slack over both modes, setup at SS and hold at FF. The SRAMs have typical
