@@ -43,3 +43,6 @@ check_layout_script = $(LAYOUT_TOOL) -threads 4 -exit -no_init -no_splash $(1) >
 #
 # $(call check_layout_quiet,SCRIPT,LOG)
 check_layout_quiet = $(LAYOUT_TOOL) -threads 4 -exit -no_init -no_splash $(1) > $(2) 2>&1
+
+# A timer session of the layout tool, for checks that time views
+CHECK_TIMER := $(LAYOUT_TOOL) -threads 4 -exit -no_init -no_splash
