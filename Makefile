@@ -29,6 +29,7 @@ include eco/eco.mk
 include signoff/checks/gds_layers.mk
 include signoff/checks/pool_need.mk
 include signoff/checks/grades.mk
+include signoff/checks/model_readback.mk
 
 # ------------------------------------------------------------------
 # Kit and sources
