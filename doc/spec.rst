@@ -1376,25 +1376,31 @@ Each level hands over Liberty models at the slow, typical and fast corners, whic
 place of the level's netlist. A model stands for the routed netlist with its extracted parasitics at
 its corner, seen from the ports: a setup and a hold constraint at each input against its clock, a
 late and an early clock-to-output delay at each output, and any combinational arc. The models are
-written from the functional SDC, one corner a session, and carry the level's own derates.
+written from the functional SDC, one corner a session. They carry no derate, so a parent's SDC
+derates them like any cell, as the top's does.
 
 The models are read back against the layouts at every port that has a budget (section 14.2), at
 each corner, in both revisions. The layout and the model are each timed in a session of their own
-with one corner loaded, under the hand-off SDC's clocks, drivers, loads and exceptions, with every
-input and output delay set to zero against the clock at the level's clock pin. The layout's session
-also reads the SDC's derates; the model's does not, since the model carries them. Slack at a port is
-then the grade's period less the clock uncertainty and the input's setup constraint or the output's late delay, and the
-input's hold constraint negated or the output's early delay. A model is optimistic at a port by the
-amount that its slack exceeds the layout's, in setup or in hold, and pessimistic by the amount that
-it falls short. The top is timed with the slices' models on both sides, as its sign-off times it.
+with one corner loaded, under the hand-off SDC's clocks, loads, derates and exceptions, with every
+input and output delay set to zero against the clock. Each input, the clock included, takes the
+slew that the SDC's driving cell gives at the model's pin, with no drive delay, so every figure
+counts from the pin. Slack at a port is then the grade's period less the clock uncertainty and the
+input's setup constraint or the output's late delay, and the input's hold constraint negated or the
+output's early delay. A model is optimistic at a port by the amount that its slack exceeds the
+layout's, in setup or in hold, and pessimistic by the amount that it falls short. The top is timed
+with the slices' models on both sides, as its sign-off times it. The reset's bound of one core
+period from ``rst_n``, which ignores the clock latency, has no Liberty arc, so ``rst_n`` is compared
+as its plain setup check, and the bound stays with the SDC.
 
 A model may be optimistic by at most 5 ps at any port, corner and revision. A chip times each path
 through the block by the model alone, so an optimism becomes a miss that nothing on the chip's side
 can see. 5 ps leaves such a path at least 3 ps of the 8 ps of hold uncertainty that both levels
 read for ``clk``, and it is a sixth of the 30 ps of setup uncertainty. Pessimism is not bounded,
-and is reported with the optimism. Because a session with several corners loaded gives every view the slow clock-to-output, the fast
-model's late clock-to-output must be below the slow model's at every output, read at the same clock
-slew and output load.
+and is reported with the optimism. The same comparison with the SDC's driving cells in place is
+reported too: a parent's driver sees the model's whole pin capacitance, where the layout shields
+part of it behind the wire's resistance. Because a session with several corners loaded gives every
+view the slow clock-to-output, the fast model's late clock-to-output must be below the slow model's
+at every output, read at the same clock slew and output load.
 
 ``scan_en`` is held by case analysis in both modes, so neither mode times it and no model has an
 arc at it. The functional models serve scan shift where, at ``scan_in`` and ``scan_out``, they meet
