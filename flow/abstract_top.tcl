@@ -32,8 +32,27 @@ read_spef $work_dir/10_final.spef
 # Views
 # ------------------------------------------------------------------
 
+# The writer blocks every layer that the top uses over the whole
+# outline, pins included, so no router could reach a pin. The pin shapes,
+# grown by their layer's minimum spacing, are cut out of that blockage
+# by flow/lef_pin_access.py. The database is only read here.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $work_dir/$design.lef
+  write_abstract_lef -bloat_occupied_layers $work_dir/$design.blocked.lef
+
+  set tech [ord::get_db_tech]
+  set access_path $work_dir/$design.access.txt
+  set access [open $access_path w]
+  puts $access "units [$tech getDbUnitsPerMicron]"
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      puts $access "layer [$layer getName] [$layer getSpacing]"
+    }
+  }
+  close $access
+
+  set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+  puts [exec $python flow/lef_pin_access.py --access $access_path \
+    $work_dir/$design.blocked.lef $work_dir/$design.lef]
 }
 
 report_clock_latency
