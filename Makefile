@@ -30,6 +30,7 @@ include signoff/checks/gds_layers.mk
 include signoff/checks/pool_need.mk
 include signoff/checks/grades.mk
 include signoff/checks/model_readback.mk
+include signoff/checks/lef_readback.mk
 
 # ------------------------------------------------------------------
 # Kit and sources
@@ -146,15 +147,27 @@ $(SLICE)/10_final.png: $(SLICE)/10_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=0.25 \
 	  openroad -exit -no_init -no_splash -log $(SLICE)/10_final.picture.log flow/picture.tcl > /dev/null 2>&1
 
+# The model writer's setup and hold tables follow an input's slew less
+# steeply than the layout does where a long wire runs from the pin, up to
+# 8.6 ps at SS in the slice. Each constraint table of a model is timed
+# again on the layout at its own slews, in a session of that corner.
+# $(call model_tables,DESIGN,DIR,ENVIRONMENT) within a loop over $$corner
+model_tables = python3 flow/model_tables.py request $(2)/$(1).$$corner.lib $(2)/$(1).$$corner.tables.request \
+	  && { $(3) CORNER=$$corner $(call run_layout,$(1),$(2),flow/model_tables.tcl,$(2)/11_tables.$$corner.log); } \
+	  && python3 flow/model_tables.py apply $(2)/$(1).$$corner.lib $(2)/$(1).$$corner.tables.request \
+	     $(2)/$(1).$$corner.tables.answer > $(2)/11_tables.$$corner.apply.log
+MODEL_TABLES := flow/model_tables.tcl flow/model_tables.py
+
 # The slice's abstract and timing models, one corner a session, which the
 # top places around and times against
 $(SLICE)/11_abstract.key: $(SLICE)/10_final.odb FORCE
-	$(call content_key,flow/abstract_slice.tcl $(SLICE)/10_final.odb $(SLICE)/10_final.spef flow/libraries.tcl flow/tdq_slice.settings.tcl constraints/tdq_slice.func.sdc)
+	$(call content_key,flow/abstract_slice.tcl $(MODEL_TABLES) $(SLICE)/10_final.odb $(SLICE)/10_final.spef flow/libraries.tcl flow/tdq_slice.settings.tcl constraints/tdq_slice.func.sdc)
 
 $(SLICE)/tdq_slice.lef: $(SLICE)/11_abstract.key
 	@echo "layout tdq_slice 11_abstract"
 	@for corner in slow typical fast; do \
 	  CORNER=$$corner $(call run_layout,tdq_slice,$(SLICE),flow/abstract_slice.tcl,$(SLICE)/11_abstract.$$corner.log) || exit 1; \
+	  $(call model_tables,tdq_slice,$(SLICE)) || exit 1; \
 	done
 
 SLICE_VIEWS := $(SLICE)/tdq_slice.lef $(foreach corner,slow typical fast,$(SLICE)/tdq_slice.$(corner).lib)
@@ -217,12 +230,13 @@ $(SLICE)/equiv/report.json: $(SLICE)/equiv.key
 # The top's abstract and timing models, one corner a session, for chip
 # integration
 $(TOP)/11_abstract.key: $(TOP)/10_final.odb $(SLICE_VIEWS) FORCE
-	$(call content_key,flow/abstract_top.tcl $(TOP)/10_final.odb $(TOP)/10_final.spef $(SLICE_VIEWS) flow/libraries.tcl flow/sumbing_tdq.settings.tcl constraints/sumbing_tdq.func.sdc)
+	$(call content_key,flow/abstract_top.tcl flow/lef_pin_access.py $(MODEL_TABLES) $(TOP)/10_final.odb $(TOP)/10_final.spef $(SLICE_VIEWS) flow/libraries.tcl flow/sumbing_tdq.settings.tcl constraints/sumbing_tdq.func.sdc)
 
 $(TOP)/sumbing_tdq.lef: $(TOP)/11_abstract.key
 	@echo "layout sumbing_tdq 11_abstract"
 	@for corner in slow typical fast; do \
 	  CORNER=$$corner $(call run_layout,sumbing_tdq,$(TOP),flow/abstract_top.tcl,$(TOP)/11_abstract.$$corner.log) || exit 1; \
+	  $(call model_tables,sumbing_tdq,$(TOP)) || exit 1; \
 	done
 
 TOP_VIEWS := $(TOP)/sumbing_tdq.lef $(foreach corner,slow typical fast,$(TOP)/sumbing_tdq.$(corner).lib)
@@ -376,7 +390,7 @@ check-floorplan-top: $(TOP)/5_detail_place.def
 
 # Everything that runs on every landing; each step runs even after another
 # has failed, and the last line counts them.
-CI_STEPS := check-freeze check-gds-layers-test check-pool-need-test check-grades-test function-slice function-top function-1100 place-slice equiv-slice early-slice early-top check-floorplan
+CI_STEPS := check-freeze check-gds-layers-test check-pool-need-test check-grades-test check-model-readback-test check-lef-readback-test function-slice function-top function-1100 place-slice equiv-slice early-slice early-top check-floorplan
 
 ci:
 	@passed=0; failed=0; \

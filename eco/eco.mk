@@ -182,12 +182,13 @@ $(REVB_SLICE)/10_final.gds: $(REVB_SLICE)/gds.key
 	  || { tail -20 $(REVB_SLICE)/10_final.gds.log; exit 1; }
 
 $(REVB_SLICE)/11_abstract.key: $(REVB_SLICE)/10_final.odb FORCE
-	$(call content_key,flow/abstract_slice.tcl $(REVB_SLICE)/10_final.odb $(REVB_SLICE)/10_final.spef flow/libraries.tcl flow/tdq_slice.settings.tcl constraints/tdq_slice.func.sdc)
+	$(call content_key,flow/abstract_slice.tcl $(MODEL_TABLES) $(REVB_SLICE)/10_final.odb $(REVB_SLICE)/10_final.spef flow/libraries.tcl flow/tdq_slice.settings.tcl constraints/tdq_slice.func.sdc)
 
 $(REVB_SLICE)/tdq_slice.lef: $(REVB_SLICE)/11_abstract.key
 	@echo "layout tdq_slice rev B 11_abstract"
 	@for corner in slow typical fast; do \
 	  CORNER=$$corner $(call run_layout,tdq_slice,$(REVB_SLICE),flow/abstract_slice.tcl,$(REVB_SLICE)/11_abstract.$$corner.log) || exit 1; \
+	  $(call model_tables,tdq_slice,$(REVB_SLICE)) || exit 1; \
 	done
 
 REVB_SLICE_VIEWS := $(REVB_SLICE)/tdq_slice.lef $(foreach corner,slow typical fast,$(REVB_SLICE)/tdq_slice.$(corner).lib)
@@ -350,13 +351,14 @@ clock-figures-revb-1100:
 # ------------------------------------------------------------------
 
 $(REVB_TOP)/11_abstract.key: $(REVB_TOP)/10_final.odb $(REVB_SLICE_VIEWS) FORCE
-	$(call content_key,flow/abstract_top.tcl $(REVB_TOP)/10_final.odb $(REVB_TOP)/10_final.spef $(REVB_SLICE_VIEWS) flow/libraries.tcl flow/sumbing_tdq.settings.tcl constraints/sumbing_tdq.func.sdc)
+	$(call content_key,flow/abstract_top.tcl flow/lef_pin_access.py $(MODEL_TABLES) $(REVB_TOP)/10_final.odb $(REVB_TOP)/10_final.spef $(REVB_SLICE_VIEWS) flow/libraries.tcl flow/sumbing_tdq.settings.tcl constraints/sumbing_tdq.func.sdc)
 
 $(REVB_TOP)/sumbing_tdq.lef: $(REVB_TOP)/11_abstract.key
 	@echo "layout sumbing_tdq rev B 11_abstract"
 	@for corner in slow typical fast; do \
 	  CORNER=$$corner BLOCK_DIR=$(REVB_SLICE) \
 	    $(call run_layout,sumbing_tdq,$(REVB_TOP),flow/abstract_top.tcl,$(REVB_TOP)/11_abstract.$$corner.log) || exit 1; \
+	  $(call model_tables,sumbing_tdq,$(REVB_TOP),BLOCK_DIR=$(REVB_SLICE)) || exit 1; \
 	done
 
 REVB_TOP_VIEWS := $(REVB_TOP)/sumbing_tdq.lef $(foreach corner,slow typical fast,$(REVB_TOP)/sumbing_tdq.$(corner).lib)
