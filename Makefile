@@ -151,30 +151,51 @@ $(SLICE)/10_final.png: $(SLICE)/10_final.def flow/picture.tcl
 # steeply than the layout does where a long wire runs from the pin, up to
 # 8.6 ps at SS in the slice. Each constraint table of a model is timed
 # again on the layout at its own slews, in a session of that corner.
-# $(call model_tables,DESIGN,DIR,ENVIRONMENT) within a loop over $$corner
-model_tables = python3 flow/model_tables.py request $(2)/$(1).$$corner.lib $(2)/$(1).$$corner.tables.request \
-	  && { $(3) CORNER=$$corner $(call run_layout,$(1),$(2),flow/model_tables.tcl,$(2)/11_tables.$$corner.log); } \
-	  && python3 flow/model_tables.py apply $(2)/$(1).$$corner.lib $(2)/$(1).$$corner.tables.request \
+# $(call model_tables,DESIGN,DIR,MODEL,ENVIRONMENT) within a loop over $$corner
+model_tables = python3 flow/model_tables.py request $(3) $(2)/$(1).$$corner.tables.request \
+	  && { $(4) CORNER=$$corner $(call run_layout,$(1),$(2),flow/model_tables.tcl,$(2)/11_tables.$$corner.log); } \
+	  && python3 flow/model_tables.py apply $(3) $(2)/$(1).$$corner.tables.request \
 	     $(2)/$(1).$$corner.tables.answer > $(2)/11_tables.$$corner.apply.log
 MODEL_TABLES := flow/model_tables.tcl flow/model_tables.py
 
 # The slice's abstract and timing models, one corner a session, which the
 # top places around and times against
 $(SLICE)/11_abstract.key: $(SLICE)/10_final.odb FORCE
-	$(call content_key,flow/abstract_slice.tcl $(MODEL_TABLES) $(SLICE)/10_final.odb $(SLICE)/10_final.spef flow/libraries.tcl flow/tdq_slice.settings.tcl constraints/tdq_slice.func.sdc)
+	$(call content_key,flow/abstract_slice.tcl $(SLICE)/10_final.odb $(SLICE)/10_final.spef flow/libraries.tcl flow/tdq_slice.settings.tcl constraints/tdq_slice.func.sdc)
 
 $(SLICE)/tdq_slice.lef: $(SLICE)/11_abstract.key
 	@echo "layout tdq_slice 11_abstract"
 	@for corner in slow typical fast; do \
 	  CORNER=$$corner $(call run_layout,tdq_slice,$(SLICE),flow/abstract_slice.tcl,$(SLICE)/11_abstract.$$corner.log) || exit 1; \
-	  $(call model_tables,tdq_slice,$(SLICE)) || exit 1; \
 	done
 
 SLICE_VIEWS := $(SLICE)/tdq_slice.lef $(foreach corner,slow typical fast,$(SLICE)/tdq_slice.$(corner).lib)
 $(filter %.lib,$(SLICE_VIEWS)): $(SLICE)/tdq_slice.lef ;
 
+# The slice's models with their constraint tables timed on the layout,
+# which the top's sign-off reads and the hand-off carries. The top's
+# layout stages keep the writer's models, so that the routed top of
+# release 1.3 stands.
+# $(call timed_models,DIR)
+define timed_models
+@echo "layout tdq_slice 11_tables"
+@for corner in slow typical fast; do \
+  cp $(1)/tdq_slice.$$corner.lib $(1)/tdq_slice.$$corner.timed.lib && \
+  $(call model_tables,tdq_slice,$(1),$(1)/tdq_slice.$$corner.timed.lib) || exit 1; \
+done
+endef
+
+$(SLICE)/11_tables.key: $(SLICE_VIEWS) FORCE
+	$(call content_key,$(MODEL_TABLES) $(SLICE_VIEWS) $(SLICE)/10_final.odb $(SLICE)/10_final.spef flow/libraries.tcl flow/tdq_slice.settings.tcl constraints/tdq_slice.func.sdc)
+
+$(SLICE)/tdq_slice.slow.timed.lib: $(SLICE)/11_tables.key
+	$(call timed_models,$(SLICE))
+
+SLICE_TIMED := $(foreach corner,slow typical fast,$(SLICE)/tdq_slice.$(corner).timed.lib)
+$(filter-out %.slow.timed.lib,$(SLICE_TIMED)): $(SLICE)/tdq_slice.slow.timed.lib ;
+
 # Hand-off views of the routed slice
-SLICE_HANDOFF := $(SLICE_VIEWS) $(SLICE)/10_final.gds $(SLICE)/10_final.v $(SLICE)/10_final.spef
+SLICE_HANDOFF := $(SLICE_VIEWS) $(SLICE_TIMED) $(SLICE)/10_final.gds $(SLICE)/10_final.v $(SLICE)/10_final.spef
 
 # Every stage of the top times against the slice's views, so each stage
 # is redone when their content changes, even where the floorplan is not.
@@ -236,7 +257,7 @@ $(TOP)/sumbing_tdq.lef: $(TOP)/11_abstract.key
 	@echo "layout sumbing_tdq 11_abstract"
 	@for corner in slow typical fast; do \
 	  CORNER=$$corner $(call run_layout,sumbing_tdq,$(TOP),flow/abstract_top.tcl,$(TOP)/11_abstract.$$corner.log) || exit 1; \
-	  $(call model_tables,sumbing_tdq,$(TOP)) || exit 1; \
+	  $(call model_tables,sumbing_tdq,$(TOP),$(TOP)/sumbing_tdq.$$corner.lib) || exit 1; \
 	done
 
 TOP_VIEWS := $(TOP)/sumbing_tdq.lef $(foreach corner,slow typical fast,$(TOP)/sumbing_tdq.$(corner).lib)
@@ -296,7 +317,7 @@ signoff-slice: $(SLICE)/10_final.def $(SLICE)/10_final.gds
 	signoff run signoff/tdq_slice.toml $(SIGNOFF_ARGS)
 
 # Whole sign-off of the routed top, after the slice's own
-signoff-top: $(TOP)/10_final.def $(TOP)/10_final.gds
+signoff-top: $(TOP)/10_final.def $(TOP)/10_final.gds $(SLICE_TIMED)
 	signoff run signoff/sumbing_tdq.toml $(SIGNOFF_ARGS)
 
 # The same layouts signed off at the 1.1 GHz grade. Each top reads its
@@ -304,7 +325,7 @@ signoff-top: $(TOP)/10_final.def $(TOP)/10_final.gds
 signoff-slice-1100: $(SLICE)/10_final.def $(SLICE)/10_final.gds
 	signoff run signoff/tdq_slice_1100.toml $(SIGNOFF_ARGS)
 
-signoff-top-1100: $(TOP)/10_final.def $(TOP)/10_final.gds
+signoff-top-1100: $(TOP)/10_final.def $(TOP)/10_final.gds $(SLICE_TIMED)
 	signoff run signoff/sumbing_tdq_1100.toml $(SIGNOFF_ARGS)
 
 # A level's sign-off in both revisions at both grades, side by side, each

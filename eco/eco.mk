@@ -182,17 +182,26 @@ $(REVB_SLICE)/10_final.gds: $(REVB_SLICE)/gds.key
 	  || { tail -20 $(REVB_SLICE)/10_final.gds.log; exit 1; }
 
 $(REVB_SLICE)/11_abstract.key: $(REVB_SLICE)/10_final.odb FORCE
-	$(call content_key,flow/abstract_slice.tcl $(MODEL_TABLES) $(REVB_SLICE)/10_final.odb $(REVB_SLICE)/10_final.spef flow/libraries.tcl flow/tdq_slice.settings.tcl constraints/tdq_slice.func.sdc)
+	$(call content_key,flow/abstract_slice.tcl $(REVB_SLICE)/10_final.odb $(REVB_SLICE)/10_final.spef flow/libraries.tcl flow/tdq_slice.settings.tcl constraints/tdq_slice.func.sdc)
 
 $(REVB_SLICE)/tdq_slice.lef: $(REVB_SLICE)/11_abstract.key
 	@echo "layout tdq_slice rev B 11_abstract"
 	@for corner in slow typical fast; do \
 	  CORNER=$$corner $(call run_layout,tdq_slice,$(REVB_SLICE),flow/abstract_slice.tcl,$(REVB_SLICE)/11_abstract.$$corner.log) || exit 1; \
-	  $(call model_tables,tdq_slice,$(REVB_SLICE)) || exit 1; \
 	done
 
 REVB_SLICE_VIEWS := $(REVB_SLICE)/tdq_slice.lef $(foreach corner,slow typical fast,$(REVB_SLICE)/tdq_slice.$(corner).lib)
 $(filter %.lib,$(REVB_SLICE_VIEWS)): $(REVB_SLICE)/tdq_slice.lef ;
+
+# The models timed on the patched layout, as for rev A
+$(REVB_SLICE)/11_tables.key: $(REVB_SLICE_VIEWS) FORCE
+	$(call content_key,$(MODEL_TABLES) $(REVB_SLICE_VIEWS) $(REVB_SLICE)/10_final.odb $(REVB_SLICE)/10_final.spef flow/libraries.tcl flow/tdq_slice.settings.tcl constraints/tdq_slice.func.sdc)
+
+$(REVB_SLICE)/tdq_slice.slow.timed.lib: $(REVB_SLICE)/11_tables.key
+	$(call timed_models,$(REVB_SLICE))
+
+REVB_SLICE_TIMED := $(foreach corner,slow typical fast,$(REVB_SLICE)/tdq_slice.$(corner).timed.lib)
+$(filter-out %.slow.timed.lib,$(REVB_SLICE_TIMED)): $(REVB_SLICE)/tdq_slice.slow.timed.lib ;
 
 # The routed netlist against the patched RTL
 # The proof takes its hints from the rev-B synthesis on the whole
@@ -299,14 +308,14 @@ signoff-revb-slice: eco-revb-slice $(REVB_DESIGNS)/tdq_slice.json $(ECO_SYNTH_RE
 # pending list as a tool fault, with check-top-frozen in its place, and
 # the release bars, which admit no open item, are left off this run
 # alone; every other check still runs.
-signoff-revb-top: eco-revb-top $(REVB_DESIGNS)/sumbing_tdq.json check-top-frozen
+signoff-revb-top: eco-revb-top $(REVB_SLICE_TIMED) $(REVB_DESIGNS)/sumbing_tdq.json check-top-frozen
 	signoff run signoff/sumbing_tdq_revb.toml --out build/signoff/sumbing_tdq_revb $(filter-out --release,$(SIGNOFF_ARGS))
 
 # The same at the 1.1 GHz grade, each top after its own grade's slice
 signoff-revb-slice-1100: eco-revb-slice $(REVB_DESIGNS)/tdq_slice_1100.json $(ECO_SYNTH_REV_B)/tdq_slice.v
 	signoff run signoff/tdq_slice_revb_1100.toml --out build/signoff/tdq_slice_revb_1100 $(SIGNOFF_ARGS)
 
-signoff-revb-top-1100: eco-revb-top $(REVB_DESIGNS)/sumbing_tdq_1100.json check-top-frozen
+signoff-revb-top-1100: eco-revb-top $(REVB_SLICE_TIMED) $(REVB_DESIGNS)/sumbing_tdq_1100.json check-top-frozen
 	signoff run signoff/sumbing_tdq_revb_1100.toml --out build/signoff/sumbing_tdq_revb_1100 $(filter-out --release,$(SIGNOFF_ARGS))
 
 # ------------------------------------------------------------------
@@ -358,7 +367,7 @@ $(REVB_TOP)/sumbing_tdq.lef: $(REVB_TOP)/11_abstract.key
 	@for corner in slow typical fast; do \
 	  CORNER=$$corner BLOCK_DIR=$(REVB_SLICE) \
 	    $(call run_layout,sumbing_tdq,$(REVB_TOP),flow/abstract_top.tcl,$(REVB_TOP)/11_abstract.$$corner.log) || exit 1; \
-	  $(call model_tables,sumbing_tdq,$(REVB_TOP),BLOCK_DIR=$(REVB_SLICE)) || exit 1; \
+	  $(call model_tables,sumbing_tdq,$(REVB_TOP),$(REVB_TOP)/sumbing_tdq.$$corner.lib,BLOCK_DIR=$(REVB_SLICE)) || exit 1; \
 	done
 
 REVB_TOP_VIEWS := $(REVB_TOP)/sumbing_tdq.lef $(foreach corner,slow typical fast,$(REVB_TOP)/sumbing_tdq.$(corner).lib)

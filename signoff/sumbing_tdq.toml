@@ -59,12 +59,12 @@ name = "fakeram_256x64"
 name = "fakeram7_64x21"
 
 # The slice's abstract, timing models and GDS come from its own routed
-# flow.
+# flow, the models with their constraint tables timed on the layout.
 [[macro]]
 name = "tdq_slice"
 lef  = "build/flow/tdq_slice/tdq_slice.lef"
 gds  = "build/flow/tdq_slice/10_final.gds"
-lib  = { slow = "build/flow/tdq_slice/tdq_slice.slow.lib", typical = "build/flow/tdq_slice/tdq_slice.typical.lib", fast = "build/flow/tdq_slice/tdq_slice.fast.lib" }
+lib  = { slow = "build/flow/tdq_slice/tdq_slice.slow.timed.lib", typical = "build/flow/tdq_slice/tdq_slice.typical.timed.lib", fast = "build/flow/tdq_slice/tdq_slice.fast.timed.lib" }
 report = "build/signoff/tdq_slice/report.json"
 
 # ------------------------------------------------------------------

@@ -61,12 +61,13 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_64x21"
 
-# The patched slice's abstract, timing models and GDS, and its own run
+# The patched slice's abstract, timing models (their constraint tables
+# timed on the layout) and GDS, and its own run
 [[macro]]
 name   = "tdq_slice"
 lef    = "build/flow/tdq_slice_revb/tdq_slice.lef"
 gds    = "build/flow/tdq_slice_revb/10_final.gds"
-lib    = { slow = "build/flow/tdq_slice_revb/tdq_slice.slow.lib", typical = "build/flow/tdq_slice_revb/tdq_slice.typical.lib", fast = "build/flow/tdq_slice_revb/tdq_slice.fast.lib" }
+lib    = { slow = "build/flow/tdq_slice_revb/tdq_slice.slow.timed.lib", typical = "build/flow/tdq_slice_revb/tdq_slice.typical.timed.lib", fast = "build/flow/tdq_slice_revb/tdq_slice.fast.timed.lib" }
 report = "build/signoff/tdq_slice_revb_1100/report.json"
 
 # ------------------------------------------------------------------
