@@ -375,13 +375,31 @@ clock-figures-1100:
 # top with the GDS layers that it changes, the whole sign-off of each
 # level in both revisions at both grades (the four runs of a level side
 # by side, the slices before the tops), the own checks of
-# both revisions at both grades, the clock figures, the SRAM clock pins
-# and the hand-off views. The first step that fails ends the run.
+# both revisions at both grades, the clock figures, the SRAM clock pins,
+# the hand-off views and their read-back. The first step that fails ends
+# the run.
 SIGNOFF_STEPS := tb route-slice revb-trial eco-revb-slice signoff-slices route-top store-high-paths \
                  eco-revb-top check-top-frozen gds-layers eco-revb-bench signoff-tops \
                  own-checks-1000 own-checks-1100 own-checks-revb-1000 own-checks-revb-1100 \
                  clock-figures-1000 clock-figures-1100 clock-figures-revb-1000 clock-figures-revb-1100 \
-                 macro-clocks macro-clocks-revb hold-cells handoff
+                 macro-clocks macro-clocks-revb hold-cells handoff readback
+
+# The read-back of both revisions' hand-off packages, as chip integration
+# reads them, with each check's failing cases. Every check runs, and the
+# last line counts them.
+READBACK_CHECKS := check-model-readback check-model-readback-bad check-lef-readback check-lef-readback-bad
+
+readback:
+	@passed=0; failed=0; \
+	for check in $(READBACK_CHECKS); do \
+	  echo "--- $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "--- $$check failed"; fi; \
+	done; \
+	echo "read-back: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: readback
 
 # The release call applies the release bars, under which nothing may
 # stand open and each run's figures must match the run record.

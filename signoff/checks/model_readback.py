@@ -4,7 +4,8 @@
 # ------------------------------------------------------------------
 
 """Usage: model_readback.py PACKAGE OUT_DIR GRADE_FILE [--levels L,L] [--corners C,C]
-                           [--jobs N] [--model LEVEL.CORNER=FILE ...]
+                           [--modes func,shift] [--jobs N] [--model LEVEL.CORNER=FILE ...]
+                           [--listed PENDING]
 
 Every session runs the command in READBACK_TIMER with signoff/checks/model_readback.tcl.
 --model replaces one of the package's models by another file, for the failing cases."""
@@ -179,6 +180,7 @@ def main():
     parser.add_argument("grade")
     parser.add_argument("--levels", default="tdq_slice,sumbing_tdq")
     parser.add_argument("--corners", default="slow,typical,fast")
+    parser.add_argument("--modes", default="func,shift")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--model", action="append", default=[])
     parser.add_argument("--listed", help="the pending list, whose rows LEVEL_model_CHECK bound the listed misses")
@@ -190,6 +192,9 @@ def main():
     os.makedirs(options.out, exist_ok=True)
     levels = options.levels.split(",")
     corners = options.corners.split(",")
+    modes = options.modes.split(",")
+    if "func" not in modes or not set(modes) <= {"func", "shift"}:
+        fail(f"--modes {options.modes}: func and optionally shift")
     replaced = dict(item.split("=", 1) for item in options.model)
 
     for level in levels:
@@ -242,11 +247,11 @@ def main():
             sys.exit(1)
 
     run_all([job(level, corner, mode, "model", "sdc", models[(level, corner)])
-             for level in levels for corner in corners for mode in ("func", "shift")])
+             for level in levels for corner in corners for mode in modes])
     second = []
     for level in levels:
         for corner in corners:
-            for mode in ("func", "shift"):
+            for mode in modes:
                 slews = os.path.join(os.path.abspath(options.out), f"{level}.{corner}.{mode}.model.sdc.txt")
                 second.append(job(level, corner, mode, "layout", "sdc", models[(level, corner)]))
                 second.append(job(level, corner, mode, "layout", "ideal", models[(level, corner)], slews))
@@ -281,6 +286,8 @@ def main():
         for level in levels:
             for corner in corners:
                 for mode, ports in (("func", None), ("shift", r"scan_(in|out|en)\b")):
+                    if mode not in modes:
+                        continue
                     layout = results[(level, corner, mode, "layout", driver)][0]
                     model = results[(level, corner, mode, "model", driver)][0]
                     rows, misses = compare(level, layout, model, ports)

@@ -109,11 +109,18 @@ if {$ideal} {
 # ------------------------------------------------------------------
 
 # One line a port: name, direction, worst setup and hold slack in ps,
-# or 'none' where no path reaches it.
+# or 'none' where no path reaches it. OpenSTA gives such a port a slack
+# of exactly zero, so a zero is looked up as a path.
 proc port_slack {port side} {
   set slack [get_property $port slack_$side]
   if {$slack eq "" || abs($slack) > 1e20} {
     return none
+  }
+  if {$slack == 0} {
+    set end [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    if {[llength [find_timing_paths $end $port -path_delay $side]] == 0} {
+      return none
+    }
   }
   return [format %.3f $slack]
 }
