@@ -31,6 +31,7 @@ include signoff/checks/pool_need.mk
 include signoff/checks/grades.mk
 include signoff/checks/model_readback.mk
 include signoff/checks/lef_readback.mk
+include signoff/checks/package.mk
 
 # ------------------------------------------------------------------
 # Kit and sources
@@ -387,7 +388,14 @@ SIGNOFF_STEPS := tb route-slice revb-trial eco-revb-slice signoff-slices route-t
 # The read-back of both revisions' hand-off packages, as chip integration
 # reads them, with each check's failing cases. Every check runs, and the
 # last line counts them.
-READBACK_CHECKS := check-model-readback check-model-readback-bad check-lef-readback check-lef-readback-bad
+READBACK_CHECKS := check-model-readback check-model-readback-bad check-lef-readback check-lef-readback-bad \
+                   check-package-rev-a check-package-rev-b check-package-bad
+
+check-package-rev-a:
+	@$(MAKE) --no-print-directory check-package REV=rev_a
+
+check-package-rev-b:
+	@$(MAKE) --no-print-directory check-package REV=rev_b
 
 readback:
 	@passed=0; failed=0; \
@@ -399,7 +407,7 @@ readback:
 	echo "read-back: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: readback
+.PHONY: readback check-package-rev-a check-package-rev-b
 
 # The release call applies the release bars, under which nothing may
 # stand open and each run's figures must match the run record.
@@ -429,7 +437,7 @@ check-floorplan-top: $(TOP)/5_detail_place.def
 
 # Everything that runs on every landing; each step runs even after another
 # has failed, and the last line counts them.
-CI_STEPS := check-freeze check-gds-layers-test check-pool-need-test check-grades-test check-model-readback-test check-lef-readback-test function-slice function-top function-1100 place-slice equiv-slice early-slice early-top check-floorplan
+CI_STEPS := check-freeze check-gds-layers-test check-pool-need-test check-grades-test check-model-readback-test check-lef-readback-test check-package-test function-slice function-top function-1100 place-slice equiv-slice early-slice early-top check-floorplan
 
 ci:
 	@passed=0; failed=0; \

@@ -198,10 +198,14 @@ def main():
     replaced = dict(item.split("=", 1) for item in options.model)
 
     for level in levels:
-        for name in [f"{level}.v", f"{level}.spef", f"{level}.func.sdc", f"{level}.shift.sdc"] + \
-                    [f"{level}.{corner}.lib" for corner in corners]:
+        for name in [f"{level}.v", f"{level}.spef"] + [f"{level}.{corner}.lib" for corner in corners]:
             if not os.path.exists(os.path.join(package, name)):
                 fail(f"the package has no {name}")
+        for mode in ("func", "shift"):
+            for corner in corners:
+                if not any(os.path.exists(os.path.join(package, name))
+                           for name in (f"{level}.{mode}.{corner}.sdc", f"{level}.{mode}.sdc")):
+                    fail(f"the package has no SDC of {level} in mode {mode} at {corner}")
     if not os.path.exists(options.grade):
         fail(f"no grade file {options.grade}")
 

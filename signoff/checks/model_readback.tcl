@@ -67,11 +67,18 @@ proc at_mean_arrival {clock} {
 # driver gives at the model's pin, and no drive delay, so each figure
 # counts from the pin.
 set ideal [expr {$::env(READBACK_DRIVERS) eq "ideal"}]
-set sdc [open $package/$design.$mode.sdc]
+# A package holds one SDC a mode and corner, whose budgets name the
+# reference pin that the sign-off chose; that pin goes too.
+set sdc_path $package/$design.$mode.$corner.sdc
+if {![file exists $sdc_path]} {
+  set sdc_path $package/$design.$mode.sdc
+}
+set sdc [open $sdc_path]
 set lines {}
 foreach line [split [read $sdc] \n] {
   set command ""
   regexp {^\s*(\S+)} $line -> command
+  regsub -all {\s*-reference_pin\s+\[get_pins\s+\{[^\}]*\}\]} $line "" line
   if {$command eq "source"} continue
   if {$command eq "set_max_delay" && [string match {*-from \[get_ports*} $line]} continue
   if {$ideal && $command eq "set_driving_cell"} continue
