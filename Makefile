@@ -19,6 +19,7 @@ FLOW  := $(BUILD)/flow
 SLICE := $(FLOW)/tdq_slice
 TOP   := $(FLOW)/sumbing_tdq
 HANDOFF := $(BUILD)/handoff
+SIGNOFF_RUN_DIR := $(BUILD)/signoff
 
 include tools/tools.mk
 include flow/grades.mk
@@ -154,9 +155,9 @@ $(SLICE)/10_final.png: $(SLICE)/10_final.def flow/picture.tcl
 # again on the layout at its own slews, in a session of that corner.
 # $(call model_tables,DESIGN,DIR,MODEL,ENVIRONMENT) within a loop over $$corner
 model_tables = python3 flow/model_tables.py request $(3) $(2)/$(1).$$corner.tables.request \
-	  && { $(4) CORNER=$$corner $(call run_layout,$(1),$(2),flow/model_tables.tcl,$(2)/11_tables.$$corner.log); } \
+	  && { $(4) CORNER=$$corner $(call run_layout,$(1),$(2),flow/model_tables.tcl,$(2)/12_tables.$$corner.log); } \
 	  && python3 flow/model_tables.py apply $(3) $(2)/$(1).$$corner.tables.request \
-	     $(2)/$(1).$$corner.tables.answer > $(2)/11_tables.$$corner.apply.log
+	     $(2)/$(1).$$corner.tables.answer > $(2)/12_tables.$$corner.apply.log
 MODEL_TABLES := flow/model_tables.tcl flow/model_tables.py
 
 # The slice's abstract and timing models, one corner a session, which the
@@ -173,24 +174,27 @@ $(SLICE)/tdq_slice.lef: $(SLICE)/11_abstract.key
 SLICE_VIEWS := $(SLICE)/tdq_slice.lef $(foreach corner,slow typical fast,$(SLICE)/tdq_slice.$(corner).lib)
 $(filter %.lib,$(SLICE_VIEWS)): $(SLICE)/tdq_slice.lef ;
 
-# The slice's models with their constraint tables timed on the layout,
-# which the top's sign-off reads and the hand-off carries. The top's
-# layout stages keep the writer's models, so that the routed top of
-# release 1.3 stands.
-# $(call timed_models,DIR)
+# The models that the sign-off and the hand-off read are written again on
+# the sign-off run's own extraction, which gives the vias their
+# resistance, and their constraint tables are timed on it. The top's
+# layout stages keep the writer's models on the flow's extraction, so that
+# the routed top of release 1.3 stands.
+# $(call timed_models,DIR,DESIGN,SIGNOFF_SPEF,ENVIRONMENT)
 define timed_models
-@echo "layout tdq_slice 11_tables"
+@echo "layout $(2) 12_models"
 @for corner in slow typical fast; do \
-  cp $(1)/tdq_slice.$$corner.lib $(1)/tdq_slice.$$corner.timed.lib && \
-  $(call model_tables,tdq_slice,$(1),$(1)/tdq_slice.$$corner.timed.lib) || exit 1; \
+  { $(4) MODEL_SPEF=$(3) MODEL_LIB=$(1)/$(2).$$corner.timed.lib CORNER=$$corner \
+      $(call run_layout,$(2),$(1),flow/models.tcl,$(1)/12_models.$$corner.log); } && \
+  $(call model_tables,$(2),$(1),$(1)/$(2).$$corner.timed.lib,$(4) MODEL_SPEF=$(3)) || exit 1; \
 done
 endef
+MODEL_SCRIPTS := flow/models.tcl $(MODEL_TABLES) flow/libraries.tcl
 
-$(SLICE)/11_tables.key: $(SLICE_VIEWS) FORCE
-	$(call content_key,$(MODEL_TABLES) $(SLICE_VIEWS) $(SLICE)/10_final.odb $(SLICE)/10_final.spef flow/libraries.tcl flow/tdq_slice.settings.tcl constraints/tdq_slice.func.sdc)
+$(SLICE)/12_models.key: $(SLICE)/10_final.odb $(SIGNOFF_RUN_DIR)/tdq_slice/parasitics/SS.spef FORCE
+	$(call content_key,$(MODEL_SCRIPTS) $(SLICE)/10_final.odb $(SIGNOFF_RUN_DIR)/tdq_slice/parasitics/SS.spef flow/tdq_slice.settings.tcl constraints/tdq_slice.func.sdc)
 
-$(SLICE)/tdq_slice.slow.timed.lib: $(SLICE)/11_tables.key
-	$(call timed_models,$(SLICE))
+$(SLICE)/tdq_slice.slow.timed.lib: $(SLICE)/12_models.key
+	$(call timed_models,$(SLICE),tdq_slice,$(SIGNOFF_RUN_DIR)/tdq_slice/parasitics/SS.spef)
 
 SLICE_TIMED := $(foreach corner,slow typical fast,$(SLICE)/tdq_slice.$(corner).timed.lib)
 $(filter-out %.slow.timed.lib,$(SLICE_TIMED)): $(SLICE)/tdq_slice.slow.timed.lib ;
@@ -252,17 +256,26 @@ $(SLICE)/equiv/report.json: $(SLICE)/equiv.key
 # The top's abstract and timing models, one corner a session, for chip
 # integration
 $(TOP)/11_abstract.key: $(TOP)/10_final.odb $(SLICE_VIEWS) FORCE
-	$(call content_key,flow/abstract_top.tcl flow/lef_pin_access.py $(MODEL_TABLES) $(TOP)/10_final.odb $(TOP)/10_final.spef $(SLICE_VIEWS) flow/libraries.tcl flow/sumbing_tdq.settings.tcl constraints/sumbing_tdq.func.sdc)
+	$(call content_key,flow/abstract_top.tcl flow/lef_pin_access.py $(TOP)/10_final.odb $(TOP)/10_final.spef $(SLICE_VIEWS) flow/libraries.tcl flow/sumbing_tdq.settings.tcl constraints/sumbing_tdq.func.sdc)
 
 $(TOP)/sumbing_tdq.lef: $(TOP)/11_abstract.key
 	@echo "layout sumbing_tdq 11_abstract"
 	@for corner in slow typical fast; do \
 	  CORNER=$$corner $(call run_layout,sumbing_tdq,$(TOP),flow/abstract_top.tcl,$(TOP)/11_abstract.$$corner.log) || exit 1; \
-	  $(call model_tables,sumbing_tdq,$(TOP),$(TOP)/sumbing_tdq.$$corner.lib) || exit 1; \
 	done
 
 TOP_VIEWS := $(TOP)/sumbing_tdq.lef $(foreach corner,slow typical fast,$(TOP)/sumbing_tdq.$(corner).lib)
 $(filter %.lib,$(TOP_VIEWS)): $(TOP)/sumbing_tdq.lef ;
+
+# The top's models for the hand-off, on its sign-off run's extraction
+$(TOP)/12_models.key: $(TOP)/10_final.odb $(SLICE_VIEWS) $(SIGNOFF_RUN_DIR)/sumbing_tdq/parasitics/SS.spef FORCE
+	$(call content_key,$(MODEL_SCRIPTS) $(TOP)/10_final.odb $(SLICE_VIEWS) $(SIGNOFF_RUN_DIR)/sumbing_tdq/parasitics/SS.spef flow/sumbing_tdq.settings.tcl constraints/sumbing_tdq.func.sdc)
+
+$(TOP)/sumbing_tdq.slow.timed.lib: $(TOP)/12_models.key
+	$(call timed_models,$(TOP),sumbing_tdq,$(SIGNOFF_RUN_DIR)/sumbing_tdq/parasitics/SS.spef)
+
+TOP_TIMED := $(foreach corner,slow typical fast,$(TOP)/sumbing_tdq.$(corner).timed.lib)
+$(filter-out %.slow.timed.lib,$(TOP_TIMED)): $(TOP)/sumbing_tdq.slow.timed.lib ;
 
 # The top with the slices as boxes, outside CI
 $(TOP)/equiv.key: $(TOP)/5_detail_place.v FORCE

@@ -193,12 +193,12 @@ $(REVB_SLICE)/tdq_slice.lef: $(REVB_SLICE)/11_abstract.key
 REVB_SLICE_VIEWS := $(REVB_SLICE)/tdq_slice.lef $(foreach corner,slow typical fast,$(REVB_SLICE)/tdq_slice.$(corner).lib)
 $(filter %.lib,$(REVB_SLICE_VIEWS)): $(REVB_SLICE)/tdq_slice.lef ;
 
-# The models timed on the patched layout, as for rev A
-$(REVB_SLICE)/11_tables.key: $(REVB_SLICE_VIEWS) FORCE
-	$(call content_key,$(MODEL_TABLES) $(REVB_SLICE_VIEWS) $(REVB_SLICE)/10_final.odb $(REVB_SLICE)/10_final.spef flow/libraries.tcl flow/tdq_slice.settings.tcl constraints/tdq_slice.func.sdc)
+# The models on the patched slice's sign-off extraction, as for rev A
+$(REVB_SLICE)/12_models.key: $(REVB_SLICE)/10_final.odb $(SIGNOFF_RUN_DIR)/tdq_slice_revb/parasitics/SS.spef FORCE
+	$(call content_key,$(MODEL_SCRIPTS) $(REVB_SLICE)/10_final.odb $(SIGNOFF_RUN_DIR)/tdq_slice_revb/parasitics/SS.spef flow/tdq_slice.settings.tcl constraints/tdq_slice.func.sdc)
 
-$(REVB_SLICE)/tdq_slice.slow.timed.lib: $(REVB_SLICE)/11_tables.key
-	$(call timed_models,$(REVB_SLICE))
+$(REVB_SLICE)/tdq_slice.slow.timed.lib: $(REVB_SLICE)/12_models.key
+	$(call timed_models,$(REVB_SLICE),tdq_slice,$(SIGNOFF_RUN_DIR)/tdq_slice_revb/parasitics/SS.spef)
 
 REVB_SLICE_TIMED := $(foreach corner,slow typical fast,$(REVB_SLICE)/tdq_slice.$(corner).timed.lib)
 $(filter-out %.slow.timed.lib,$(REVB_SLICE_TIMED)): $(REVB_SLICE)/tdq_slice.slow.timed.lib ;
@@ -360,18 +360,26 @@ clock-figures-revb-1100:
 # ------------------------------------------------------------------
 
 $(REVB_TOP)/11_abstract.key: $(REVB_TOP)/10_final.odb $(REVB_SLICE_VIEWS) FORCE
-	$(call content_key,flow/abstract_top.tcl flow/lef_pin_access.py $(MODEL_TABLES) $(REVB_TOP)/10_final.odb $(REVB_TOP)/10_final.spef $(REVB_SLICE_VIEWS) flow/libraries.tcl flow/sumbing_tdq.settings.tcl constraints/sumbing_tdq.func.sdc)
+	$(call content_key,flow/abstract_top.tcl flow/lef_pin_access.py $(REVB_TOP)/10_final.odb $(REVB_TOP)/10_final.spef $(REVB_SLICE_VIEWS) flow/libraries.tcl flow/sumbing_tdq.settings.tcl constraints/sumbing_tdq.func.sdc)
 
 $(REVB_TOP)/sumbing_tdq.lef: $(REVB_TOP)/11_abstract.key
 	@echo "layout sumbing_tdq rev B 11_abstract"
 	@for corner in slow typical fast; do \
 	  CORNER=$$corner BLOCK_DIR=$(REVB_SLICE) \
 	    $(call run_layout,sumbing_tdq,$(REVB_TOP),flow/abstract_top.tcl,$(REVB_TOP)/11_abstract.$$corner.log) || exit 1; \
-	  $(call model_tables,sumbing_tdq,$(REVB_TOP),$(REVB_TOP)/sumbing_tdq.$$corner.lib,BLOCK_DIR=$(REVB_SLICE)) || exit 1; \
 	done
 
 REVB_TOP_VIEWS := $(REVB_TOP)/sumbing_tdq.lef $(foreach corner,slow typical fast,$(REVB_TOP)/sumbing_tdq.$(corner).lib)
 $(filter %.lib,$(REVB_TOP_VIEWS)): $(REVB_TOP)/sumbing_tdq.lef ;
+
+$(REVB_TOP)/12_models.key: $(REVB_TOP)/10_final.odb $(REVB_SLICE_VIEWS) $(SIGNOFF_RUN_DIR)/sumbing_tdq_revb/parasitics/SS.spef FORCE
+	$(call content_key,$(MODEL_SCRIPTS) $(REVB_TOP)/10_final.odb $(REVB_SLICE_VIEWS) $(SIGNOFF_RUN_DIR)/sumbing_tdq_revb/parasitics/SS.spef flow/sumbing_tdq.settings.tcl constraints/sumbing_tdq.func.sdc)
+
+$(REVB_TOP)/sumbing_tdq.slow.timed.lib: $(REVB_TOP)/12_models.key
+	$(call timed_models,$(REVB_TOP),sumbing_tdq,$(SIGNOFF_RUN_DIR)/sumbing_tdq_revb/parasitics/SS.spef,BLOCK_DIR=$(REVB_SLICE))
+
+REVB_TOP_TIMED := $(foreach corner,slow typical fast,$(REVB_TOP)/sumbing_tdq.$(corner).timed.lib)
+$(filter-out %.slow.timed.lib,$(REVB_TOP_TIMED)): $(REVB_TOP)/sumbing_tdq.slow.timed.lib ;
 
 # ------------------------------------------------------------------
 # Size of the ECO

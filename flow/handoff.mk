@@ -74,10 +74,11 @@ endef
 # Package
 # ------------------------------------------------------------------
 
-# The slice's models go out as the top's sign-off reads them, with their
-# constraint tables timed on the layout.
+# The models go out as written on each level's sign-off extraction, with
+# their constraint tables timed on it, the slice's as the top's sign-off
+# reads them.
 MODELS_tdq_slice   := timed.lib
-MODELS_sumbing_tdq := lib
+MODELS_sumbing_tdq := timed.lib
 
 # The kit's extraction rules hold a single model, so each level has one
 # SPEF, which serves the slow, typical and fast timing views alike. It is

@@ -5,7 +5,7 @@
 
 source flow/libraries.tcl
 read_db $work_dir/10_final.odb
-read_spef $work_dir/10_final.spef
+read_spef [expr {[info exists ::env(MODEL_SPEF)] ? $::env(MODEL_SPEF) : "$work_dir/10_final.spef"}]
 
 set request $work_dir/$design.$corner.tables.request
 set answer  $work_dir/$design.$corner.tables.answer
