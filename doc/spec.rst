@@ -1376,8 +1376,9 @@ Each level hands over Liberty models at the slow, typical and fast corners, whic
 place of the level's netlist. A model stands for the routed netlist with its extracted parasitics at
 its corner, seen from the ports: a setup and a hold constraint at each input against its clock, a
 late and an early clock-to-output delay at each output, and any combinational arc. The models are
-written from the functional SDC, one corner a session. They carry no derate, so a parent's SDC
-derates them like any cell, as the top's does.
+written from the functional SDC, one corner a session, on the level's sign-off extraction, and
+their setup and hold tables are then timed on the same layout at each of their slews. They carry
+no derate, so a parent's SDC derates them like any cell, as the top's does.
 
 The models are read back against the layouts at every port that has a budget (section 14.2), at
 each corner, in both revisions. The layout and the model are each timed in a session of their own
