@@ -9,7 +9,7 @@ PACKAGE_CHECKS  = $(CHECKS)/package
 PACKAGE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PACKAGE_KIT     = $(FLOW_HOME)/platforms/asap7/KLayout
 PACKAGE_GDS     = $(PACKAGE_PYTHON) signoff/checks/package_gds.py --kit $(PACKAGE_KIT)
-PACKAGE_TIMING  = python3 signoff/checks/package_timing.py
+PACKAGE_TIMING  = python3 signoff/checks/package_timing.py --jobs 4
 
 # Each session runs in plain OpenSTA, as chip integration would time the
 # package, which gives sign-off's figures exactly. The layout tool's timer
