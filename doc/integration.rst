@@ -100,14 +100,16 @@ File                          Content                  Make target         Sign-
                               pins
 ``tdq_slice.<corner>.lib``    timing model of the      ``views-slice``,    ``signoff/sumbing_tdq.toml``,
                               routed slice at slow,    ``eco-revb-slice``  ``signoff/sumbing_tdq_revb.toml``
-                              typical and fast
+                              typical and fast, its
+                              constraint tables timed
+                              on the layout
 ``tdq_slice.v``               routed netlist with the  ``route-slice``,    ``signoff/tdq_slice.toml``,
                               scan chains              ``eco-revb-slice``  ``signoff/tdq_slice_revb.toml``
-``tdq_slice.spef``            extracted parasitics     ``route-slice``,    none, each run extracts its own
-                                                       ``eco-revb-slice``
-``tdq_slice.<mode>.sdc``      constraints of the       ``handoff-rev-a``,  ``signoff/tdq_slice.toml``,
+``tdq_slice.spef``            the sign-off run's       ``handoff-rev-a``,  ``signoff/tdq_slice.toml``,
+                              extracted parasitics     ``handoff-rev-b``   ``signoff/tdq_slice_revb.toml``
+``tdq_slice.<mode>.<c>.sdc``  constraints of the       ``handoff-rev-a``,  ``signoff/tdq_slice.toml``,
                               ``func`` and ``shift``   ``handoff-rev-b``   ``signoff/tdq_slice_revb.toml``
-                              modes
+                              modes at each corner c
 ``tdq_slice.pins.txt``        pin order along the      ``handoff-rev-a``,  none for rev A,
                               south edge               ``handoff-rev-b``   ``signoff/tdq_slice_revb.toml``
 ``sumbing_tdq.gds``           top layout with the      ``route-top``,      ``signoff/sumbing_tdq.toml``,
@@ -118,15 +120,17 @@ File                          Content                  Make target         Sign-
                                                                            signs off
 ``sumbing_tdq.<corner>.lib``  timing model of the      ``views-top``,      as ``sumbing_tdq.lef``
                               routed top at slow,      ``handoff-rev-b``
-                              typical and fast
+                              typical and fast, its
+                              constraint tables timed
+                              on the layout
 ``sumbing_tdq.v``             routed netlist,          ``route-top``,      ``signoff/sumbing_tdq.toml``,
                               instantiating            ``eco-revb-top``    ``signoff/sumbing_tdq_revb.toml``
                               ``tdq_slice``
-``sumbing_tdq.spef``          extracted parasitics     ``route-top``,      none, each run extracts its own
-                                                       ``eco-revb-top``
-``sumbing_tdq.<mode>.sdc``    constraints of the       ``handoff-rev-a``,  ``signoff/sumbing_tdq.toml``,
-                              ``func`` and ``shift``   ``handoff-rev-b``   ``signoff/sumbing_tdq_revb.toml``
-                              modes
+``sumbing_tdq.spef``          the sign-off run's       ``handoff-rev-a``,  ``signoff/sumbing_tdq.toml``,
+                              extracted parasitics     ``handoff-rev-b``   ``signoff/sumbing_tdq_revb.toml``
+``sumbing_tdq.<m>.<c>.sdc``   constraints of the       ``handoff-rev-a``,  ``signoff/sumbing_tdq.toml``,
+                              mode m, ``func`` or      ``handoff-rev-b``   ``signoff/sumbing_tdq_revb.toml``
+                              ``shift``, at corner c
 ``sumbing_tdq.pins.txt``      pin order along the      ``handoff-rev-a``,  none for rev A,
                               south and west edges     ``handoff-rev-b``   ``signoff/sumbing_tdq_revb.toml``
 ``grade_<grade>.tcl``         the periods and port     ``handoff-rev-a``,  the mode variables of each grade's
@@ -138,10 +142,15 @@ File                          Content                  Make target         Sign-
 
 The SDCs read the grade's periods and budgets, in ps, from the environment and stop where one is
 missing: source ``grade_1000.tcl`` or ``grade_1100.tcl`` before them. Both grades sign off the
-same views (Specification, section 14.7).
+same views (Specification, section 14.7). The project's SDCs count each port budget from the mean
+clock arrival at the level's registers, which a helper of the sign-off tool measures in the
+session. The package holds one SDC a mode and corner instead, written by make, in which that
+measurement is replaced by the register whose clock pin the level's sign-off run chose as the
+reference at that corner, so that they read in any timer without the sign-off tool.
 
-The views of release 1.0 in both packages were built by the release run ``release_1_0``, in which
-the four configurations named above gave SIGNOFF PASS. The sign-off runs read each level's routed
+The views of release 1.4 in both packages were built by its release call (``runs/release_1_4``),
+in which the configurations named above and their ``_1100`` twins gave SIGNOFF PASS, but for the
+rev-B tops' frozen check, a fault of the sign-off tool. The sign-off runs read each level's routed
 DEF, from the same database as its netlist, and the top's runs read the slice's LEF, Liberty and
 GDS of the same revision. The routed netlists of both levels are also read by the scan shift
 checks, and the rev-B slice netlist is proved equal to the patched RTL. The rev-B runs hold the pin order and the outline to rev A's in their [frozen] table.
@@ -183,8 +192,29 @@ typical  TT       0.70 V  25 C         power and IR drop
 
 The kit's extraction rules hold a single model (model 0), which they do not tie to a process
 corner. Each level therefore has one SPEF, which serves the slow, typical and fast views alike.
-The sign-off runs extract their own parasitics, and they too have a single set for this kit, which
-they use at every corner.
+The package's SPEF is the level's sign-off run's own extraction, which gives the vias their
+resistance. The flow's extraction leaves them at none, because the kit's technology LEF gives
+none. Its worst slacks lie up to 1.5 ps from the sign-off's, and a port path up to 16 ps, so the
+timing models are written on the sign-off's extraction too.
+
+The files that serve each use at the top are listed below. A model stands for the block in the
+chip's timing, and the SDC of the same corner times the block alone from its netlist and SPEF, as
+its sign-off did. The slice's files of the same names serve the same uses where the top is timed
+flat with the slices' netlists and SPEF, and for an ECO.
+
+===========================  ===================================  ================================
+Use                          Files                                Note
+===========================  ===================================  ================================
+setup at SS                  ``sumbing_tdq.slow.lib``,            either grade, either mode
+                             ``sumbing_tdq.<mode>.slow.sdc``
+hold at FF                   ``sumbing_tdq.fast.lib``,            either grade, either mode
+                             ``sumbing_tdq.<mode>.fast.sdc``
+power and IR drop at TT      ``sumbing_tdq.typical.lib``,
+                             ``sumbing_tdq.<mode>.typical.sdc``
+1.0 GHz or 1.1 GHz           ``grade_1000.tcl``,                  sourced before the SDC
+                             ``grade_1100.tcl``
+scan shift                   the functional models                section 4.8
+===========================  ===================================  ================================
 
 4.4 Estimates
 -------------
@@ -268,16 +298,135 @@ Until then rev A is the revision to integrate. Because both revisions share the 
 outline, power pins and constraints, the choice changes neither the floorplan nor the chip-level
 budgets, and one package can replace the other late.
 
+4.8 Timing models
+-----------------
+
+Each model holds, at each port that has a budget, a setup and a hold constraint against its clock
+at the inputs and a late and an early clock-to-output delay at the outputs, as tables over the
+clock's and the pin's slew or the output's load. There is no combinational arc. The models are
+written from the functional SDC, one corner a session, on the level's sign-off extraction, and
+their setup and hold tables are then timed again on the layout at each of their slews, because
+the writer's setup tables follow an input's slew too little where a long wire runs from the pin
+(up to 8.6 ps at SS in the slice). The
+models carry no derate, so the chip's SDC derates them like any cell, as the top's sign-off derates
+the slices' models. A model leaves out the paths that stay inside the block, which the level's own
+sign-off covers, and it carries the SRAMs' typical-only timing derated by 10%, and the one
+extraction that serves every corner. Three figures stay with the SDC and not the model:
+
+- The reset's bound: ``rst_n`` must reach its synchronizer within one core period, counted
+  without the clock latency. Liberty has no such arc, so the model gives ``rst_n`` its plain setup
+  check, and the chip's SDC must carry the bound (``set_max_delay`` with
+  ``-ignore_clock_latency``, and no hold check).
+- ``scan_en``, which both modes hold by case analysis, has no arc in either mode. It must settle
+  before the first shift or capture edge that follows its change.
+- The drive of each pin: the model takes a pin's whole capacitance as one load, where the layout
+  shields part of it behind the wire's resistance. A driver of the slice's ``clk`` pin therefore
+  reads up to 7.8 ps more delay at SS through the model (4.5 ps at FF) than flat. The top's
+  figures of this kind are given in section 4.9 with the accuracy.
+
+The same models serve mode ``shift``: at ``scan_in`` and ``scan_out`` they meet the tolerance
+below against each layout timed in mode ``shift``, so no shift-mode model is handed over.
+
+4.9 Accuracy of the models
+--------------------------
+
+The models were read back against their layouts in both revisions (Specification, section 14.8):
+each layout and each model timed in a session of its own at one corner, with every input at the
+slew that the SDC's driver gives at the model's pin, and every figure counted from the pin. A model
+is optimistic where its slack is larger than the layout's, and may be so by at most 5 ps. The table
+below gives rev A's worst optimism and pessimism in ps by level, interface and corner, in mode
+``func``, timed by the layout tool. It was written by ``runs/readback_figures.py`` from the
+read-back of the release call of release 1.4.
+
+===========  ===========  =======  =====  ==========  ===========  =========  ==========  =================
+Level        Interface    Corner   Ports  Setup opt.  Setup pess.  Hold opt.  Hold pess.  Worst optimism at
+===========  ===========  =======  =====  ==========  ===========  =========  ==========  =================
+tdq_slice    scan         slow     8      +0.0        +0.6         -0.0       +0.3        scan_in[2]
+tdq_slice    scan         typical  8      -0.0        +0.4         +0.0       +0.2        scan_in[2]
+tdq_slice    scan         fast     8      +0.0        +0.4         +0.0       +0.1        scan_in[1]
+tdq_slice    slice strip  slow     594    +0.6        +0.7         +0.0       +0.4        comb_data[10]
+tdq_slice    slice strip  typical  594    +0.5        +0.7         +0.0       +0.3        disp_data[53]
+tdq_slice    slice strip  fast     594    +0.2        +0.5         +0.0       +0.2        cmd0_slot[3]
+sumbing_tdq  AHB-Lite     slow     55     +0.4        +0.4         +0.6       +0.7        ahb_htrans[1]
+sumbing_tdq  AHB-Lite     typical  55     +0.0        +0.4         +0.0       +0.2        ahb_haddr[2]
+sumbing_tdq  AHB-Lite     fast     55     +0.0        +0.4         +0.0       +0.1        ahb_haddr[2]
+sumbing_tdq  combine      slow     1566   -0.1        +1.1         +0.1       +0.9        comb_in_data[8]
+sumbing_tdq  combine      typical  1566   -0.1        +0.6         +0.2       +0.6        comb_in_data[13]
+sumbing_tdq  combine      fast     1566   +0.0        +0.7         +0.0       +0.3        comb_in_data[15]
+sumbing_tdq  core reset   slow     1      -0.1        +0.1         -          -           rst_n
+sumbing_tdq  core reset   typical  1      -0.1        +0.1         -          -           rst_n
+sumbing_tdq  core reset   fast     1      -0.0        +0.0         -          -           rst_n
+sumbing_tdq  descriptors  slow     198    -0.0        +0.7         +0.1       +1.2        desc_ready
+sumbing_tdq  descriptors  typical  198    -0.1        +0.6         +0.2       +0.6        desc_ready
+sumbing_tdq  descriptors  fast     198    +0.0        +0.7         +0.0       +0.4        desc_ready
+sumbing_tdq  dispatch     slow     1027   -0.1        +0.9         +0.1       +0.9        disp_data[992]
+sumbing_tdq  dispatch     typical  1027   -0.1        +0.5         +0.2       +0.3        disp_data[138]
+sumbing_tdq  dispatch     fast     1027   +0.0        +0.5         +0.0       +0.1        disp_valid
+sumbing_tdq  egress       slow     1108   -0.1        +1.1         +0.1       +1.2        egr0_req_slot[0]
+sumbing_tdq  egress       typical  1108   -0.1        +0.6         +0.2       +0.6        egr0_req_count[0]
+sumbing_tdq  egress       fast     1108   +0.0        +0.7         +0.0       +0.3        egr0_ready
+sumbing_tdq  routing      slow     211    -0.1        +0.5         +0.1       +0.9        route_weight[69]
+sumbing_tdq  routing      typical  211    -0.1        +0.3         +0.2       +0.3        route_expert[15]
+sumbing_tdq  routing      fast     211    +0.0        +0.4         +0.0       +0.1        route_expert[47]
+sumbing_tdq  scan         slow     10     +2.2        +0.5         +0.6       +2.1        scan_in[2]
+sumbing_tdq  scan         typical  10     +1.4        +0.5         -0.0       +1.2        scan_in[2]
+sumbing_tdq  scan         fast     10     +1.0        +0.6         -0.0       +0.9        scan_in[2]
+===========  ===========  =======  =====  ==========  ===========  =========  ==========  =================
+
+Rev B's figures differ from rev A's by at most 0.1 ps. In OpenSTA, the sign-off's own timer,
+every model of both revisions meets the tolerance in mode ``func`` too (worst optimism 1.5 ps),
+and each model's scan ports meet it against the layout in mode ``shift``. With the SDC's driving
+cells left on the inputs, which section 14.8 does not judge, the worst optimism is 7.8 ps, at the
+slice's outputs in hold at SS, from the whole capacitance of its clock pin (section 4.8).
+The fast model's late clock-to-output lies below the slow model's at every output, by
+165.6 ps in the slice and 204.0 ps in the top at least.
+
+4.10 Reading the package
+------------------------
+
+An integrator reads a package in the order below. Each step was read back in the release call of
+release 1.4, from the package's files and the kit's libraries alone (``make readback``).
+
+#. Check every file against ``MANIFEST.sha256``.
+#. Read the kit's technology LEF, then ``sumbing_tdq.lef`` as a block. Its outline, its signal pins
+   (name, direction, layer and shapes), its blockages over M1 to M9 everywhere but each pin's
+   access (the pin's shape grown by its layer's minimum spacing) and its supply pins on the M9
+   straps equal the top's final DEF and GDS. Rev B's LEF equals rev A's.
+#. Place the block on the chip's floorplan with ``sumbing_tdq.pins.txt`` for the pin order, and
+   join its supply pins from the bumps (section 5).
+#. Read ``sumbing_tdq.<corner>.lib`` in the chip's timing, one corner a session, with the chip's
+   own derates, and restate the reset's bound and the static ``scan_en`` of section 4.8 in the
+   chip's SDC.
+#. Merge ``sumbing_tdq.gds`` into the chip's GDS. It holds one top cell, ``sumbing_tdq``, with
+   the slices' layout inside it and only layers that the kit defines. It references the kit's
+   two SRAM macros, ``fakeram_256x64`` and ``fakeram7_64x21``, without defining them, because the
+   kit ships them as LEF and Liberty only: the chip's GDS must supply their layout.
+#. To time the block alone, as its sign-off did, source ``grade_1000.tcl`` or
+   ``grade_1100.tcl``, read the kit's Liberty of one corner with the SRAMs' typical view, the
+   slices' ``tdq_slice.<corner>.lib``, ``sumbing_tdq.v`` and ``sumbing_tdq.spef``, and then
+   ``sumbing_tdq.<mode>.<corner>.sdc``. The slice is timed in the same way from its own files. In
+   OpenSTA, the ``when`` condition of the clock gate's falling arc in the kit's sequential Liberty
+   must be taken out, as the sign-off does, or every register behind a clock gate that
+   ``scan_en`` holds open goes untimed in mode ``shift``. Each level's worst setup and hold then
+   equal its sign-off's within 1 ps at both grades, in both modes, at every corner.
+#. To time the top flat, read both netlists and the top's SPEF, and each slice's SPEF with
+   ``read_spef -path u_sliceN``. The top's SDC does not derate the SRAMs, whose 10% derate
+   (``tdq_slice.<mode>.<corner>.sdc``) must be added for a flat run.
+
 5 Power
 =======
 
-The block has one supply (VDD) and one ground (VSS). Its M9 straps are its power pins, and M8 and M9
-form the top's mesh. The chip's bump array must reach every rail on those straps with bumps no more
-than 50 um apart over the whole block, at the strap and row positions of Specification, section 13,
-because the block's static drop budget of 3% per rail (2.2% in the top and 0.8% in the slices)
-assumes it. The drop in the bumps and the package is the chip's own. The macros are taken at 3.0 mW
-for each 256x64 bank and 0.4 mW for each 64x21 scale macro, 99.2 mW for the block. The standard-cell
-power of the workload is to be set with the first routed block.
+The block has one supply (VDD) and one ground (VSS). Its M9 straps are its power pins: 2 um wide,
+from y = 1.071 to 272.439 um, centred at x = 25.296 + 50k um for VDD (eleven) and x = 50.296 +
+50k um for VSS (ten), from the block's lower left corner, with M8 and M9 forming the top's mesh. The LEF
+gives them as the pins VDD and VSS on M9, each shape equal to the strap in the GDS. The chip joins
+them from above only: its bumps stand on the straps in rows at y = 25, 75, 125, 175 and 225 um,
+no more than 50 um apart on each rail, and no chip-level metal may cross the block at M9 or below,
+since the LEF blocks every layer up to M9 outside the pins. The block's static drop budget of 3%
+per rail (2.2% in the top and 0.8% in the slices) assumes those bumps (Specification, section 13).
+The drop in the bumps and the package is the chip's own. The macros are taken at 3.0 mW for each
+256x64 bank and 0.4 mW for each 64x21 scale macro, 99.2 mW for the block, and the block draws
+273.1 mW at 1.0 GHz and 289.5 mW at 1.1 GHz on the sign-off workload (release 1.4's release call).
 
 6 Scan
 ======

@@ -99,6 +99,16 @@ release_1_3 c3 rev B      tdq_slice    rev B, PASS         +59.5     0         +
 release_1_3 c3 B 1.1      tdq_slice    rev B, PASS         +26.2     0         +3.8       0         0        54.054 x 246.24 um, 55.6 %
 release_1_3 c3 rev B      sumbing_tdq  rev B, OPEN         +118.2    0         +5.1       0         0        539.73 x 273.51 um
 release_1_3 c3 B 1.1      sumbing_tdq  rev B, OPEN         +27.2     0         +5.1       0         0        539.73 x 273.51 um
+release_1_4 record        sumbing_tdq  sign-off, PASS      +118.2    0         +5.1       0         0        539.73 x 273.51 um
+release_1_4 record 1.1    sumbing_tdq  sign-off, PASS      +27.2     0         +5.1       0         0        539.73 x 273.51 um
+release_1_4 call 1        tdq_slice    sign-off, PASS      +59.5     0         +3.9       0         0        54.054 x 246.24 um, 55.6 %
+release_1_4 call 1 1.1    tdq_slice    sign-off, PASS      +26.1     0         +3.9       0         0        54.054 x 246.24 um, 55.6 %
+release_1_4 call 1        sumbing_tdq  sign-off, PASS      +118.2    0         +5.1       0         0        539.73 x 273.51 um
+release_1_4 call 1 1.1    sumbing_tdq  sign-off, PASS      +27.2     0         +5.1       0         0        539.73 x 273.51 um
+release_1_4 c1 rev B      tdq_slice    rev B, PASS         +59.5     0         +3.8       0         0        54.054 x 246.24 um, 55.6 %
+release_1_4 c1 B 1.1      tdq_slice    rev B, PASS         +26.2     0         +3.8       0         0        54.054 x 246.24 um, 55.6 %
+release_1_4 c1 rev B      sumbing_tdq  rev B, OPEN         +118.2    0         +5.1       0         0        539.73 x 273.51 um
+release_1_4 c1 B 1.1      sumbing_tdq  rev B, OPEN         +27.2     0         +5.1       0         0        539.73 x 273.51 um
 ========================  ===========  ==================  ========  ========  =========  ========  =======  ==========================
 
 Synthesis slacks come from the synthesis tool's report with ideal wires and no
@@ -174,4 +184,6 @@ figures the flow's own on extracted parasitics) and the top, whose try-4 sign-of
 flat timing did not. The release_1_3 record rows are the whole runs with ``--record`` of the eight
 configurations on that layout, which wrote ``runs/signoff.csv``; the rows marked 1.1 are the
 ``_1100`` configurations at 0.909 ns. The release calls of release 1.3 are recorded in
-``release_1_3.rst``.
+``release_1_3.rst``. The release_1_4 rows are the record runs of the two rev-A tops with the top's
+abstract of release 1.4 and the release call, on release 1.3's layouts (``release_1_4.rst``); the
+model read-back that led to it is ``model_readback_1.rst``, which changed no layout.

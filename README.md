@@ -13,43 +13,56 @@ weights them, accumulates them in FP32 and emits BF16. Eight identical slices
 
 ![The routed top with its eight slices](doc/sumbing_tdq.png)
 
-**Status: release 1.3, a 1.1 GHz speed grade on the same layouts. Rev A at
-both levels and the rev-B slice give SIGNOFF PASS at 1.0 GHz and at 1.1 GHz;
-the rev-B top gives SIGNOFF OPEN at both grades on one tool fault.**
+**Status: release 1.4, the hand-off views read back as chip integration
+reads them, on release 1.3's layouts. Rev A at both levels and the rev-B
+slice give SIGNOFF PASS at 1.0 GHz and at 1.1 GHz; the rev-B top gives
+SIGNOFF OPEN at both grades on one tool fault.**
 
-Release 1.3 keeps release 1.2's function, pins, bus order, outline, macros,
-the top's port budgets, the 1.0 GHz limits and the testbench, and adds a
-1.1 GHz grade: `clk` at 0.909 ns and `hclk` at 2.2725 ns (2.5 core periods,
-as the testbench drives it). One layout of each revision serves both grades:
-both levels are closed at 0.909 ns and each routed layout is signed off at
-both periods, in eight configurations (`tdq_slice`, `sumbing_tdq`,
-`tdq_slice_revb`, `sumbing_tdq_revb` and the same names with `_1100`). Each
-SDC takes the grade's periods and budgets from the configuration's mode
-variables and stops when they are not given; the slice's strip budget is
-510 ps at 1.1 GHz, which keeps the slice's own 399 ps (specification,
-section 14.7). No RTL changed: release 1.2's layouts timed at 0.909 ns
-(runs/gap_run_1) missed by 53.2 ps in the slice's accumulation, 20.5 ps in
-its egress read and 61.8 ps in the rev-B patch, and each class closed in
-the layout: synthesis and repair against 0.909 ns, the slice budget, and
-SLVT spares for the metal-only rev B (runs/fast_grade_1). The release notes
-are in [doc/release_1.3.rst](doc/release_1.3.rst).
+Release 1.4 changes no RTL, testbench, constraint figure, limit, layout or
+pin: the GDS files of both levels and revisions keep release 1.3's sums. It
+reads every hand-off view of both revisions back and measures it against
+the layout that it came from (`make readback`, the release call's last
+step), and fixes what the read-back found in how the views are written:
+
+- The Liberty models are written again after each level's sign-off, on that
+  run's own extraction, whose via resistance moved port paths by up to 16 ps
+  against the flow's, and their setup and hold tables are timed on the
+  layout at each of their slews, since the model writer's setup tables were
+  up to 8.6 ps optimistic at the slice's long-wire inputs. Every model now
+  lies within the 5 ps tolerance of the specification, section 14.8, at
+  every budgeted port, corner and revision (runs/model_readback_1).
+- The top's LEF blocked every layer over its pins; each pin's access is now
+  cut out of the blockage.
+- The packages carry the sign-off's extraction and one self-contained SDC a
+  mode and corner, so each level times from its package alone as its
+  sign-off did.
+
+The release call (`make signoff`) on a clean checkout of commit 448c080,
+with an empty build folder and no HOME, passed its 25 steps in 169
+minutes (call 1 of runs/release_1_4): SIGNOFF PASS under the release
+bars for `tdq_slice`, `sumbing_tdq`, `tdq_slice_revb` and their `_1100`
+configurations, SIGNOFF OPEN for `sumbing_tdq_revb` and
+`sumbing_tdq_revb_1100` on the frozen check's tool fault alone, every own
+check of both revisions at both grades, and the read-back of both packages.
+Later commits change documents only. CI (`.ci/run` on a clean clone with
+HOME unset) passed on commit 448c080 in 14.0 minutes, 15 of 15 steps. The
+release notes are in [doc/release_1.4.rst](doc/release_1.4.rst).
 
 The rev-B top's own layout equals rev A's byte for byte, and the sign-off's
 frozen check refuses a start layout equal to the final one ("frozen.start is
 the final layout itself"). That item is on `signoff/pending` at both grades
 as a tool fault, `make check-top-frozen` compares the two layouts in its
 place, and the rev-B tops are run without the release bars, which admit no
-open item; every other check of them passed. The release call (`make
-signoff`) on a clean checkout of commit d826fa0, with an empty build folder
-and no HOME, passed its 24 steps in 114 minutes: SIGNOFF PASS under
-the release bars for `tdq_slice`, `sumbing_tdq`, `tdq_slice_revb` and their
-`_1100` configurations, SIGNOFF OPEN for `sumbing_tdq_revb` and
-`sumbing_tdq_revb_1100` on that one item, the rev-B trial at 0.909 ns, and
-every own check of both revisions at both grades (call 3 of
-runs/release_1_3; calls 1 and 2 ran out of memory in the slice sign-offs).
-Each top's levels item names its own grade's slice run. Later commits
-change documents only. CI (`.ci/run` on a clean clone with HOME unset)
-passed on commit d826fa0 in 11.7 minutes, 12 of 12 steps.
+open item; every other check of them passed.
+
+Release 1.3 (commit d826fa0, release call 3 of runs/release_1_3) added the
+1.1 GHz grade: `clk` at 0.909 ns and `hclk` at 2.2725 ns, one layout of each
+revision closed at 0.909 ns and signed off at both periods, in eight
+configurations (`tdq_slice`, `sumbing_tdq`, `tdq_slice_revb`,
+`sumbing_tdq_revb` and the same names with `_1100`). Each SDC takes the
+grade's periods and budgets from the configuration's mode variables, and
+the slice's strip budget is 510 ps at 1.1 GHz (specification, section
+14.7). Its release notes are in [doc/release_1.3.rst](doc/release_1.3.rst).
 
 Release 1.2 (commit e74eb3d) signed off rev A at both levels and the rev-B
 slice at 1.0 GHz, with rev B as a metal-only rewiring of a spare pool in the
@@ -103,12 +116,11 @@ decided something has a record in [runs/](runs/runs.rst).
 
 ## Targets and results
 
-The figures below come from the release call of release 1.3 on a clean
-checkout of commit d826fa0 (call 3 in runs/release_1_3; calls 1 and 2 stopped
-in the slice sign-offs), whose sign-off figures equal the record runs' in
-runs/signoff.csv, and from its own checks. Figures of release 1.2 in
-parentheses come from its release call (call 4 in runs/release_1_2, commit
-e74eb3d). Each
+The figures below come from the release call of release 1.4 on a clean
+checkout of commit 448c080 (call 1 in runs/release_1_4), whose sign-off
+figures equal the record runs' in runs/signoff.csv and release 1.3's, and
+from its own checks and read-back. Figures of release 1.2 in parentheses
+come from its release call (call 4 in runs/release_1_2, commit e74eb3d). Each
 routed layout is signed off at both grades: 1.0 GHz (`clk` 1.000 ns, `hclk`
 2.5 ns) and 1.1 GHz (`clk` 0.909 ns, `hclk` 2.2725 ns). Timing is the worst
 slack over both modes, setup at SS and hold at FF. The SRAMs have typical
@@ -128,7 +140,7 @@ estimate. Cell counts give the spare pool apart.
 | Modes | func, shift | both timed | both timed | constraints/ |
 | Dispatch, two-rank tokens | <= 2.0 cycles a block | | 2.000 at both grades | bench run workload |
 | Store latency without contention | <= 14 cycles | | 13 at both grades | bench run latency |
-| Power on the sign-off workload | | 32.37 / 34.25 mW (32.04 in release 1.2) | 273.12 / 289.58 mW with the slices (270.51) | sign-off |
+| Power on the sign-off workload | | 32.37 / 34.25 mW (32.04 in release 1.2) | 273.08 / 289.54 mW with the slices (270.51; 273.12 / 289.58 in release 1.3, whose slice models carried the flow extraction's pin capacitance) | sign-off |
 | SLVT share | <= 28% | 27.64% (21.18% in release 1.2) | 4.70% (2.99%), 23.89% over all levels | own checks |
 | Starting utilization of the slice | 52% | 52.31% | | own checks |
 | Outline, frozen | about 2:1 | 54.054 x 246.24 um | 539.73 x 273.51 um (1.97:1) | specification, section 12 |
@@ -145,6 +157,12 @@ estimate. Cell counts give the spare pool apart.
 | Line and branch coverage | 90% | 97.7%, 95.6% | 99.0%, 98.0% | sign-off |
 | ECO size | about 40 to 80 gates, 2 flops, metal only | 93 spares, no flop; 0 cells added, removed, moved or resized | 0 cells changed | own checks, sign-off frozen |
 | Mask layers that rev B changes | | M1-M6, V1-V5 | the same, inside the slices | own check (make gds-layers) |
+| Timing models against the layouts, both revisions | optimism <= 5 ps at every port and corner | +0.6 ps setup, +0.0 ps hold at worst (SS); rev B within 0.1 ps of rev A | +2.2 ps setup (`scan_in[2]`, SS), +0.6 ps hold; 1.5 ps at worst in OpenSTA | read-back (make check-model-readback), specification, section 14.8 |
+| Fast model's clock-to-output below the slow one's | every output | 316 of 316 | 2,337 of 2,337 | read-back |
+| Each level timed from its package alone, both grades, modes and corners | within 1 ps of its sign-off | within 0.001 ps at 24 figures a revision | within 0.001 ps at 24 figures a revision | read-back (make check-package) |
+| Top timed flat from the package | the flat timing check's figures within 1 ps | | within 0.4 ps, but func setup at FF 9.9 ps apart at both grades (listed) | read-back, one row listed on signoff/pending |
+| Top LEF against its DEF and GDS | outline, pins, blockages but pin access, M9 supply pins | | 14 of 14 items in both revisions, rev B equal to rev A | read-back (make check-lef-readback) |
+| Merged GDS read by KLayout | one top cell, every cell with layout, kit layers | one top cell, the SRAMs referenced without layout | the same | read-back |
 
 The top holds 10,284 hold cells, against 8,021 in release 1.2: 2,512 of
 them give the input, output and slice-launched ends the hold slack that
@@ -201,18 +219,39 @@ figures of the eight configurations, written by the record runs.
   are estimates.
 - The sign-off DRC runs on a sample of windows (36 of 150 in the slice, 303 of
   1,512 in the top), and LVS traces metal to the cells' pins only.
-- The hand-off SPEF is the kit's one extraction model, which serves all three
-  corners; the sign-off runs extract their own.
+- The hand-off SPEF is the sign-off run's extraction with the kit's one
+  model, which serves all three corners.
 - Blocks with a single contribution run through combine at about half rate,
   because a slice's output buffer holds 4 beats.
 - The Murphi models of the store were written alongside its RTL, not before.
-- No run reads the top's hand-off LEF or Liberty back.
+- The top timed flat from its package reads func setup at FF 9.9 ps above
+  the flat timing check at both grades (a port path, `desc_ready`): the
+  package's SDC counts the top's budgets from the register that the top's
+  sign-off chose, the flat check from the mean over both levels' registers.
+  Every other flat figure agrees within 0.4 ps. The row `package_flat` on
+  `signoff/pending` lists it.
+- A parent's driver sees a model's whole pin capacitance, where the layout
+  shields part of it behind the wire: through the slice's model the top's
+  tree would read the slice's `clk` pin up to 7.8 ps later at SS (4.5 ps at
+  FF) than flat. The read-back reports this with the SDC's drivers and does
+  not judge it; flat timing, which reads the slices' netlists, covers the
+  top's paths (doc/integration.rst, section 4.8).
+- The top's hand-off models are written with the slices' flow models inside,
+  so the top's `scan_in` arcs, whose chains enter the slices, read up to
+  2.2 ps optimistic against the slices' hand-off models.
+- The kit ships its SRAMs without layout, so the merged GDS references
+  `fakeram_256x64` and `fakeram7_64x21` without defining them.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the freeze
 check, the self-tests of the GDS layer comparison and of the pool's count
 against the patch's need, the speed grades' check with its self-test, the
+read-back's self-tests on small generated blocks (a model read-back that
+must fail on a slow model standing as the fast one and on an optimistic
+arc, a LEF read-back that must fail on a moved pin and a removed blockage,
+and a GDS read that must fail on a foreign layer, a missing or empty cell
+and a second top cell), the
 sign-off command's lock, source and testbench checks on both levels
 with coverage and mutants on the top and the top's at 1.1 GHz, the slice's synthesis and layout through
 placement, the equivalence proof of the placed slice against the RTL, the
@@ -228,17 +267,24 @@ grades under the release bars (the rev-B tops without them, for their tool
 fault), the rev-B bench, the project's own checks of both revisions (with the ECO
 size and the slice's drop at its real feed; flat timing, the IR sums and the
 feed at both grades), the clock figures at both grades, the SRAM
-clock pins and the hold cells, and gathers the hand-off views; it stops at the first step that fails. `make handoff` alone
+clock pins and the hold cells, gathers the hand-off views, and reads both
+revisions' packages back (`make readback`: the models against the layouts
+in the layout tool and in OpenSTA, the top's LEF against its DEF and GDS,
+each level timed from its package alone and the top flat, the GDS read, and
+each check's failing cases on the real package); it stops at the first step that fails. `make handoff` alone
 puts them in `build/handoff/rev_a` and `build/handoff/rev_b`: the merged GDS,
 each level's LEF abstract and Liberty timing model at the slow, typical and
 fast corners, routed netlists, SPEF, both modes' SDC with each grade's
 figures for them (`grade_1000.tcl`, `grade_1100.tcl`) and the pin order of
-both edges, with their SHA-256 sums; the GDS carries no date stamp, so the sums
-stay put over rebuilds. `make model` runs the Murphi models, outside CI.
+both edges, with their SHA-256 sums. The models and the SPEF come from each
+level's sign-off run, and each SDC of a mode and corner names the reference
+register that the sign-off chose, so the packages build after the sign-off
+runs. The GDS carries no date stamp, so its sums stay put over rebuilds. `make model` runs the Murphi models, outside CI.
 
 The project needs the sign-off command `signoff` (version 1.6d), the ASAP7
 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD and KLayout for
-pictures and the GDS merge, Verilator, Debian's rumur for the protocol models,
+pictures, the GDS merge and the read-back, OpenSTA (`sta`) for the packages'
+timing, Verilator, Debian's rumur for the protocol models,
 and the team's synthesis, layout, simulation and equivalence tools; which tool
 runs each step, and their versions, are listed in
 [tools/README.rst](tools/README.rst).
