@@ -177,7 +177,7 @@ figures of the eight configurations, written by the record runs.
   rev B leaves the top's own layout unchanged. `make check-top-frozen`
   stands in for it, and the rev-B tops are run without the release bars
   (runs/revb_pool_1, section 5). Version 1.6d of the sign-off still stops
-  so; it was tried again at the start of release 1.3's work.
+  so; it was tried again at the start of release 1.4's work.
 - The rev-B patch wires 93 spares, 13 over the 80 expected, because the
   1.1 GHz synthesis of rev A changed the nets that it can reuse and its
   cones from a synthesis onto the pool's masters run up to 14 gates deep.
