@@ -196,7 +196,7 @@ module sumbing_tdq
   logic                        ctrl_loaded;
   logic [SLOT_BITS:0]          stored_slots;
   logic [7:0]                  stored_tokens;
-  logic [2:0]                  pending_tokens;
+  logic [PENDING_BITS-1:0]     pending_tokens;
   logic [SLOT_BITS-1:0]        alloc_slot;
   logic                        block_alloc;
   logic                        block_done;
@@ -334,6 +334,7 @@ module sumbing_tdq
   logic                        head_done;
   logic                        next_done;
   logic                        token_pop;
+  logic                        token_retire;
   logic                        descriptor_sent;
 
   tdq_token_queue u_token_queue (
@@ -347,6 +348,7 @@ module sumbing_tdq
     .end_count      (token_count),
     .commit         (slice_commit[3]),
     .pop            (token_pop),
+    .retire         (token_retire),
     .head_base      (head_base),
     .head_count     (head_count),
     .head_tag       (head_tag),
@@ -383,6 +385,7 @@ module sumbing_tdq
     .head_done       (head_done),
     .next_done       (next_done),
     .pop             (token_pop),
+    .retire          (token_retire),
     .descriptor_sent (descriptor_sent)
   );
 
@@ -481,7 +484,7 @@ module sumbing_tdq
   logic               status_store_high_q;
   logic               status_store_empty_q;
   logic               status_dispatch_idle_q;
-  logic [2:0]         status_pending_q;
+  logic [PENDING_BITS-1:0] status_pending_q;
   logic [SLOT_BITS:0] status_slots_q;
   logic [4:0]         event_q;
 

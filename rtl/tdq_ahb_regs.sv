@@ -27,7 +27,7 @@ module tdq_ahb_regs (
   input  logic        store_high,
   input  logic        store_empty,
   input  logic        dispatch_idle,
-  input  logic [2:0]  pending_tokens,
+  input  logic [4:0]  pending_tokens,
   input  logic [9:0]  stored_slots,
 
   input  logic        token_taken,
@@ -56,7 +56,7 @@ module tdq_ahb_regs (
 
   // Snapshot word: status in [15:0], then the five counters upward.
   localparam int COUNTERS      = 5;
-  localparam int STATUS_BITS   = 16;
+  localparam int STATUS_BITS   = 18;
   localparam int SNAPSHOT_BITS = STATUS_BITS + 32 * COUNTERS;
 
   // Settle times of the two crossings for 2.5 ns against 1.0 ns, each
@@ -145,7 +145,7 @@ module tdq_ahb_regs (
     case (address_index)
       INDEX_ID:          read_value = ID_VALUE;
       INDEX_CTRL:        read_value = {31'd0, ctrl_next};
-      INDEX_STATUS:      read_value = {6'd0, snapshot_copy[15:6], 9'd0, snapshot_copy[5:3], 1'b0, snapshot_copy[2:0]};
+      INDEX_STATUS:      read_value = {6'd0, snapshot_copy[17:8], 7'd0, snapshot_copy[7:3], 1'b0, snapshot_copy[2:0]};
       INDEX_TOKENS:      read_value = snapshot_copy[STATUS_BITS + 0*32 +: 32];
       INDEX_BLOCKS:      read_value = snapshot_copy[STATUS_BITS + 1*32 +: 32];
       INDEX_DESCRIPTORS: read_value = snapshot_copy[STATUS_BITS + 2*32 +: 32];

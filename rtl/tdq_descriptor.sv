@@ -36,6 +36,7 @@ module tdq_descriptor
   input  logic                        head_done,
   input  logic                        next_done,
   output logic                        pop,
+  output logic                        retire,
   output logic                        descriptor_sent
 );
 
@@ -43,14 +44,60 @@ module tdq_descriptor
   localparam int CHOICES = 8;
 
   // ----------------------------------------------------------------
-  // Routing port registers
+  // Routing buffer
+  // ----------------------------------------------------------------
+
+  // The port takes a beat whenever the buffer is free, so that the next
+  // token's beat waits here while the engine serves the current one.
+  logic         route_ready_q;
+  logic         route_transfer;
+  logic         buffer_clk;
+  logic         buffer_full_q;
+  logic [63:0]  buffer_expert_q;
+  logic [127:0] buffer_weight_q;
+  logic [15:0]  buffer_token_q;
+  logic         buffer_first_q;
+
+  assign route_transfer = route_valid & route_ready_q;
+
+  tdq_clock_gate u_buffer_gate (
+    .clk     (clk),
+    .enable  (route_transfer),
+    .scan_en (scan_en),
+    .gclk    (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    buffer_expert_q <= route_expert;
+    buffer_weight_q <= route_weight;
+    buffer_token_q  <= route_token;
+    buffer_first_q  <= route_first;
+  end
+
+  // distinct ranks of the buffered beat
+  logic [3:0] buffer_ranks;
+
+  always_comb begin
+    logic repeated;
+    buffer_ranks = '0;
+    for (int j = 0; j < CHOICES; j++) begin
+      repeated = 1'b0;
+      for (int k = 0; k < j; k++) begin
+        if (buffer_expert_q[8*k+3 +: 5] == buffer_expert_q[8*j+3 +: 5])
+          repeated = 1'b1;
+      end
+      buffer_ranks = buffer_ranks + 4'(!repeated);
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Engine registers
   // ----------------------------------------------------------------
 
   // The rank bits are registered three times, so that the counter
   // select, the choice hits and the expert fields each carry a share of
   // their load.
-  logic         route_ready_q;
-  logic         route_transfer;
+  logic         move;
   logic         route_clk;
   logic [7:0]   expert_q [CHOICES];
   logic [4:0]   rank_copy_q [CHOICES];
@@ -59,43 +106,49 @@ module tdq_descriptor
   logic [15:0]  token_q;
   logic         first_q;
 
-  assign route_transfer = route_valid & route_ready_q;
-
   tdq_clock_gate u_route_gate (
     .clk     (clk),
-    .enable  (route_transfer),
+    .enable  (move),
     .scan_en (scan_en),
     .gclk    (route_clk)
   );
 
   always_ff @(posedge route_clk) begin
     for (int j = 0; j < CHOICES; j++) begin
-      expert_q[j]    <= route_expert[8*j +: 8];
-      rank_copy_q[j] <= route_expert[8*j+3 +: 5];
-      rank_hit_q[j]  <= route_expert[8*j+3 +: 5];
-      weight_q[j]    <= route_weight[16*j +: 16];
+      expert_q[j]    <= buffer_expert_q[8*j +: 8];
+      rank_copy_q[j] <= buffer_expert_q[8*j+3 +: 5];
+      rank_hit_q[j]  <= buffer_expert_q[8*j+3 +: 5];
+      weight_q[j]    <= buffer_weight_q[16*j +: 16];
     end
-    token_q <= route_token;
-    first_q <= route_first;
+    token_q <= buffer_token_q;
+    first_q <= buffer_first_q;
   end
 
   // ----------------------------------------------------------------
   // Engine state
   // ----------------------------------------------------------------
 
-  logic               busy_q;
+  // The engine counts the ranks still to serve. It moves the buffered
+  // beat in at the edge that loads the last descriptor of its token, so
+  // that tokens of one or two ranks leave one every two cycles.
+  logic [3:0]         ranks_left_q;
   logic               start_q;
   logic [CHOICES-1:0] served_q;
   logic               desc_valid_q;
   logic               desc_last_q;
+  logic               busy;
+  logic               last;
   logic               out_free;
   logic               load;
   logic               desc_transfer;
 
+  assign busy          = (ranks_left_q != '0);
+  assign last          = (ranks_left_q == 4'd1);
   assign out_free      = !desc_valid_q | desc_ready;
-  assign load          = busy_q & (served_q != '1) & out_free;
+  assign load          = busy & out_free;
   assign desc_transfer = desc_valid_q & desc_ready;
-  assign pop           = desc_transfer & desc_last_q;
+  assign pop           = load & last;
+  assign retire        = desc_transfer & desc_last_q;
 
   // ----------------------------------------------------------------
   // Lowest remaining rank
@@ -132,7 +185,6 @@ module tdq_descriptor
   logic [RANKS-1:0] below;
   logic [RANKS-1:0] rank_onehot;
   logic [4:0]       rank;
-  logic             last;
 
   always_comb begin
     for (int r = 0; r < RANKS; r++) begin
@@ -155,8 +207,6 @@ module tdq_descriptor
         rank = rank | rank_of[j];
     end
   end
-
-  assign last = (served_q | hit) == '1;
 
   // ----------------------------------------------------------------
   // Local experts and weights of the rank
@@ -202,9 +252,11 @@ module tdq_descriptor
   // A token that starts a batch reads every counter as zero, because it
   // holds each rank once. A counter is written an edge after its
   // descriptor from a copy of the slot, so one incrementer serves all
-  // ranks. The next token reads the counters two edges after the last
-  // load at the earliest, so it always sees the new value.
+  // ranks. The next token's first load can follow the last load of the
+  // one before it, a cycle before that counter is written, so each read
+  // takes the pending write and clear into account.
   logic [15:0]      counter_q [RANKS];
+  logic [15:0]      counter_now [RANKS];
   logic [15:0]      slot;
   logic             write_q;
   logic             clear_q;
@@ -213,10 +265,21 @@ module tdq_descriptor
   logic [15:0]      next_slot;
 
   always_comb begin
+    for (int r = 0; r < RANKS; r++) begin
+      if (write_q & write_rank_q[r])
+        counter_now[r] = next_slot;
+      else if (write_q & clear_q)
+        counter_now[r] = '0;
+      else
+        counter_now[r] = counter_q[r];
+    end
+  end
+
+  always_comb begin
     slot = '0;
     for (int r = 0; r < RANKS; r++) begin
       if (rank_onehot[r])
-        slot = slot | counter_q[r];
+        slot = slot | counter_now[r];
     end
     if (first_q)
       slot = '0;
@@ -269,21 +332,37 @@ module tdq_descriptor
   // Engine control
   // ----------------------------------------------------------------
 
-  logic busy_next;
-  logic route_ready_next;
+  // The move is decided a cycle ahead, from the queue's view of the
+  // buffered token, and taken only if the engine is then free: idle, or
+  // loading its last descriptor. The buffered token is the queue's head
+  // once the engine's own token has left it, and the one after the head
+  // until then.
+  logic       take_q;
+  logic       buffer_full_next;
+  logic [3:0] ranks_left_next;
+  logic       buffer_done;
+  logic       take_next;
+  logic       route_ready_next;
 
-  assign busy_next        = route_transfer | (busy_q & !pop);
-  assign route_ready_next = port_enable
-                          & !busy_next
-                          & (pop ? next_done : head_done);
+  assign move             = take_q & (!busy | pop);
+  assign buffer_full_next = (buffer_full_q & !move) | route_transfer;
+  assign ranks_left_next  = move ? buffer_ranks : ranks_left_q - 4'(load);
+  assign buffer_done      = (ranks_left_next == '0) ? (pop ? next_done : head_done)
+                                                    : ((ranks_left_next == 4'd1) & !move & next_done);
+  assign take_next        = port_enable & buffer_full_next & buffer_done;
+  assign route_ready_next = port_enable & !buffer_full_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy_q        <= 1'b0;
+      ranks_left_q  <= '0;
+      take_q        <= 1'b0;
+      buffer_full_q <= 1'b0;
       route_ready_q <= 1'b0;
       desc_valid_q  <= 1'b0;
     end else begin
-      busy_q        <= busy_next;
+      ranks_left_q  <= ranks_left_next;
+      take_q        <= take_next;
+      buffer_full_q <= buffer_full_next;
       route_ready_q <= route_ready_next;
       desc_valid_q  <= port_enable & (load | (desc_valid_q & !desc_ready));
     end
@@ -293,7 +372,7 @@ module tdq_descriptor
 
   tdq_clock_gate u_served_gate (
     .clk     (clk),
-    .enable  (!rst_n | route_transfer | load),
+    .enable  (!rst_n | move | load),
     .scan_en (scan_en),
     .gclk    (served_clk)
   );
@@ -302,7 +381,7 @@ module tdq_descriptor
     if (!rst_n) begin
       start_q  <= 1'b0;
       served_q <= '1;
-    end else if (route_transfer) begin
+    end else if (move) begin
       start_q  <= 1'b1;
       served_q <= '0;
     end else begin
@@ -364,9 +443,20 @@ module tdq_descriptor
 
   // Reset may be unknown in the first cycles of a four-state run, so the
   // checks are off until it is a clean one.
-  route_while_idle: assert property (
+  route_into_free_buffer: assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1)
-    !(route_transfer && busy_q)
+    !(route_transfer && buffer_full_q)
+  );
+
+  move_from_full_buffer: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    !(move && !buffer_full_q)
+  );
+
+  // The rank count agrees with the served mask at every load.
+  last_matches_mask: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    !load || (last == ((served_q | hit) == '1))
   );
 
 endmodule

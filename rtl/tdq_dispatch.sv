@@ -21,7 +21,7 @@ module tdq_dispatch
   input  logic                        slice_hold,
   input  logic [SLOT_BITS:0]          stored_slots,
   input  logic [7:0]                  stored_tokens,
-  input  logic [2:0]                  pending_tokens,
+  input  logic [PENDING_BITS-1:0]     pending_tokens,
   input  logic [SLOT_BITS-1:0]        alloc_slot,
 
   output logic                        block_alloc,
@@ -128,7 +128,7 @@ module tdq_dispatch
   assign next_beat1  = transfer ? !beat_q : beat_q;
   assign slot_free   = stored_slots < (SLOT_BITS+1)'(SLOTS);
   assign token_space = (stored_tokens < 8'(MAX_STORED_TOKENS))
-                     & (pending_tokens < 3'(PENDING_TOKENS))
+                     & (pending_tokens < PENDING_BITS'(PENDING_TOKENS))
                      & !hold_request_q
                      & loaded_q;
   assign ready_next  = port_enable

@@ -27,7 +27,8 @@ package tdq_pkg;
   localparam int CMD_QUEUE_DEPTH   = 8;
   localparam int WQ_DEPTH          = 4;
   localparam int HOLD_LEVEL        = 1;
-  localparam int PENDING_TOKENS    = 4;
+  localparam int PENDING_TOKENS    = 16;
+  localparam int PENDING_BITS      = $clog2(PENDING_TOKENS + 1);
 
   // combine
   localparam int COMBINE_ADDERS    = 8;

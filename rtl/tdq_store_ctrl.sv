@@ -60,7 +60,9 @@ module tdq_store_ctrl
 );
 
   localparam int PORTS         = 2;
-  localparam int RELEASE_DEPTH = 4;
+  localparam int RELEASE_DEPTH = 8;
+  localparam int RELEASE_BITS  = $clog2(RELEASE_DEPTH);
+  localparam int RELEASE_LEVEL = $clog2(RELEASE_DEPTH + 1);
   localparam int CREDIT_BITS   = $clog2(EGR_FIFO_DEPTH + 1);
 
   // Fewer than 16 requests of a port are outstanding (port register,
@@ -234,7 +236,7 @@ module tdq_store_ctrl
   logic [COUNT_BITS-1:0]       accepted_next [PORTS];
   logic [COUNT_BITS-1:0]       returned_q    [PORTS];
 
-  logic [2:0]                  release_count_q [PORTS];
+  logic [RELEASE_LEVEL-1:0]    release_count_q [PORTS];
   logic                        release_push    [PORTS];
   logic                        release_pop     [PORTS];
 
@@ -277,11 +279,11 @@ module tdq_store_ctrl
       end else begin
         req_ready_q[p]     <= port_enable
                             & !full_next
-                            & (release_count_q[p] + 3'(release_push[p]) < 3'(RELEASE_DEPTH));
+                            & (release_count_q[p] + RELEASE_LEVEL'(release_push[p]) < RELEASE_LEVEL'(RELEASE_DEPTH));
         req_full_q[p]      <= full_next;
         accepted_q[p]      <= accepted_next[p];
         returned_q[p]      <= returned_q[p] + COUNT_BITS'(ret_valid[p]);
-        release_count_q[p] <= release_count_q[p] + 3'(release_push[p]) - 3'(release_pop[p]);
+        release_count_q[p] <= release_count_q[p] + RELEASE_LEVEL'(release_push[p]) - RELEASE_LEVEL'(release_pop[p]);
       end
     end
   end
@@ -305,9 +307,9 @@ module tdq_store_ctrl
   logic [TOKEN_TAG_BITS-1:0] release_tag_q      [PORTS][RELEASE_DEPTH];
   logic                      release_returned_q [PORTS][RELEASE_DEPTH];
   logic                      release_reached_q  [PORTS][RELEASE_DEPTH];
-  logic [1:0]                release_write_q    [PORTS];
-  logic [1:0]                release_mark_q     [PORTS];
-  logic [1:0]                release_read_q     [PORTS];
+  logic [RELEASE_BITS-1:0]   release_write_q    [PORTS];
+  logic [RELEASE_BITS-1:0]   release_mark_q     [PORTS];
+  logic [RELEASE_BITS-1:0]   release_read_q     [PORTS];
   logic                      release_ready      [PORTS];
 
   for (genvar p = 0; p < PORTS; p++) begin : g_release
@@ -330,11 +332,11 @@ module tdq_store_ctrl
         end
       end else begin
         for (int i = 0; i < RELEASE_DEPTH; i++) begin
-          if (release_push[p] && release_write_q[p] == 2'(i)) begin
+          if (release_push[p] && release_write_q[p] == RELEASE_BITS'(i)) begin
             release_returned_q[p][i] <= 1'b0;
             release_reached_q[p][i]  <= 1'b0;
           end else begin
-            if (release_mark && release_mark_q[p] == 2'(i))
+            if (release_mark && release_mark_q[p] == RELEASE_BITS'(i))
               release_returned_q[p][i] <= 1'b1;
             if (returned_q[1-p] == release_target_q[p][i])
               release_reached_q[p][i] <= 1'b1;

@@ -18,13 +18,14 @@ module tdq_token_queue
 
   input  logic                        commit,
   input  logic                        pop,
+  input  logic                        retire,
 
   output logic [SLOT_BITS-1:0]        head_base,
   output logic [BLOCK_INDEX_BITS-1:0] head_count,
   output logic [TOKEN_TAG_BITS-1:0]   head_tag,
   output logic                        head_done,
   output logic                        next_done,
-  output logic [2:0]                  pending_tokens
+  output logic [PENDING_BITS-1:0]     pending_tokens
 );
 
   localparam int DEPTH = PENDING_TOKENS;
@@ -51,7 +52,7 @@ module tdq_token_queue
   logic [INDEX_BITS-1:0] tail_q;
   logic [INDEX_BITS-1:0] open_index;
   logic [INDEX_BITS-1:0] commit_index_q;
-  logic [2:0]            count_q;
+  logic [PENDING_BITS-1:0] count_q;
 
   assign open_index = tail_q - 1'b1;
 
@@ -129,6 +130,11 @@ module tdq_token_queue
   // Pointer and count update
   // ----------------------------------------------------------------
 
+  // The head leaves at the load of its last descriptor, and the token
+  // stays pending until that descriptor is transferred. The commit index
+  // moves on only with a commit, because a full queue of committed
+  // tokens wraps it onto the head, which is complete already.
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_q         <= '0;
@@ -140,9 +146,9 @@ module tdq_token_queue
         tail_q <= tail_q + 1'b1;
       if (pop)
         head_q <= head_q + 1'b1;
-      if (done_after[commit_index_q])
+      if (commit_q && done_after[commit_index_q])
         commit_index_q <= commit_index_q + 1'b1;
-      count_q <= count_q + 3'(token_start) - 3'(pop);
+      count_q <= count_q + PENDING_BITS'(token_start) - PENDING_BITS'(retire);
     end
   end
 
@@ -187,12 +193,17 @@ module tdq_token_queue
   // checks are off until it is a clean one.
   pending_overflow: assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1)
-    !(token_start && !pop && count_q == 3'(DEPTH))
+    !(token_start && !retire && count_q == PENDING_BITS'(DEPTH))
   );
 
   pending_underflow: assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1)
-    !(pop && count_q == '0)
+    !(retire && count_q == '0)
+  );
+
+  pop_has_token: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    !pop || valid_q[head_q]
   );
 
   commit_has_token: assert property (

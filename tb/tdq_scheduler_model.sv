@@ -53,7 +53,16 @@ module tdq_scheduler_model (
   // Expected descriptors of one routed token
   // ----------------------------------------------------------------
 
+  // A routing beat can be taken before its token has reached the store,
+  // so its descriptors are expanded when the first of them is seen.
+  token_spec_t routed [$];
+
   function automatic void route_token_taken();
+    routed.push_back(route_plan.pop_front());
+    routes_done++;
+  endfunction
+
+  function automatic void expand_routed();
     token_spec_t spec;
     token_t      token;
     descriptor_t expected;
@@ -62,12 +71,12 @@ module tdq_scheduler_model (
     int          made;
     int          index;
 
-    index = routes_done;
-    spec  = route_plan.pop_front();
-    routes_done++;
+    index = routes_expanded;
+    spec  = routed.pop_front();
+    routes_expanded++;
 
     if (!tokens.exists(index) || tokens[index].last_edge < 0 || tokens[index].last_edge >= cycle) begin
-      fail($sformatf("routing of token %0d taken before its last block was dispatched", index));
+      fail($sformatf("descriptor of token %0d before its last block was dispatched", index));
       return;
     end
     token = tokens[index];
@@ -157,6 +166,8 @@ module tdq_scheduler_model (
     end
 
     if (judging && local_epoch == core_epoch) begin
+      if (desc_valid === 1'b1 && expected_descriptors.size() == 0 && routed.size() > 0)
+        expand_routed();
       if (desc_valid === 1'b1 && expected_descriptors.size() == 0)
         fail("descriptor valid with no routed token owing one");
       else if (desc_valid === 1'b1 && desc_ready === 1'b1)
@@ -176,6 +187,7 @@ module tdq_scheduler_model (
   always @(negedge clk) begin
     if (local_epoch != core_epoch) begin
       local_epoch = core_epoch;
+      routed.delete();
       route_valid = 1'b0;
       route_due   = -1;
       accepted    = 0;

@@ -522,8 +522,8 @@ module tdq_tb;
         u_ahb.read_check(REG_ID, ID_VALUE);
       end else begin
         u_ahb.read(REG_STATUS, status);
-        if (int'(status[6:4]) > tdq_pkg::PENDING_TOKENS)
-          fail($sformatf("STATUS shows %0d pending tokens", status[6:4]));
+        if (int'(status[8:4]) > tdq_pkg::PENDING_TOKENS)
+          fail($sformatf("STATUS shows %0d pending tokens", status[8:4]));
       end
       repeat (random_range(4, 30))
         @(posedge hclk);
@@ -555,13 +555,60 @@ module tdq_tb;
   // Runs
   // ----------------------------------------------------------------
 
-  // Sustained two-rank tokens of 56 blocks. Dispatch rate is measured
-  // from token 4, once the store holds its steady share of tokens.
-  task automatic test_workload();
+  // Bench side of the rate windows: dispatch without a gap and every
+  // ready that the bench drives high.
+  bit    rate_window = 0;
+  real   rate_worst  = 0.0;
+  string rate_misses [$];
+
+  always @(posedge clk)
+    if (rate_window && {disp_valid, desc_ready, egr0_ready, egr1_ready, comb_out_ready} !== 5'b11111)
+      fail($sformatf("rate window with disp_valid %b desc_ready %b egr0_ready %b egr1_ready %b comb_out_ready %b",
+                     disp_valid, desc_ready, egr0_ready, egr1_ready, comb_out_ready));
+
+  // Cycles a block from the first beat of token first to that of token
+  // first + count, every token of the same size
+  task automatic dispatch_rate(int blocks, int first, int count);
     longint window_cycles;
     int     window_blocks;
+    real    rate;
 
-    watchdog_edges = 12000;
+    while (!first_edge_log.exists(first))
+      cycles(1);
+    rate_window = 1;
+    while (!first_edge_log.exists(first + count))
+      cycles(1);
+    rate_window = 0;
+
+    window_cycles = first_edge_log[first + count] - first_edge_log[first];
+    window_blocks = count * blocks;
+    rate          = real'(window_cycles) / real'(window_blocks);
+    $display("dispatch rate, %0d-block tokens: %0.3f cycles a block over %0d blocks", blocks, rate, window_blocks);
+    if (window_cycles > 2 * window_blocks)
+      rate_misses.push_back($sformatf("%0d-block tokens %0d cycles for %0d blocks", blocks, window_cycles, window_blocks));
+    if (rate > rate_worst)
+      rate_worst = rate;
+  endtask
+
+  // Two-rank tokens of one size back to back, alone in the design
+  task automatic rate_stream(int blocks, int warm, int count);
+    int first;
+
+    first = token_count;
+    for (int t = 0; t < warm + count + 1; t++)
+      plan_token(make_token(blocks, 2, DATA_RANDOM));
+    dispatch_rate(blocks, first + warm, count);
+    wait_quiet();
+  endtask
+
+  // Sustained two-rank tokens of 56 blocks under combine and register
+  // traffic, then streams of the other sizes with no other traffic. Each
+  // rate starts after a warm-up, once the store holds its steady share
+  // of tokens, and the figure is the worst of them.
+  task automatic test_workload();
+    string misses;
+
+    watchdog_edges = 20000;
     startup();
 
     for (int t = 0; t < 20; t++)
@@ -572,16 +619,26 @@ module tdq_tb;
     fork
       ahb_background(0);
     join_none
-
-    while (!first_edge_log.exists(18))
-      cycles(1);
-    window_cycles = first_edge_log[18] - first_edge_log[4];
-    window_blocks = 14 * 56;
-    $display("FIGURE dispatch_cycles_per_block %0.3f", real'(window_cycles) / real'(window_blocks));
-    if (window_cycles > 2 * window_blocks)
-      fail($sformatf("dispatch took %0d cycles for %0d blocks", window_cycles, window_blocks));
-
+    dispatch_rate(56, 4, 14);
     background_ahb = 0;
+    u_ahb.wait_idle();
+    wait_quiet();
+
+    rate_stream(1,  16, 300);
+    rate_stream(2,  16, 150);
+    rate_stream(3,  16, 100);
+    rate_stream(7,   8,  43);
+    rate_stream(64,  2,   5);
+
+    // The misses are reported after the figure, because the simulator
+    // may stop at the first failure.
+    $display("FIGURE dispatch_cycles_per_block %0.3f", rate_worst);
+    if (rate_misses.size() > 0) begin
+      misses = rate_misses[0];
+      for (int i = 1; i < rate_misses.size(); i++)
+        misses = {misses, ", ", rate_misses[i]};
+      fail($sformatf("dispatch above two cycles a block: %s", misses));
+    end
     finish_test();
   endtask
 
@@ -817,8 +874,8 @@ module tdq_tb;
     logic [31:0] status;
     while (status_monitor) begin
       u_ahb.read(REG_STATUS, status);
-      if (int'(status[6:4]) > tdq_pkg::PENDING_TOKENS)
-        fail($sformatf("STATUS shows %0d pending tokens", status[6:4]));
+      if (int'(status[8:4]) > tdq_pkg::PENDING_TOKENS)
+        fail($sformatf("STATUS shows %0d pending tokens", status[8:4]));
       repeat (random_range(5, 20))
         @(posedge hclk);
     end
@@ -1166,16 +1223,16 @@ module tdq_tb;
     cycles(60);
     u_ahb.read_check(REG_STATUS, 32'h0181_0005);
 
-    // four tokens waiting for descriptors hold the fifth
+    // sixteen tokens waiting for descriptors hold the next
     desc_stall    = 1;
     tokens_before = count_tokens;
-    for (int t = 0; t < 5; t++)
+    for (int t = 0; t <= tdq_pkg::PENDING_TOKENS; t++)
       plan_token(make_token(1, 1, DATA_LIGHT));
     wait_tokens(tokens_before + tdq_pkg::PENDING_TOKENS, 300, "pending tokens not taken");
     cycles(60);
     if (count_tokens != tokens_before + tdq_pkg::PENDING_TOKENS)
       fail("token taken with the pending-token queue full");
-    u_ahb.read_check(REG_STATUS, 32'h0185_0045);
+    u_ahb.read_check(REG_STATUS, 32'h0191_0105);
     desc_stall     = 0;
     ni_token_limit = 32'h7FFF_FFFF;
     wait_quiet();

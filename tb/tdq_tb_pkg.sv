@@ -160,6 +160,7 @@ package tdq_tb_pkg;
 
   logic [15:0] rank_counter [32];
   int          routes_done;
+  int          routes_expanded;
   descriptor_t expected_descriptors [$];
   descriptor_t ni_inbox             [$];
   int          latency_max;
@@ -253,7 +254,8 @@ package tdq_tb_pkg;
     count_combined     = 0;
     for (int r = 0; r < 32; r++)
       rank_counter[r] = 16'h0;
-    routes_done = 0;
+    routes_done     = 0;
+    routes_expanded = 0;
     expected_descriptors.delete();
     ni_inbox.delete();
     for (int p = 0; p < 2; p++) begin

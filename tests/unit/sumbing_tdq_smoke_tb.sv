@@ -553,7 +553,7 @@ module sumbing_tdq_smoke_tb;
     ahb_read(12'h00C, tokens);
     check(status[1] == 1'b1, $sformatf("STATUS %h: store not empty", status));
     check(status[25:16] == 10'd0, $sformatf("STATUS %h: slots still stored", status));
-    check(status[6:4] == 3'd0, $sformatf("STATUS %h: tokens pending", status));
+    check(status[8:4] == 5'd0, $sformatf("STATUS %h: tokens pending", status));
     check(tokens == TOKENS, $sformatf("TOKENS %0d", tokens));
     check(egress_beats == 20, $sformatf("%0d egress beats", egress_beats));
 

@@ -16,7 +16,7 @@ module tdq_ahb_regs_tb;
   localparam real CTRL_SETTLE_NS = 80.0;
   localparam int  CTRL_WAIT_MAX  = 16;
   localparam int  HISTORY        = 8192;
-  localparam int  SNAPSHOT_BITS  = 176;
+  localparam int  SNAPSHOT_BITS  = 178;
   localparam real TIMEOUT_NS     = 2.0e6;
 
   localparam logic [31:0] ID_VALUE = 32'h5444_5101;
@@ -45,7 +45,7 @@ module tdq_ahb_regs_tb;
   logic        store_high = 1'b0;
   logic        store_empty = 1'b1;
   logic        dispatch_idle = 1'b1;
-  logic [2:0]  pending_tokens = '0;
+  logic [4:0]  pending_tokens = '0;
   logic [9:0]  stored_slots = '0;
   logic [4:0]  events = '0;
 
@@ -129,7 +129,7 @@ module tdq_ahb_regs_tb;
   real                      disturb_start = 0.0;
   real                      disturb_last = 0.0;
 
-  function automatic logic [15:0] status_now();
+  function automatic logic [17:0] status_now();
     return {stored_slots, pending_tokens, dispatch_idle, store_empty, store_high};
   endfunction
 
@@ -160,7 +160,7 @@ module tdq_ahb_regs_tb;
         store_high     = 1'($urandom);
         store_empty    = 1'($urandom);
         dispatch_idle  = 1'($urandom);
-        pending_tokens = 3'($urandom);
+        pending_tokens = 5'($urandom);
         stored_slots   = 10'($urandom);
       end else begin
         status_hold--;
@@ -185,11 +185,11 @@ module tdq_ahb_regs_tb;
   endfunction
 
   function automatic logic [31:0] register_of(logic [SNAPSHOT_BITS-1:0] snapshot, int index);
-    logic [15:0] status;
-    status = snapshot[15:0];
+    logic [17:0] status;
+    status = snapshot[17:0];
     if (index == 2)
-      return {6'd0, status[15:6], 9'd0, status[5:3], 1'b0, status[2:0]};
-    return snapshot[16 + 32*(index-3) +: 32];
+      return {6'd0, status[17:8], 7'd0, status[7:3], 1'b0, status[2:0]};
+    return snapshot[18 + 32*(index-3) +: 32];
   endfunction
 
   // A read taken at time sample_time returns a snapshot from the window

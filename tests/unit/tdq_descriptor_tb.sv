@@ -47,6 +47,7 @@ module tdq_descriptor_tb;
   logic                        head_done  = 1'b0;
   logic                        next_done  = 1'b0;
   logic                        pop;
+  logic                        retire;
   logic                        descriptor_sent;
 
   tdq_descriptor dut (
@@ -77,6 +78,7 @@ module tdq_descriptor_tb;
     .head_done       (head_done),
     .next_done       (next_done),
     .pop             (pop),
+    .retire          (retire),
     .descriptor_sent (descriptor_sent)
   );
 
@@ -122,10 +124,11 @@ module tdq_descriptor_tb;
 
   int          counter [RANKS];
   descriptor_t expected [$];
+  int          expected_index [$];
 
   // Later choices overwrite earlier ones for a repeated expert, and a
   // batch start clears every rank counter before the token.
-  function automatic void reference(route_t r);
+  function automatic void reference(route_t r, int index);
     logic [7:0]   rank_experts [RANKS];
     logic [127:0] rank_weights [RANKS];
     int           ranks [$];
@@ -155,6 +158,7 @@ module tdq_descriptor_tb;
       d.last    = (i == ranks.size() - 1);
       counter[ranks[i]] = (counter[ranks[i]] + 1) % 65536;
       expected.push_back(d);
+      expected_index.push_back(index);
     end
   endfunction
 
@@ -198,22 +202,40 @@ module tdq_descriptor_tb;
   // Pending-token model
   // ----------------------------------------------------------------
 
+  // Token k of the run has its queue entry and its routing beat from the
+  // cycle that makes it. The queue's head is the oldest token that the
+  // engine has not popped, and a token is pending until its last
+  // descriptor is transferred.
   typedef struct {
     int     base;
     int     count;
     int     tag;
     longint done_at;
+    longint visible;
+    longint taken;
   } pending_t;
 
-  pending_t pending [$];
+  pending_t tok [$];
   int       tokens_planned = 400;
   int       tokens_made    = 0;
+  int       tokens_popped  = 0;
+  int       tokens_retired = 0;
   int       ready_pct      = 100;
   int       commit_delay   = 0;
 
   function automatic bit entry_done(int index, longint at);
-    return index < pending.size() && pending[index].done_at <= at;
+    return index < tokens_made && tok[index].done_at <= at;
   endfunction
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      check(retire == (desc_valid && desc_ready && desc_last), "retire differs from the last descriptor's transfer");
+      if (pop)
+        tokens_popped++;
+      if (retire)
+        tokens_retired++;
+    end
+  end
 
   // ----------------------------------------------------------------
   // Cycle process
@@ -222,10 +244,11 @@ module tdq_descriptor_tb;
   route_t route_q [$];
   int     route_sent = 0;
   bit     route_taken = 1'b0;
-  bit     route_busy = 1'b0;
   int     descs_seen = 0;
-  longint route_edge = -1;
+  int     first_seen = -1;
+  longint last_transfer = -1;
   int     latency_checks = 0;
+  bit     full_rate = 1'b1;
   int     route_gap = 0;
 
   // Inputs for the coming edge are driven first, then the transfers
@@ -234,23 +257,25 @@ module tdq_descriptor_tb;
     if (rst_n) begin
 
       // new pending token
-      if (tokens_made < tokens_planned && pending.size() < PENDING_TOKENS && ($urandom % 4 == 0)) begin
+      if (tokens_made < tokens_planned && tokens_made - tokens_retired < PENDING_TOKENS && ($urandom % 4 == 0)) begin
         pending_t t;
         t.base    = $urandom % 512;
         t.count   = $urandom % 64;
         t.tag     = tokens_made % 128;
         t.done_at = cycle + ($urandom % (commit_delay + 1));
-        pending.push_back(t);
+        t.visible = (t.done_at > cycle) ? t.done_at : cycle + 1;
+        t.taken   = -1;
+        tok.push_back(t);
         route_q.push_back(use_vectors ? vector_route[tokens_made] : random_route(tokens_made));
         tokens_made++;
       end
 
       // token queue view
-      head_done  = entry_done(0, cycle + 1);
-      next_done  = entry_done(1, cycle + 1);
-      head_base  = pending.size() != 0 ? 9'(pending[0].base) : '0;
-      head_count = pending.size() != 0 ? 6'(pending[0].count) : '0;
-      head_tag   = pending.size() != 0 ? 7'(pending[0].tag) : '0;
+      head_done  = entry_done(tokens_popped, cycle + 1);
+      next_done  = entry_done(tokens_popped + 1, cycle + 1);
+      head_base  = tokens_popped < tokens_made ? 9'(tok[tokens_popped].base) : '0;
+      head_count = tokens_popped < tokens_made ? 6'(tok[tokens_popped].count) : '0;
+      head_tag   = tokens_popped < tokens_made ? 7'(tok[tokens_popped].tag) : '0;
 
       // routing stream in token order, sometimes late
       if (route_taken) begin
@@ -278,42 +303,56 @@ module tdq_descriptor_tb;
         if (expected.size() == 0) begin
           check(1'b0, "descriptor without a routing beat");
         end else begin
+          int k;
           d = expected.pop_front();
+          k = expected_index.pop_front();
           check(desc_token == d.token, $sformatf("desc_token %h, expected %h", desc_token, d.token));
           check(desc_rank == d.rank, $sformatf("desc_rank %0d, expected %0d", desc_rank, d.rank));
           check(desc_slot == d.slot, $sformatf("rank %0d desc_slot %0d, expected %0d", d.rank, desc_slot, d.slot));
           check(desc_experts == d.experts, $sformatf("desc_experts %h, expected %h", desc_experts, d.experts));
           check(desc_weight == d.weight, $sformatf("rank %0d desc_weight %h, expected %h", d.rank, desc_weight, d.weight));
           check(desc_last == d.last, "desc_last");
-          check(desc_base == 9'(pending[0].base) && desc_count == 6'(pending[0].count)
-                && desc_tag == 7'(pending[0].tag), "head token fields");
+          check(desc_base == 9'(tok[k].base) && desc_count == 6'(tok[k].count)
+                && desc_tag == 7'(tok[k].tag), $sformatf("token %0d fields", k));
           if (use_vectors) begin
             check(vector_next < vector_descs && {desc_token, desc_rank, desc_slot, desc_experts, desc_weight, desc_last}
                   == vector_desc[vector_next], $sformatf("descriptor %0d differs from the model's", vector_next));
             vector_next++;
           end
-          if (route_edge >= 0) begin
-            check(cycle + 1 - route_edge == 2,
-                  $sformatf("first descriptor %0d edges after the routing transfer", cycle + 1 - route_edge));
-            latency_checks++;
-            route_edge = -1;
+
+          // A token's first descriptor leaves three edges after both its
+          // commit and its routing beat have reached the engine, and at
+          // once after the descriptors of the token before it.
+          if (k != first_seen) begin
+            longint earliest;
+            earliest = (tok[k].visible > tok[k].taken) ? tok[k].visible + 3 : tok[k].taken + 3;
+            check(cycle + 1 >= earliest,
+                  $sformatf("token %0d: first descriptor at edge %0d, before its commit and routing allow (%0d)",
+                            k, cycle + 1, earliest));
+            if (full_rate) begin
+              if (last_transfer + 1 > earliest)
+                earliest = last_transfer + 1;
+              check(cycle + 1 == earliest,
+                    $sformatf("token %0d: first descriptor at edge %0d, expected %0d", k, cycle + 1, earliest));
+              latency_checks++;
+            end
+            first_seen = k;
           end
-          if (d.last) begin
-            route_busy = 1'b0;
-            void'(pending.pop_front());
-          end
+          last_transfer = cycle + 1;
         end
         descs_seen++;
       end
 
+      // The head leaves at the load of its last descriptor, before its
+      // transfer.
+      check(tokens_popped >= tokens_retired && tokens_popped <= tokens_retired + 1,
+            $sformatf("%0d tokens popped and %0d retired", tokens_popped, tokens_retired));
+
       // routing transfer
       if (route_valid && route_ready) begin
-        check(entry_done(0, cycle) && !route_busy, $sformatf("routing beat taken before its token was committed (busy %0d pending %0d done_at %0d)", route_busy, pending.size(), pending.size() ? pending[0].done_at : -1));
-        reference(route_q[route_sent]);
+        reference(route_q[route_sent], route_sent);
+        tok[route_sent].taken = cycle + 1;
         route_sent++;
-        route_busy = 1'b1;
-        if (ready_pct == 100)
-          route_edge = cycle + 1;
         route_taken = 1'b1;
       end
     end
@@ -349,13 +388,17 @@ module tdq_descriptor_tb;
     #0.1;
     rst_n = 1'b1;
 
-    // full rate first, then back-pressure and late commits
-    wait (tokens_made >= tokens_planned / 2);
+    // full rate first, then late commits that the engine waits for,
+    // then back-pressure as well
+    wait (tokens_made >= tokens_planned / 3);
+    commit_delay = 40;
+    wait (tokens_made >= 2 * tokens_planned / 3);
+    full_rate    = 1'b0;
     ready_pct    = 60;
     commit_delay = 20;
 
     waited = 0;
-    while ((descs_seen == 0 || pending.size() != 0 || tokens_made < tokens_planned) && waited < 1000000) begin
+    while ((descs_seen == 0 || tokens_retired < tokens_made || tokens_made < tokens_planned) && waited < 1000000) begin
       @(posedge clk);
       waited++;
     end
