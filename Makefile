@@ -385,14 +385,15 @@ clock-figures-1100:
 
 # The bench with its macro clock checker, every level from the RTL to
 # GDS at the 1.1 GHz grade, the trial of rev B on the routed slice before
-# rev A is accepted, the metal-only rev-B patch of the routed slice and
+# rev A is accepted, the top's floorplan check once it is placed, the
+# metal-only rev-B patch of the routed slice and
 # top with the GDS layers that it changes, the whole sign-off of each
 # level in both revisions at both grades (the four runs of a level side
 # by side, the slices before the tops), the own checks of
 # both revisions at both grades, the clock figures, the SRAM clock pins,
 # the hand-off views and their read-back. The first step that fails ends
 # the run.
-SIGNOFF_STEPS := tb route-slice revb-trial eco-revb-slice signoff-slices route-top store-high-paths \
+SIGNOFF_STEPS := tb route-slice revb-trial eco-revb-slice signoff-slices route-top check-floorplan-top store-high-paths \
                  eco-revb-top check-top-frozen gds-layers eco-revb-bench signoff-tops \
                  own-checks-1000 own-checks-1100 own-checks-revb-1000 own-checks-revb-1100 \
                  clock-figures-1000 clock-figures-1100 clock-figures-revb-1000 clock-figures-revb-1100 \

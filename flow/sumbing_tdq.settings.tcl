@@ -147,13 +147,13 @@ set global_route_hold  0
 # Detailed routing
 # ------------------------------------------------------------------
 
-# The bound from rst_n to its synchronizer misses whatever the layout (by
-# up to 250 ps on the global routes and about 90 ps at sign-off), because
-# its input delay counts from a register's clock arrival and the bound
-# ignores latency. Routing therefore starts with up to 250 ps of setup
-# missing, and the clock groups are read from the stage's reports.
+# Routing runs on eight threads, and starts only with setup on the global
+# routes within this slack, as in the slice. The repair at global route
+# leaves the top a few ps from met, and routing and hold recovery moved
+# its setup by less than 6 ps, so a deeper miss there is a failed repair
+# that later stages would not mend.
 set route_threads      8
-set route_start_slack  -250
+set route_start_slack  -10
 
 # ------------------------------------------------------------------
 # Hold recovery
