@@ -22,12 +22,13 @@ titles, and the project's own checks by their make targets.
 |         | refilled, and port 0 returns   |          | transferred (section 4.2).     |                          |
 |         | the next token's data.         |          |                                |                          |
 +---------+--------------------------------+----------+--------------------------------+--------------------------+
-| DR-2    | One-block tokens for eight     | high     | A pending-token queue of four. | +test=eight_rank,        |
-|         | ranks owe eight descriptors    |          | Routing is taken after the     | +test=stalls and the     |
-|         | every two cycles at one a      |          | last commit, and a first beat  | deadlock check of the    |
-|         | cycle. A dropped descriptor is |          | only with a free entry         | Slot protocol model      |
-|         | never released, and the ring   |          | (sections 4.2, 7).             |                          |
-|         | and dispatch stop.             |          |                                |                          |
+| DR-2    | One-block tokens for eight     | high     | A pending-token queue of       | +test=eight_rank,        |
+|         | ranks owe eight descriptors    |          | sixteen. A routing beat enters | +test=stalls and the     |
+|         | every two cycles at one a      |          | the descriptor engine after    | deadlock check of the    |
+|         | cycle. A dropped descriptor is |          | its token's last commit, and a | Slot protocol model      |
+|         | never released, and the ring   |          | first beat is taken only while |                          |
+|         | and dispatch stop.             |          | fewer than sixteen tokens are  |                          |
+|         |                                |          | pending (sections 4.2, 7).     |                          |
 +---------+--------------------------------+----------+--------------------------------+--------------------------+
 | DR-3    | Synthesis of rev A removes the | high     | store_high travels with the    | the Bank arbiter model,  |
 |         | unused write queue and hold.   |          | command word. Queue, level and | +test=revb in the rev-B  |
@@ -39,9 +40,9 @@ titles, and the project's own checks by their make targets.
 | DR-4    | Combine and routing have no    | medium   | Every stream has valid and     | +test=combine,           |
 |         | ready, so beats are lost with  |          | ready, combine output has a    | +test=stalls             |
 |         | four adders, results are       |          | buffer (as amended by 5.2),    |                          |
-|         | overwritten while              |          | and route_ready follows the    |                          |
-|         | comb_out_ready is low, and     |          | pending tokens (sections 7,    |                          |
-|         | routing cannot wait.           |          | 8).                            |                          |
+|         | overwritten while              |          | and route_ready is high while  |                          |
+|         | comb_out_ready is low, and     |          | the one-beat routing buffer is |                          |
+|         | routing cannot wait.           |          | free (sections 7, 8).          |                          |
 +---------+--------------------------------+----------+--------------------------------+--------------------------+
 | DR-5    | A first synthesis 15% high     | medium   | COMBINE_ADDERS is 4 or 8,      | the First synthesis      |
 |         | picks six adders, which run at |          | chosen by trial synthesis (8), | record and make          |

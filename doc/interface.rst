@@ -53,7 +53,7 @@ break one of the rules below, and it can stay low for one more cycle after the c
 
 - The core is in reset (section 7.2).
 - The next beat is a token's first beat, and CTRL.dispatch_hold is set, the core has not yet taken
-  CTRL since its reset (section 7.2), four tokens are pending or 128 tokens are stored.
+  CTRL since its reset (section 7.2), sixteen tokens are pending or 128 tokens are stored.
 - The next beat is a beat 0 and all 512 slots are stored.
 - Rev B only, the store is more than three quarters full and a write to the store has lost its bank
   to an egress read. Dispatch is then held for about a dozen cycles, or longer while egress reads
@@ -81,8 +81,12 @@ Port              Dir  Width  Meaning
                               token
 ================  ===  =====  ===========================================================
 
-``route_ready`` is high only when every block of the oldest pending token is in the store and no
-descriptor is waiting, so a routing beat can be presented early and waits.
+The design holds one routing beat in a buffer ahead of the token whose descriptors it is sending.
+``route_ready`` is high while that buffer is empty. It does not wait for the token's blocks, or even
+for its first dispatch beat, so a routing beat that is presented early is taken early and waits in
+the buffer. The beat leaves the buffer once every block of its token is in the store, at the
+earliest at the edge that presents the last descriptor of the token before it, so the descriptors of
+a token leave only after all its blocks are in the store.
 
 4 Descriptors
 =============
@@ -140,9 +144,9 @@ Port                  Dir  Width  Meaning
 A request covers slots ``egr0_req_slot`` to ``egr0_req_slot`` + ``egr0_req_count``, modulo 512,
 which must all belong to one stored token that has had its descriptors. It is usually the whole
 token (``desc_base`` and ``desc_count``). The port holds two requests, one being issued and one
-waiting, and up to four release requests whose slots are not yet freed. ``egr0_req_ready`` is low
-while the waiting entry is occupied, which includes the cycle after every accepted request, or while
-four release requests are held.
+waiting, and up to eight release requests that have not yet been acted on (section 5.3).
+``egr0_req_ready`` is low while the waiting entry is occupied, which includes the cycle after every
+accepted request, or while eight release requests are held.
 
 5.2 Data
 --------
@@ -184,7 +188,9 @@ The design acts on a release once the release request's last beat, and the last 
 request accepted before it or in the same cycle on either port, have been transferred. The token
 whose tag the release request's beats carry is then released. Slots are freed in allocation order,
 so a released token keeps its slots until every older token is released too. A freed slot can be
-allocated again from the next cycle on.
+allocated again from the next cycle on. A released token's slots are freed at most 12 edges after
+the edge that transfers the last beat that the release waits for, or 2 edges after the slots of the
+token allocated before it are freed, whichever is later.
 
 6 Combine
 =========
@@ -265,17 +271,17 @@ are synchronized inside. The behaviour at the ports is:
   earlier edges are taken as usual and then lost with the rest of the core state.
 - They can rise again at the seventh edge that follows the rise of ``rst_n``, or at the eighth with
   the extra edge, so the first transfer can happen at the eighth edge at the earliest.
-  ``egr0_req_ready``, ``egr1_req_ready`` and ``comb_in_ready`` rise at that edge.
+  ``egr0_req_ready``, ``egr1_req_ready`` and ``comb_in_ready`` rise at the seventh edge (the eighth
+  with the extra edge).
 - ``disp_ready`` also waits until the core has taken CTRL again from the AHB-Lite side, which
   happens within 40 ``clk`` cycles after ``rst_n`` rises while ``hresetn`` is high. While
-  ``hresetn`` is low it waits until ``hresetn`` has risen.
+  ``hresetn`` is low it waits until ``hresetn`` has risen, and then at most 40 ``clk`` cycles more.
 - After the reset the store is empty, no token is pending, slots and token tags start at 0, the 32
   rank counters and the event counters are 0, and the combine starts a new block. The NI and the
   scheduler must drop every token, request and beat that was outstanding.
 - The AHB-Lite port goes on working. Reads return the last copy of STATUS and the counters until the
   core is out of reset, and their reset values afterwards. A CTRL write while the core is in reset
-  completes without wait states, and the core takes the written value when it has left reset
-  (section 8.2).
+  completes as section 8.2 gives, and the core takes the written value when it has left reset.
 
 7.3 Fabric reset
 ----------------
@@ -286,9 +292,9 @@ The behaviour at the ports is:
 - While it is low, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY, ``ahb_hrdata`` is 0 and
   transfers are ignored.
 - A transfer whose address phase is at the first ``hclk`` edge with ``hresetn`` high is taken.
-- CTRL becomes 0, and the core clears dispatch_hold once the handshake has delivered it. STATUS and
-  the counters read 0 until the first snapshot after the reset has arrived, within 12 ``hclk``
-  cycles.
+- CTRL becomes 0, and the core clears dispatch_hold once the handshake has delivered it, within 40
+  ``clk`` cycles after ``hresetn`` rises. STATUS and the counters read 0 until the first snapshot
+  after the reset has arrived (section 8.6).
 - The ``clk`` ports go on working, and no core state is lost.
 
 7.4 Scan
@@ -329,12 +335,13 @@ An address phase is taken at an ``hclk`` edge at which ``ahb_hsel``, ``ahb_hread
 state. The responses are:
 
 - A read of a mapped register completes in its first data-phase cycle with OKAY.
-- A write completes in its first data-phase cycle with OKAY, except a write to CTRL while the
-  previous CTRL handshake is still open. That write holds ``ahb_hreadyout`` low, with OKAY, until
-  the handshake can take it, which takes at most 16 ``hclk`` cycles.
-- A write to CTRL while either side of the crossing is in reset or settling after one completes in
-  its first data-phase cycle with OKAY. CTRL takes the new value at once, and the resend that
-  follows the reset carries it to the core. The bus is never held for the length of a core reset.
+- A write completes in its first data-phase cycle with OKAY, except a write to CTRL in the two
+  cases below.
+- A write to CTRL while the previous CTRL handshake is still open holds ``ahb_hreadyout`` low, with
+  OKAY, until the handshake can take it, which takes at most 16 ``hclk`` cycles.
+- A write to CTRL while either side of the crossing is in reset or settling after one completes with
+  OKAY after at most one wait state. CTRL takes the new value at once, and the resend that follows
+  the reset carries it to the core. The bus is never held for the length of a core reset.
 - An offset that is not mapped (every offset from 0x020 and every offset whose bits [1:0] are not 0)
   and every ``ahb_hsize`` other than word give an ERROR response. In its first cycle
   ``ahb_hreadyout`` is low and ``ahb_hresp`` high, and in its second both are high. An ERROR write
@@ -386,10 +393,10 @@ an idle, empty design reads 0x0000_0006.
 =======  =============  ====================================================
 Bits     Field          Meaning
 =======  =============  ====================================================
-[0]      store_high     more than 384 slots are stored
+[0]      store_high     more than 384 slots were stored one cycle earlier
 [1]      store_empty    no slot is stored
 [2]      dispatch_idle  the next dispatch beat would be a token's first beat
-[6:4]    pending        tokens pending, 0 to 4
+[8:4]    pending        tokens pending, 0 to 16
 [25:16]  stored_slots   slots stored, 0 to 512
 =======  =============  ====================================================
 
@@ -410,8 +417,10 @@ COMBINED     each transfer on ``comb_out`` with ``comb_out_last``
 ===========  ====================================================
 
 A read of STATUS or of a counter returns values that the core held at most 12 ``hclk`` cycles before
-the read's address phase, while neither side is in reset or recovering from it. A testbench that
-compares them waits 16 ``hclk`` cycles after the core has become quiet.
+the read's address phase, while neither side is in reset or recovering from it. Recovery ends when
+the first snapshot after the reset has arrived, within 16 ``hclk`` cycles after ``rst_n`` rises and
+12 after ``hresetn`` rises. A testbench that compares them waits 16 ``hclk`` cycles after the core
+has become quiet.
 
 9 Where requests meet
 =====================
@@ -470,11 +479,11 @@ timing.
 | CTRL write while the previous CTRL | The data phase is stretched until the handshake closes, then   |
 | handshake is open                  | CTRL takes the new value and a new handshake starts.           |
 +------------------------------------+----------------------------------------------------------------+
-| CTRL write while the core is in    | The write completes without wait states. The core takes the    |
+| CTRL write while the core is in    | The write completes as section 8.2 gives. The core takes the   |
 | reset                              | written value in the resend that follows its reset.            |
 +------------------------------------+----------------------------------------------------------------+
-| ``route_first`` with tokens in     | Has no effect on earlier tokens, whose descriptors have all    |
-| flight                             | been sent when a routing beat is taken. The counters are       |
+| ``route_first`` with tokens in     | Has no effect on earlier tokens, whose descriptors all leave   |
+| flight                             | before the first descriptor of this token. The counters are    |
 |                                    | cleared before the ranks of this token are read.               |
 +------------------------------------+----------------------------------------------------------------+
 | Rank counter at 65,535             | The next token on that rank reads 65,535 and the counter wraps |
@@ -490,11 +499,12 @@ timing.
 +------------------------------------+----------------------------------------------------------------+
 | 128 tokens stored                  | A token's first beat waits until a token's slots are freed.    |
 +------------------------------------+----------------------------------------------------------------+
-| Four tokens pending                | A token's first beat waits until a pending token's last        |
+| Sixteen tokens pending             | A token's first beat waits until a pending token's last        |
 |                                    | descriptor has been transferred.                               |
 +------------------------------------+----------------------------------------------------------------+
-| ``desc_ready`` low                 | Descriptors wait, ``route_ready`` stays low, and first beats   |
-|                                    | wait once four tokens are pending.                             |
+| ``desc_ready`` low                 | Descriptors wait, ``route_ready`` stays low once the routing   |
+|                                    | buffer holds a beat, and first beats wait once sixteen tokens  |
+|                                    | are pending.                                                   |
 +------------------------------------+----------------------------------------------------------------+
 | ``comb_out_ready`` low             | Combine results wait, and ``comb_in_ready`` falls once three   |
 |                                    | blocks are owed.                                               |

@@ -40,7 +40,7 @@ top    ``tdq_store_ctrl``    ring, token table, release tracking, store_high, eg
                              requests, read issue with credits and scale scheduling,
                              command broadcast
 top    ``tdq_token_queue``   pending tokens and their commit counts
-top    ``tdq_descriptor``    routing port, rank prefix sum, descriptor port
+top    ``tdq_descriptor``    routing port and buffer, rank prefix sum, descriptor port
 top    ``tdq_egress_out``    two-entry output stage of each egress port
                              (``tdq_output_stage``), returned request ends
 top    ``tdq_combine_dist``  combine input port, output reservation, slice distribution,
@@ -97,7 +97,8 @@ Parameter              Value  Meaning
 ``ENTRY_BITS``         21     scale entry {tag, scale}
 ``STORE_HIGH_SLOTS``   384    store_high is set above this number of stored slots
 ``MAX_STORED_TOKENS``  128    tokens in the store at once
-``PENDING_TOKENS``     4      tokens between their first beat and their last descriptor
+``PENDING_TOKENS``     16     tokens between their first beat and their last descriptor
+                              (section 7)
 ``EGR_FIFO_DEPTH``     8      credit FIFO entries and credits per egress port (section 5.2)
 ``CMD_QUEUE_DEPTH``    8      read commands per port in a slice
 ``WQ_DEPTH``           4      write queue entries (section 6.3)
@@ -249,8 +250,8 @@ Edge  Event                                                                   Pl
 7     word register: round, saturate and pack word 0                          slice
 8     word 0 written to its bank through the empty write queue                slice
 9     word 1 written, ``commit`` register set                                 slice
-10    ``route_ready`` register set from ``commit`` directly                   top
-11    routing beat taken                                                      top
+10    take register set from ``commit`` directly                              top
+11    routing beat moved from the buffer into the descriptor engine           top
 12    first descriptor register (``desc_valid``)                              top
 13    first descriptor transferred                                            port
 ====  ======================================================================  ========================
@@ -260,12 +261,12 @@ written in the cycle in which it reaches the write queue, because an empty queue
 wins its bank straight to the bank (section 6.1).
 
 Every step ends in a register, so layout can lengthen only the paths within a cycle and not the
-count. The one exception is at edge 10. The ``commit`` output of ``u_slice3`` feeds the
-``route_ready`` register through a few gates of the token queue, beside its own capture register, so
-a token's last commit is counted a cycle before its capture. This saves one edge. It is allowed
-because slice 3 stands next to the middle of the strip, where that logic is placed, and the path
-must fit the strip's share of a slice output (section 14.4). Commits on consecutive cycles use the
-captured count instead.
+count. The one exception is at edge 10. The ``commit`` output of ``u_slice3`` feeds the take
+register of the descriptor engine (section 7) through a few gates of the token queue, beside its own
+capture register, so a token's last commit is counted a cycle before its capture. This saves one
+edge. It is allowed because slice 3 stands next to the middle of the strip, where that logic is
+placed, and the path must fit the strip's share of a slice output (section 14.4). Commits on
+consecutive cycles use the captured count instead.
 
 3.3 Flow control
 ----------------
@@ -275,8 +276,8 @@ rules below, and it can stay low for one cycle after the cause has gone.
 
 - The port enable is low (section 10.2).
 - The next beat is a token's first beat, and CTRL.dispatch_hold is set, CTRL has not reached the
-  core since the core's reset (``ctrl_loaded`` is low), the pending-token queue holds four tokens,
-  or 128 tokens are stored.
+  core since the core's reset (``ctrl_loaded`` is low), 16 tokens are pending (section 7), or 128
+  tokens are stored.
 - The next beat is a beat 0 and all 512 slots are stored.
 - Rev B only, the top's copy of ``hold`` from ``u_slice3`` is set (section 6.3).
 
@@ -288,12 +289,21 @@ dispatch_hold that software set from being lost when the core alone is reset.
 --------------
 
 Dispatch sustains one block every two cycles, that is one beat a cycle, for tokens bound for two
-ranks, and ``+test=workload`` measures ``dispatch_cycles_per_block`` as 2.000. In that workload
-every block is read twice, so each egress port must also run at one beat a cycle. A port starts its
-next request without a gap (section 5.1), and its credit FIFO covers the loop at that rate (section
+ranks, whatever their size. ``+test=workload`` measures ``dispatch_cycles_per_block`` as 2.000, the
+worst of six token sizes from 1 to 64 blocks (section 15.3). In that workload every block is read
+once on each egress port, so each port must also run at one beat a cycle. A port starts its next
+request without a gap (section 5.1), and its credit FIFO covers the loop at that rate (section
 5.2). The write stream and the two read streams each move on by one bank a cycle. Once a conflict
 has shifted one stream by a cycle they use different banks and stay apart, and the scale macro
 accesses settle in the same way. The 512 slots absorb what is left.
+
+One-block tokens arrive one every two cycles, and every loop that runs once per token must keep
+that rate. The descriptor engine emits the two descriptors of a token in two cycles and moves the
+next routing beat in at the edge that loads the last of them (section 7). Two other loops run at
+exactly that rate. Each egress request port takes one request every two cycles, because its ready
+is low in the cycle after every accepted request (section 5.1), and the ring tail frees one token
+every second cycle (section 4.2). The pending-token queue and the release entries are sized for the
+rate (sections 7 and 5.1).
 
 4 Store
 =======
@@ -323,9 +333,9 @@ followed by an odd one. The SRAMs have no write mask, so whole words are always 
 The store controller allocates slots in order from a ring at each block's beat 0. It keeps a token
 table of 128 entries, indexed by token tag, with each token's block count and a released flag. A
 token enters the pending-token queue at its first beat with its base slot, block count, tag and
-committed count, and leaves it when its last descriptor has been sent. Commits arrive in block
-order. The routing beat of the head token is taken only when all its blocks have committed, so no
-descriptor names a slot before its data and scale are written.
+committed count, and leaves it when its last descriptor is loaded (section 7). Commits arrive in
+block order. A token's routing beat moves into the descriptor engine only when all its blocks have
+committed, so no descriptor names a slot before its data and scale are written.
 
 The NI marks the last request that it issues for a token with ``release``. The release is acted on
 once its last beat, and the last beat of every request accepted before it or in the same cycle on
@@ -362,11 +372,16 @@ block's index, and returned with every egress beat.
 A request names a base slot, a block count less one and the release flag. It becomes 2 x (count + 1)
 beat reads, read i being slot base + i/2 (mod 512) and beat i mod 2. Each port holds two requests,
 one being issued and one waiting, so that the next request follows without a gap. Each port also
-tracks up to four release requests that wait for their beats. Its ``egr_req_ready`` register is low
-while the waiting entry is occupied, which includes the cycle after every accepted request, or while
-all four release entries are in use. The store controller issues at most one read a cycle for each
-port, and only with a credit, and broadcasts the commands with ``store_high`` to all eight slices
-from registers of equal latency.
+tracks up to eight release requests that have not yet been acted on (section 4.2). Its
+``egr_req_ready`` register is low while the waiting entry is occupied, which includes the cycle
+after every accepted request, or while all eight release entries are in use. The store controller
+issues at most one read a cycle for each port, and only with a credit, and broadcasts the commands
+with ``store_high`` to all eight slices from registers of equal latency.
+
+A release entry is held from the acceptance of its request until the release is acted on, about 13
+edges for a one-block token. An NI that puts every release on one port, as the second request of
+each token, needs a new entry every two cycles at the rate of section 3.4, so eight entries keep
+that port from waiting.
 
 In a slice a command enters its port's command queue. A read that loses its bank stays at the head
 and tries again in the next cycle. Read data leaves the bank through the port's 4:1 multiplexer and
@@ -515,23 +530,49 @@ measures it (section 16).
 =========================
 
 The routing stream carries one beat per token, in token order, with the token's eight expert choices
-and gate weights, its token id and ``route_first``. ``route_ready`` is a register that is high when
-the head of the pending-token queue has all its blocks committed and the descriptor engine is idle.
-On a routing transfer the engine decodes the ranks of the eight choices (expert id bits [7:3]) into
-a 32-bit mask, reads the rank counters of the ranks in the mask as their receive slots and
-increments those counters. When ``route_first`` is set the 32 counters are cleared before this
-token, so its ranks read 0. The counters are 16 bits wide and wrap.
+and gate weights, its token id and ``route_first``. A one-beat routing buffer stands in front of the
+descriptor engine. ``route_ready`` is a register that is high while the buffer is empty and the port
+enable is high, so the port takes a routing beat as soon as the buffer is free, usually before the
+token's blocks are stored. A routing beat that is presented early is taken early and waits in the
+buffer.
+
+The buffered beat moves into the engine when its token has all its blocks committed and the engine
+is idle, or is loading the last descriptor of its current token in that cycle. The move is decided a
+cycle ahead in the take register, from the done flags of the pending-token queue: the head's flag,
+or the next token's while the head's last descriptor is loaded. It is then made only if the engine
+is free in that cycle. At the move the engine decodes the ranks of the eight choices (expert id bits
+[7:3]) into a 32-bit mask and counts the distinct ranks.
 
 The engine then emits one descriptor per rank in the mask, in ascending rank order, one a cycle
-while ``desc_ready`` is high. A descriptor carries the token id, the rank, the receive slot, the
-base slot, the block count less one, the token tag, the mask of the rank's local experts that were
-chosen, their gate weights, and ``desc_last`` on the token's last descriptor. An expert chosen twice
-takes the weight of its highest choice index. The token leaves the pending-token queue with its last
-descriptor. While descriptors wait for ``desc_ready`` the routing stream is held, and through the
-pending-token queue so is the first beat of every new token.
+while ``desc_ready`` is high. It counts down the ranks still to serve, and the descriptor that it
+loads at a count of one is the token's last. A descriptor carries the token id, the rank, the
+receive slot, the base slot, the block count less one, the token tag, the mask of the rank's local
+experts that were chosen, their gate weights, and ``desc_last`` on the token's last descriptor. An
+expert chosen twice takes the weight of its highest choice index. The first descriptor of a token
+can follow the last descriptor of the token before it in the next cycle, and the buffer takes the
+next routing beat in the cycle after a move, so tokens of one or two ranks leave one every two
+cycles. Descriptors of different tokens never interleave and leave in token order.
 
-The engine is idle whenever it takes a routing beat, so ``route_first`` cannot change a descriptor
-of an earlier token.
+The receive slot of a descriptor is the value of its rank's counter before this token, and the
+counter is then incremented. When ``route_first`` is set the 32 counters are cleared before this
+token, so its ranks read 0. The counters are 16 bits wide and wrap. A counter is written at the edge
+after the one that loads its descriptor, and the next token's first descriptor can be loaded at that
+same edge, so it reads the counters before that write has landed. Every counter read therefore
+takes the pending counter write and the pending ``route_first`` clear into account.
+
+A token counts as pending from its first beat until its last descriptor has been transferred. The
+head of the pending-token queue leaves it at the load of its last descriptor, and a token's first
+beat waits while ``PENDING_TOKENS`` (16) tokens are pending. A one-block token stays pending for
+about 15 edges from its first beat to the transfer of its last descriptor, so about eight are
+pending at one token every two cycles. ``disp_ready`` reads the count a cycle ahead, which takes
+more than eight entries, and the queue's pointers wrap at a power of two, so the queue holds 16.
+While descriptors wait for ``desc_ready`` the engine stops, the buffer holds the next routing beat
+with ``route_ready`` low, and once 16 tokens are pending the first beat of every new token waits
+too.
+
+A buffered beat enters the engine at the earliest at the edge that loads the last descriptor of the
+token before it, and a token's ``route_first`` clear acts from its own first descriptor on, so
+``route_first`` cannot change a descriptor of an earlier token.
 
 8 Combine
 =========
@@ -628,11 +669,13 @@ returns the latest copy. Each side of a handshake sees the other side's reset th
 synchronizer. A reset of either side closes the handshake on both sides, and after both have left
 reset and settled for a few cycles the source sends its held word again (section 10.2).
 
-A CTRL write waits with HREADYOUT low only while the previous CTRL handshake is open. A CTRL write
-while either side is in reset or settling after one completes without wait states, CTRL takes the
-value at once, and the resend carries it to the core. The core sets ``ctrl_loaded`` when the first
-CTRL word after its own reset arrives, and a token's first beat waits for it (section 3.3). The read
-data register is zero in every data phase except that of a read of a mapped register.
+A CTRL write waits with HREADYOUT low while the previous CTRL handshake is open. It also waits in
+the first ``hclk`` cycle in which the hclk side sees a core reset, because the crossing stops being
+idle in that cycle and its resend flag, a register, is set only at the end of it (Interface,
+section 8.2). While either side is in reset or settling after one, CTRL takes a written value at
+once and the resend carries it to the core. The core sets ``ctrl_loaded`` when the first CTRL word
+after its own reset arrives, and a token's first beat waits for it (section 3.3). The read data
+register is zero in every data phase except that of a read of a mapped register.
 
 10 Clocks, resets, scan and clock gating
 ========================================
@@ -703,11 +746,11 @@ transfers. What each reset does alone is given below.
 | Reset            | Clears                                   | Afterwards                               |
 +==================+==========================================+==========================================+
 | ``rst_n`` alone  | all core state: the ring, token table,   | The hclk side keeps CTRL and resends it, |
-|                  | pending tokens, descriptors, egress      | and ``disp_ready`` stays low until the   |
-|                  | requests and beats in flight, combine    | core has taken it. The counters and      |
-|                  | accumulators and buffers, rank counters, | STATUS read their reset values once the  |
-|                  | token tags, event counters and the core  | snapshot handshake has run again.        |
-|                  | copy of CTRL                             |                                          |
+|                  | pending tokens, routing buffer,          | and ``disp_ready`` stays low until the   |
+|                  | descriptors, egress requests and beats   | core has taken it. The counters and      |
+|                  | in flight, combine accumulators and      | STATUS read their reset values once the  |
+|                  | buffers, rank counters, token tags,      | snapshot handshake has run again.        |
+|                  | event counters and the core copy of CTRL |                                          |
 +------------------+------------------------------------------+------------------------------------------+
 | ``hresetn``      | CTRL, the AHB-Lite state and the hclk    | CTRL = 0 reaches the core through the    |
 | alone            | copy of STATUS and the counters          | handshake and clears dispatch_hold       |
@@ -1006,8 +1049,8 @@ on typical models and are estimates.
 13.1 Power on the sign-off workload
 -----------------------------------
 
-The power of both levels on the sign-off workload (2,555 ns) is listed below in mW, for release
-1.0 and release 1.1, with the IR drop of both levels. The figures come from the release runs'
+The power of both levels on the sign-off workload of release 1.0 and release 1.1 (2,555 ns) is
+listed below in mW, with the IR drop of both levels. The figures come from the release runs'
 reports and own checks, tabulated by ``runs/release_figures.py``. Internal, switching and leakage
 power are those of each level's own instances from Liberty. The slice's macro power adds the
 limits' 12.4 mW to the macros' Liberty power, and the top counts each slice at the power of its
@@ -1035,7 +1078,7 @@ IR drop VSS, slice at the vias   0.596 %      0.332 %      -0.264
 IR drop VSS, both levels         1.754 %      1.437 %      -0.317
 ===============================  ===========  ===========  =======
 
-A bank is enabled in 65.8% of the workload's cycles and the scale macro in 16.4%, and in release
+A bank is enabled in 65.8% of that workload's cycles and the scale macro in 16.4%, and in release
 1.1 their clock pins toggle in exactly those cycles. Each bank's internal power falls from 2.70 to
 1.78 mW and the scale macro's from 2.69 to 0.45 mW, 5.98 mW a slice and 47.8 mW over the eight.
 The clock network gains 0.21 mW from the gates and the new tree, and the combinational logic
@@ -1094,7 +1137,7 @@ that no control output is unknown after reset. Every slice pin is registered nex
 slice, with its partner register in the strip, so each boundary path between the levels runs over
 about 30 um of wire. The egress data and entry outputs and ``comb_out_data`` of the slice leave from
 FIFO registers through the read multiplexer instead. The ``commit`` pin of ``u_slice3`` also feeds
-the ``route_ready`` register through logic, beside its partner register (section 3.2).
+the descriptor engine's take register through logic, beside its partner register (section 3.2).
 
 14.4 Tightest paths
 -------------------
@@ -1117,12 +1160,13 @@ The known tight paths are listed below. Each must fit one cycle of the grade at 
 |                |                                          | register                                 |
 +----------------+------------------------------------------+------------------------------------------+
 | early commit   | ``u_slice3.commit`` through the token    | the strip's 600 ps share of a slice      |
-|                | queue's done logic to the                | output                                   |
-|                | ``route_ready`` register                 |                                          |
+|                | queue's done logic to the descriptor     | output                                   |
+|                | engine's take register                   |                                          |
 +----------------+------------------------------------------+------------------------------------------+
-| descriptor     | routing registers to rank decode, lowest | one cycle                                |
-|                | rank, counter read and descriptor        |                                          |
-|                | register                                 |                                          |
+| descriptor     | engine's routing registers to rank       | one cycle                                |
+|                | decode, lowest rank, counter read with   |                                          |
+|                | the bypass of the pending counter write, |                                          |
+|                | descriptor register                      |                                          |
 +----------------+------------------------------------------+------------------------------------------+
 | combine        | top port register to the partner         | one cycle                                |
 | distribution   | registers under the eight slices         |                                          |
@@ -1457,8 +1501,13 @@ in Verilator. The rev-B patch adds ``+test=revb``, which runs on rev B only.
 ====================  ==============================================================
 Run                   Covers
 ====================  ==============================================================
-``+test=workload``    sustained two-rank tokens of hidden size 7168, prints FIGURE
-                      dispatch_cycles_per_block (at most 2.0), gives the activity
+``+test=workload``    two-rank tokens of 1, 2, 3, 7, 56 and 64 blocks, each size as
+                      a back-to-back stream after a warm-up, with every ready high
+                      and each block read once on each egress port. The 56-block
+                      part (hidden size 7168) also runs combine traffic and
+                      background register reads. Prints FIGURE
+                      dispatch_cycles_per_block, the worst of the sizes (at most
+                      2.0). The whole run, about 6,600 cycles, gives the activity
                       for power
 ``+test=latency``     one-block tokens without contention, prints FIGURE
                       store_latency_cycles (at most 14), the only run that prints it
@@ -1488,7 +1537,7 @@ Run                   Covers
 A checker bound to both SRAM wrappers runs beside every bench run in the project's own simulator
 runs (``make tb``, the store and top unit benches and the rev-B bench). It fails the run when a
 macro whose chip enable is high at an edge gets no edge at its clock pin, or gets one while not
-enabled (section 11.1). The ten runs above give 2,274,260 enabled cycles in ``+test=wrap`` alone
+enabled (section 11.1). The ten runs above give 2,274,124 enabled cycles in ``+test=wrap`` alone
 and no miss. With the scale gate's enable tied high the bench alone still passes and the checker
 fails the run.
 
@@ -1680,3 +1729,10 @@ sign-off workload, the five macros took 26.69 mW, each charged about 2.70 mW at 
 every edge, while a bank was enabled in 65.8% of cycles and the scale macro in 16.4%. The ungated
 macro clocks also broke the rule of clock gating throughout. The ports, pin order and outline of
 both levels do not change, and the manifest was renewed in the same commit.
+
+Release 1.5 changes the frozen RTL a second time, in the top's dispatch path: the routing buffer and
+take register of the descriptor engine, 16 pending-token entries with the commit index moved only by
+a commit, eight release entries a port, and the STATUS pending field at [8:4]. The reason is the
+workload run, which failed once it measured two-rank tokens of every size: one-block tokens took
+4.250 cycles a block and two-block tokens 2.375 (runs/dispatch_rate_1). The ports, pin order and
+outline of both levels do not change, and the manifest was renewed in the same commit.
