@@ -133,6 +133,14 @@ POOL_STRONGER := INVx1$(POOL_VT):INVx4$(POOL_VT) NAND2x1$(POOL_VT):NAND2x2$(POOL
                  NOR2x1$(POOL_VT):NOR2x2$(POOL_VT) AND2x2$(POOL_VT):AND2x4$(POOL_VT) \
                  BUFx2$(POOL_VT):BUFx4$(POOL_VT)
 
+# The patch keeps each master's use within half of its spares beside the
+# arbiter where it has a choice, as the trial's pool count asks. A gate
+# with three loads takes the stronger master, because the inverted write
+# grant drives the write queue's hold and two bank selects on the path
+# into bank 0's address, which a weak inverter there misses by 10 ps.
+POOL_ANCHOR := $(shell sed -n 's/^set spare_anchor *\([^ ]*\) *$$/\1/p' flow/tdq_slice.settings.tcl)
+POOL_REACH  := $(shell sed -n 's/^set spare_reach *\([^ ]*\) *$$/\1/p' flow/tdq_slice.settings.tcl)
+
 # $(call flatten_netlist,IN,OUT) writes a hierarchical netlist as one
 # module, with the kit's cells and macros as boxes.
 define flatten_netlist
@@ -154,6 +162,7 @@ $(REVB_SLICE)/patch.tcl: $(REVB_SLICE)/patch.key
 	@echo "eco patch tdq_slice rev B on the spare pool"
 	@python3 eco/eco_patch.py --width 16384 --liberty $(KIT_LIBS) \
 	  --protect 'fakeram*:ce_in' 'ICG*:ENA' --spares spare_ --stronger $(POOL_STRONGER) --inverter INVx1$(POOL_VT) --buffer BUFx4$(POOL_VT) \
+	  --pool-anchor $(POOL_ANCHOR) --pool-reach $(POOL_REACH) --fanout 3 \
 	  --routed $(SLICE)/10_final.v --def $(SLICE)/10_final.def --synth $(ECO_SYNTH_POOL)/tdq_slice.flat.v \
 	  --tcl $@.new --report $(REVB_SLICE)/patch.json > $(REVB_SLICE)/patch.log 2>&1 \
 	  || { tail -5 $(REVB_SLICE)/patch.log; exit 1; }

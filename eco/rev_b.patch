@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # rev_b.patch
-# Rev-B bank arbiter rule and its bench run
+# Rev-B bank arbiter rule, write queue hold and bench run
 # ------------------------------------------------------------------
 
 --- a/rtl/tdq_bank_arbiter.sv
@@ -16,9 +16,28 @@
  
    assign write_grant = write_valid & (write_first | ~(write_meets_read0 | write_meets_read1));
    assign read0_grant = read0_valid & ~(write_meets_read0 & write_grant) & ~(read_conflict & read1_first);
+--- a/rtl/tdq_write_queue.sv
++++ b/rtl/tdq_write_queue.sv
+@@ -78,11 +78,15 @@
+   // Hold
+   // ----------------------------------------------------------------
+ 
++  // Dispatch is held one beat for each write that loses its bank, and
++  // that beat's gap lets the queue drain the word again. A hold on the
++  // level would last until its own gap came round the loop, because
++  // later words keep arriving behind the stored one.
+   always_ff @(posedge clk) begin
+     if (!rst_n)
+       hold <= 1'b0;
+     else
+-      hold <= (level >= LEVEL_BITS'(HOLD_LEVEL));
++      hold <= head_valid & ~pop;
+   end
+ 
+   // ----------------------------------------------------------------
 --- a/tb/tdq_tb.sv
 +++ b/tb/tdq_tb.sv
-@@ -356,6 +356,65 @@
+@@ -356,6 +356,83 @@
    end
  
    // ----------------------------------------------------------------
@@ -27,11 +46,16 @@
 +
 +  // With fewer than 512 slots stored, nothing but a slice's write queue
 +  // holds a beat in the middle of a token. The watch also notes each
-+  // token's first descriptor and the egress beats of both ports.
++  // token's first descriptor and the egress beats of both ports. A hold
++  // is a run of held cycles.
 +  bit     hold_watch       = 0;
 +  bit     hold_allowed     = 0;
 +  int     hold_cycles      = 0;
 +  longint hold_first_edge  = -1;
++  longint hold_last_edge   = -1;
++  int     hold_run         = 0;
++  int     hold_count       = 0;
++  int     hold_longest     = 0;
 +  int     egress_beats [2] = '{0, 0};
 +  longint egress_first [2] = '{-1, -1};
 +  longint egress_last  [2] = '{-1, -1};
@@ -50,6 +74,15 @@
 +        if (hold_first_edge < 0)
 +          hold_first_edge = cycle;
 +        hold_cycles++;
++        if (hold_last_edge == cycle - 1) begin
++          hold_run++;
++        end else begin
++          hold_run = 1;
++          hold_count++;
++        end
++        hold_last_edge = cycle;
++        if (hold_run > hold_longest)
++          hold_longest = hold_run;
 +      end
 +      for (int p = 0; p < 2; p++) begin
 +        if (transfer[p]) begin
@@ -65,6 +98,10 @@
 +  function automatic void clear_hold_watch();
 +    hold_cycles     = 0;
 +    hold_first_edge = -1;
++    hold_last_edge  = -1;
++    hold_run        = 0;
++    hold_count      = 0;
++    hold_longest    = 0;
 +    egress_beats    = '{0, 0};
 +    egress_first    = '{-1, -1};
 +    egress_last     = '{-1, -1};
@@ -84,51 +121,46 @@
    // Reset sequences
    // ----------------------------------------------------------------
  
-@@ -1239,6 +1298,273 @@
+@@ -1397,6 +1474,333 @@
      finish_test();
    endtask
  
-+  // Single-block reads of the even slots of a stored token whose scale
-+  // lives in slice owner, apart from the reads of its descriptors. Two
-+  // ports that run them a cycle apart keep banks 0 and 1 busy in every
-+  // cycle. A single owner keeps the reads clear of the scale writes of
-+  // blocks in other slices.
-+  function automatic void plan_even_reads(int port, int token, int count, int owner);
++  // A read of blocks slots from slot, apart from the reads of the
++  // token's descriptors
++  function automatic void plan_read(int port, int token, int slot, int blocks);
 +    request_t request;
-+    int       slot;
-+    int       made;
++    request.id          = request_serial++;
++    request.token       = token;
++    request.port        = port;
++    request.base        = 9'(slot);
++    request.count       = 6'(blocks - 1);
++    request.is_release  = 0;
++    request.ready_edge  = cycle;
++    request.accept_edge = -1;
++    ni_issue[port].push_back(request);
++    tokens[token].requests_planned++;
++  endfunction
++
++  // Single-block reads of the even slots of a stored token whose scale
++  // lives in slice owner. Two ports that run them a cycle apart keep
++  // banks 0 and 1 busy in every cycle. A single owner keeps the reads
++  // clear of the scale writes of blocks in other slices.
++  function automatic void plan_even_reads(int port, int token, int count, int owner);
++    int slot;
++    int made;
 +
 +    made = 0;
 +    for (int b = 0; made < count; b = (b + 1) % tokens[token].blocks) begin
 +      slot = (int'(tokens[token].base) + b) % 512;
 +      if (slot % 8 == owner) begin
-+        request.id          = request_serial++;
-+        request.token       = token;
-+        request.port        = port;
-+        request.base        = 9'(slot);
-+        request.count       = 6'd0;
-+        request.is_release  = 0;
-+        request.ready_edge  = cycle;
-+        request.accept_edge = -1;
-+        ni_issue[port].push_back(request);
-+        tokens[token].requests_planned++;
++        plan_read(port, token, slot, 1);
 +        made++;
 +      end
 +    end
 +  endfunction
 +
 +  function automatic void plan_whole_read(int port, int token);
-+    request_t request;
-+    request.id          = request_serial++;
-+    request.token       = token;
-+    request.port        = port;
-+    request.base        = tokens[token].base;
-+    request.count       = 6'(tokens[token].blocks - 1);
-+    request.is_release  = 0;
-+    request.ready_edge  = cycle;
-+    request.accept_edge = -1;
-+    ni_issue[port].push_back(request);
-+    tokens[token].requests_planned++;
++    plan_read(port, token, int'(tokens[token].base), tokens[token].blocks);
 +  endfunction
 +
 +  function automatic bit reads_done();
@@ -149,12 +181,20 @@
 +    done_edge = cycle - 1;
 +  endtask
 +
++  // The simulator reads both sides of an || and adds the entry that a
++  // read of a missing token names, so the token is looked up alone first.
++  function automatic bit descriptor_seen(int token);
++    if (!tokens.exists(token))
++      return 0;
++    return descriptor_edge.exists(int'(tokens[token].tag));
++  endfunction
++
 +  // edges from a token's last beat to its first descriptor
 +  task automatic wait_descriptor(int token, longint limit, string what, output int latency);
 +    longint start;
 +    start   = cycle;
 +    latency = -1;
-+    while (!tokens.exists(token) || !descriptor_edge.exists(int'(tokens[token].tag))) begin
++    while (!descriptor_seen(token)) begin
 +      if (cycle - start > limit) begin
 +        fail($sformatf("%s: no descriptor for token %0d", what, token));
 +        return;
@@ -182,13 +222,14 @@
 +  endfunction
 +
 +  // Above 384 stored slots a read beats a write on its bank, unless the
-+  // write queue is full, and a waiting write holds dispatch. Both ports
-+  // run single-block reads of even slots a cycle apart, which keeps
-+  // banks 0 and 1 busy in every cycle, while tokens are dispatched into
-+  // slots that start on bank 0. The fill and pad sizes put the test
-+  // tokens on the slots that expect_slot names.
++  // write queue is full, and each write that loses holds dispatch for a
++  // beat. Both ports run single-block reads of even slots a cycle apart,
++  // which keeps banks 0 and 1 busy in every cycle, while tokens are
++  // dispatched into slots that start on bank 0. The fill and pad sizes
++  // put the test tokens on the slots that expect_slot names.
 +  task automatic test_revb();
 +    localparam int READ_OWNER = 6;
++    localparam int HOLD_LIMIT = 3;
 +
 +    int     baseline;
 +    int     latency;
@@ -202,9 +243,14 @@
 +    int     pad;
 +    int     head;
 +    int     tail_latency;
++    int     fill_first;
++    int     stream;
++    int     source;
++    int     read_count;
++    int     stream_count;
 +    longint done_edge;
 +
-+    watchdog_edges = 12000;
++    watchdog_edges = 16000;
 +    startup();
 +    ni_token_limit = -1;
 +    hold_watch     = 1;
@@ -228,7 +274,8 @@
 +    // Queue full case: the first word loses bank 0, four more follow it
 +    // into the queue, and the full queue then writes its head in every
 +    // cycle while words keep arriving. Each such write costs a read a
-+    // cycle.
++    // cycle. The head loses only until the queue is full, so no hold is
++    // longer than the queue's depth and the cycle of lag.
 +    expect_slot(400, "queue full case");
 +    plan_even_reads(0, 0, 40, READ_OWNER);
 +    plan_even_reads(1, 1, 40, READ_OWNER);
@@ -244,10 +291,12 @@
 +      fail("queue full case: dispatch not held while reads took the write's bank");
 +    end else begin
 +      beats_before_hold = int'(hold_first_edge - first_edge_log[8]);
-+      $display("queue full case: hold after %0d beats, dispatch held %0d cycles, reads lost %0d cycles, descriptor after %0d edges",
-+               beats_before_hold, hold_cycles, gaps, latency);
++      $display("queue full case: hold after %0d beats, dispatch held %0d cycles, longest hold %0d, reads lost %0d cycles, descriptor after %0d edges",
++               beats_before_hold, hold_cycles, hold_longest, gaps, latency);
 +      if (beats_before_hold < 6)
 +        fail($sformatf("queue full case: hold after %0d beats, before five words could wait", beats_before_hold));
++      if (hold_longest > tdq_pkg::WQ_DEPTH + 1)
++        fail($sformatf("queue full case: dispatch held %0d cycles in a row, more than %0d", hold_longest, tdq_pkg::WQ_DEPTH + 1));
 +    end
 +    if (gaps == 0)
 +      fail("queue full case: no read lost its bank to the full write queue");
@@ -262,7 +311,9 @@
 +    cycles(16);
 +    clear_hold_watch();
 +    plan_token(make_token(1, 1, DATA_RANDOM));
-+    while (!tokens.exists(9) || tokens[9].last_edge < 0)
++    while (!tokens.exists(9))
++      cycles(1);
++    while (tokens[9].last_edge < 0)
 +      cycles(1);
 +    cycles(12);
 +    plan_token(make_token(1, 1, DATA_RANDOM));
@@ -286,11 +337,11 @@
 +
 +    // Whole tokens read on both ports while a long token is dispatched.
 +    // How often the write stream meets a read stream depends on their
-+    // phases, so the hold count is reported and not judged. A start 11
++    // phases, so the hold count is reported and not judged. A start 12
 +    // cycles after the reads makes the streams meet.
 +    plan_whole_read(0, 4);
 +    plan_whole_read(1, 5);
-+    cycles(11);
++    cycles(12);
 +    clear_hold_watch();
 +    plan_token(make_token(32, 2, DATA_RANDOM));
 +    wait_reads(800, "streams", done_edge);
@@ -350,7 +401,53 @@
 +    cycles(60);
 +    u_ahb.read_check(REG_STATUS, idle_status(384));
 +
-+    $display("longest write wait %0d cycles", longest_wait);
++    // Random reads case: the store is filled with 50 tokens of 8 blocks
++    // that are not read, then a 64-block token meets a one-block read of
++    // a random stored block on a random port every 6 cycles. Each write
++    // that loses its bank holds one beat, so a hold lasts at most two
++    // beats and the cycle by which disp_ready may lag. Reads 6 cycles
++    // apart see only two of the four phases of the write stream, and
++    // about one seed in ten meets it nowhere, so the case is run again
++    // from an empty store, up to three times, until a read has met it.
++    read_count   = 0;
++    stream_count = 0;
++    clear_hold_watch();
++    while (stream_count < 3 && hold_count == 0) begin
++      hold_allowed   = 0;
++      ni_token_limit = 32'h7FFF_FFFF;
++      wait_quiet();
++      descriptor_edge.delete();
++      fill_first     = token_count;
++      ni_token_limit = fill_first - 1;
++      for (int t = 0; t < 50; t++)
++        plan_token(make_token(8, 1, DATA_RANDOM));
++      wait_descriptor(fill_first + 49, 2000, "random reads case", latency);
++      cycles(60);
++      u_ahb.read_check(REG_STATUS, idle_status(400));
++
++      hold_allowed = 1;
++      stream       = fill_first + 50;
++      plan_token(make_token(64, 1, DATA_RANDOM));
++      while (!tokens.exists(stream))
++        cycles(1);
++      while (tokens[stream].last_edge < 0) begin
++        source = random_range(fill_first, stream - 1);
++        plan_read(random_range(0, 1), source, (int'(tokens[source].base) + random_range(0, 7)) % 512, 1);
++        read_count++;
++        cycles(6);
++      end
++      wait_reads(400, "random reads case", done_edge);
++      wait_descriptor(stream, 400, "random reads case", latency);
++      stream_count++;
++    end
++    $display("random reads case: %0d reads over %0d tokens, %0d holds, longest %0d cycles, dispatch held %0d cycles",
++             read_count, stream_count, hold_count, hold_longest, hold_cycles);
++    if (hold_count == 0)
++      fail("random reads case: no read met the write stream");
++    if (hold_longest > HOLD_LIMIT)
++      fail($sformatf("random reads case: dispatch held %0d cycles in a row, more than %0d", hold_longest, HOLD_LIMIT));
++
++    $display("longest write wait %0d cycles, longest hold among random reads %0d cycles", longest_wait, hold_longest);
 +    ni_token_limit = 32'h7FFF_FFFF;
 +    finish_test();
 +  endtask
@@ -358,7 +455,7 @@
    initial begin
      string test;
      int    seed;
-@@ -1271,6 +1597,7 @@
+@@ -1429,6 +1833,7 @@
        "resets":     test_resets();
        "ahb":        test_ahb();
        "wrap":       test_wrap();
@@ -368,7 +465,7 @@
          $finish;
 --- a/designs/sumbing_tdq.json
 +++ b/designs/sumbing_tdq.json
-@@ -82,7 +82,8 @@
+@@ -83,7 +83,8 @@
        "+test=eight_rank",
        "+test=resets",
        "+test=ahb",
@@ -380,7 +477,7 @@
    "spec": "doc/spec.rst",
 --- a/designs/tdq_slice.json
 +++ b/designs/tdq_slice.json
-@@ -71,7 +71,8 @@
+@@ -72,7 +72,8 @@
        "+test=eight_rank",
        "+test=resets",
        "+test=ahb",

@@ -195,6 +195,7 @@ set patched {}
 foreach entry [concat $eco_cells $eco_flops] {
   lappend patched [lindex $entry 0]
 }
+close [open $work_dir/10_final.patch.rpt w]
 foreach scene $repair_corners {
   report_checks -path_delay max -scenes $scene -through [get_cells $patched] -group_path_count 5 -format end >> $work_dir/10_final.patch.rpt
   report_checks -path_delay min -scenes $scene -through [get_cells $patched] -group_path_count 5 -format end >> $work_dir/10_final.patch.rpt

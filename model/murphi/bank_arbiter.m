@@ -294,7 +294,11 @@ ruleset disp_valid : boolean; issue0 : issue_t; issue1 : issue_t;
     pipeline[0] := disp_valid & disp_ready;
     disp_ready := !top_hold;
     top_hold := slice_hold;
-    slice_hold := level >= HOLD_LEVEL;
+    if REV = 1 then
+      slice_hold := has_write & !grant_write;
+    else
+      slice_hold := level >= HOLD_LEVEL;
+    end;
     if LATE_FULL = 1 then
       level_copy := level;
     end;
