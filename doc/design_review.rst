@@ -34,8 +34,9 @@ titles, and the project's own checks by their make targets.
 |         | unused write queue and hold.   |          | command word. Queue, level and | +test=revb in the rev-B  |
 |         | Adding them in the ECO costs   |          | hold are built in rev A and    | patch and the [frozen]   |
 |         | about 1.3% of a slice, and a   |          | kept, and the ECO changes only | table of the rev-B       |
-|         | late flag reaches the slices   |          | the grants (sections 6.2, 16). | sign-off                 |
-|         | in different cycles.           |          |                                |                          |
+|         | late flag reaches the slices   |          | the grants and the input of    | sign-off                 |
+|         | in different cycles.           |          | the hold register (sections    |                          |
+|         |                                |          | 6.2, 16).                      |                          |
 +---------+--------------------------------+----------+--------------------------------+--------------------------+
 | DR-4    | Combine and routing have no    | medium   | Every stream has valid and     | +test=combine,           |
 |         | ready, so beats are lost with  |          | ready, combine output has a    | +test=stalls             |
@@ -91,7 +92,7 @@ titles, and the project's own checks by their make targets.
 |         | hold rises and their writes    |          | reads the live level (section  | rule, +test=revb in the  |
 |         | keep losing, so the hold loop  |          | 6.3).                          | rev-B patch              |
 |         | alone lets the write queue     |          |                                |                          |
-|         | grow to about a dozen words.   |          |                                |                          |
+|         | grow past its four entries.    |          |                                |                          |
 +---------+--------------------------------+----------+--------------------------------+--------------------------+
 | M-2     | In rev B, two ports that read  | medium   | None in the design, since the  | the Bank arbiter model,  |
 |         | even slots one cycle apart     |          | reads end and nothing          | +test=revb in the rev-B  |
@@ -186,10 +187,11 @@ titles, and the project's own checks by their make targets.
 |         | flop at its pin sits about 80  |          | each net's pins; of rev-A nets | patch's need (+9.4 ps    |
 |         | um from the channel.           |          | with a needed function the     | setup at SS, +8.2 ps     |
 |         |                                |          | earliest; strong masters for   | hold at FF on the        |
-|         |                                |          | four loads or more and a spare | working build); make     |
-|         |                                |          | buffer after a weak gate with  | store-high-paths; the    |
-|         |                                |          | six; the enable cones left     | rev-B sign-off under     |
-|         |                                |          | out; a 120 ps setup reserve in | [frozen] base_layers     |
+|         |                                |          | three loads or more where the  | working build); make     |
+|         |                                |          | pool has room, and a spare     | store-high-paths; the    |
+|         |                                |          | buffer after a weak gate with  | rev-B sign-off under     |
+|         |                                |          | six; the enable cones left     | [frozen] base_layers     |
+|         |                                |          | out; a 120 ps setup reserve in |                          |
 |         |                                |          | rev A on every end that rev B  |                          |
 |         |                                |          | changes; twice the need of     |                          |
 |         |                                |          | each master beside the arbiter |                          |

@@ -246,12 +246,11 @@ View               Rev B against rev A
 LEF                identical at both levels, 54.054 x 246.24 um and 539.73 x 273.51 um
 Pin order          identical at both levels
 SDC                identical, since both revisions share the constraints
-Slice GDS          95 gates, one flop and one port buffer added in free sites, 47 gates removed,
-                   8 cells added or resized by repair, and two rev-A cells moved
-Slice netlist      the same change
-Top GDS            the rev-B slices merged in, four cells added or resized and nine nets
-                   routed again
-Top netlist        the same logic, four cells added or resized
+Slice GDS          90 spare cells of rev A wired on M1 to M6, no cell added, removed, moved or
+                   resized (section 8.1)
+Slice netlist      the same change, with 27 rev-A gates left in place with their outputs unloaded
+Top GDS            the rev-B slices merged in, the top's own cells and shapes unchanged
+Top netlist        the same cells and nets as rev A's
 Slice Liberty      the same pins, with setup and hold arcs added on ``cmd_store_high``, which
                    rev A leaves unread, and values from the patched slice
 Top Liberty        the same pins and arcs, with values from the rev-B slices
@@ -292,11 +291,11 @@ SPEF               extracted from the new layouts
 
 Rev A is the frozen design, in which a write always wins a bank against an egress read. Rev B lets
 the egress read win the bank while the store is more than three quarters full (more than 384 of its
-512 block slots), and holds dispatch while the write waits. Section 8 gives the behaviour at the
-ports. Rev B may be integrated only after the network interface owner has approved the change.
-Until then rev A is the revision to integrate. Because both revisions share the ports, pin order,
-outline, power pins and constraints, the choice changes neither the floorplan nor the chip-level
-budgets, and one package can replace the other late.
+512 block slots), and holds dispatch for one beat for each cycle in which a write loses its bank.
+Section 8 gives the behaviour at the ports. Rev B may be integrated only after the network interface
+owner has approved the change. Until then rev A is the revision to integrate. Because both revisions
+share the ports, pin order, outline, power pins and constraints, the choice changes neither the
+floorplan nor the chip-level budgets, and one package can replace the other late.
 
 4.8 Timing models
 -----------------
@@ -477,15 +476,16 @@ The design relies on the rules below. Each is specified in the Interface section
 
 Both revisions ship, because rev B awaits the NI owner's approval. They have the same ports, pin
 order, outline, power grid and timing budgets, and differ only in the grant logic of the bank
-arbiter inside ``tdq_slice``. The difference as the NI sees it is given below.
+arbiter and the input of the write queue's hold register inside ``tdq_slice``. The difference as the
+NI sees it is given below.
 
 =====================================  =======================  ==============================================
 Item                                   Rev A                    Rev B
 =====================================  =======================  ==============================================
 Write against egress read on one bank  the write wins           while more than 384 slots are stored the read
                                                                 wins, unless the slice's write queue is full
-Dispatch while the store is high       as below three quarters  held for about a dozen cycles after each write
-                                                                that loses its bank
+Dispatch while the store is high       as below three quarters  held for one beat for each cycle in which a
+                                                                write loses its bank
 Egress while the store is high         reads wait for writes    reads wait only while a write queue is full
 Store latency while the store is high  13 edges, since writes   no bound of its own, a write waits while reads
                                        never wait               of either port keep its bank busy

@@ -55,9 +55,10 @@ break one of the rules below, and it can stay low for one more cycle after the c
 - The next beat is a token's first beat, and CTRL.dispatch_hold is set, the core has not yet taken
   CTRL since its reset (section 7.2), sixteen tokens are pending or 128 tokens are stored.
 - The next beat is a beat 0 and all 512 slots are stored.
-- Rev B only, the store is more than three quarters full and a write to the store has lost its bank
-  to an egress read. Dispatch is then held for about a dozen cycles, or longer while egress reads
-  keep that bank busy.
+- Rev B only, a write to the store lost its bank to an egress read three cycles before, which can
+  happen only while the store is more than three quarters full. Each such cycle holds one beat, so
+  a one-block read holds dispatch for at most two beats, and a write that keeps losing while egress
+  reads keep its bank busy holds dispatch for as many cycles.
 
 The first block after reset takes slot 0, and each later block the next slot modulo 512. The first
 token after reset gets token tag 0, and each later token the next tag modulo 128. Without
@@ -442,10 +443,10 @@ timing.
 +------------------------------------+----------------------------------------------------------------+
 | Store write and egress read on one | While more than 384 slots are stored the read wins and the     |
 | bank, rev B                        | write waits, unless the slice's write queue is full, in which  |
-|                                    | case the write wins. Dispatch is held while a word waits, and  |
-|                                    | a word can wait for as long as reads keep its bank busy. At    |
-|                                    | 384 slots or fewer the write wins as in rev A. Data is         |
-|                                    | unchanged.                                                     |
+|                                    | case the write wins. Dispatch is held for one beat for each    |
+|                                    | cycle in which the write loses its bank, and a word can wait   |
+|                                    | for as long as reads keep its bank busy. At 384 slots or fewer |
+|                                    | the write wins as in rev A. Data is unchanged.                 |
 +------------------------------------+----------------------------------------------------------------+
 | Write and read of the same slot    | Cannot happen when the NI keeps the rules of section 5.3,      |
 |                                    | because a slot is read only between its token's descriptor and |

@@ -54,8 +54,8 @@ slice  ``tdq_combine``       products, FP32 accumulation, BF16 rounding, output 
 
 SRAMs, clock gates and synchronizers are used only through the wrappers ``tdq_sram_256x64``,
 ``tdq_sram_64x21``, ``tdq_clock_gate`` and ``tdq_sync``. The bank arbiter of the store is a separate
-module (``tdq_bank_arbiter``) and holds the write and read grant expression in one place, because it
-is the only module that the ECO changes.
+module (``tdq_bank_arbiter``) and holds the write and read grant expression in one place, because
+the ECO changes that expression.
 
 The slices run in lock-step. They receive the same control in the same cycle, make the same bank
 decisions and raise their control outputs in the same cycle. The top reads all eight ``exp_max``
@@ -102,7 +102,7 @@ Parameter              Value  Meaning
 ``EGR_FIFO_DEPTH``     8      credit FIFO entries and credits per egress port (section 5.2)
 ``CMD_QUEUE_DEPTH``    8      read commands per port in a slice
 ``WQ_DEPTH``           4      write queue entries (section 6.3)
-``HOLD_LEVEL``         1      write queue level that raises hold
+``HOLD_LEVEL``         1      write queue level that raises hold in rev A
 ``COMBINE_ADDERS``     8      FP32 adders per slice, 4 or 8 (section 8.1)
 ``COMBINE_OUT_BEATS``  4      slice output buffer in beats (section 8.2)
 =====================  =====  =============================================================
@@ -146,8 +146,10 @@ Port                                          Dir      Width    Meaning
 ``egr0_data``                                 out      64       FIFO head data
 ``egr0_entry``                                out      21       FIFO head scale entry, zero unless this slice
                                                                 owns the block
-``hold``                                      out      1        write queue level at least ``HOLD_LEVEL``,
-                                                                registered
+``hold``                                      out      1        registered, in rev B set after a cycle in
+                                                                which a write lost its bank, in rev A while
+                                                                the write queue level is at least
+                                                                ``HOLD_LEVEL``
 ``comb_valid``                                in       1        a combine beat
 ``comb_beat``                                 in       1        0 for elements 0 to 63, 1 for 64 to 127
 ``comb_last``                                 in       1        second beat of the block's last contribution
@@ -478,53 +480,65 @@ full condition is taken from the live level register, not from a registered copy
 word at the command's latency, so all slices change the rule in the same cycle and keep making the
 same decisions.
 
-Rev A already contains everything that rev B uses outside the grant logic: the store_high flag and
-its slice register, the write queue at full depth, its level counter, the hold output and the top's
-hold register. Synthesis keeps these registers by its keep-register policy, although rev A does not
-use some of them. The ECO therefore changes only the grant expression in ``tdq_bank_arbiter``
-(section 16). A configuration bit in rev A that selects the rev B rule is not provided, because it
-would ship rev B inside rev A.
+Rev A already contains everything that rev B uses outside the grant logic and the input of the
+write queue's hold register: the store_high flag and its slice register, the write queue at full
+depth, its level counter, the hold register and output and the top's hold register. Synthesis keeps
+these registers by its keep-register policy, although rev A does not use some of them. The ECO
+therefore changes only the grant expression in ``tdq_bank_arbiter`` and the input of the hold
+register in ``tdq_write_queue`` (section 16). A configuration bit in rev A that selects the rev B
+rule is not provided, because it would ship rev B inside rev A.
 
 6.3 Write queue and hold loop
 -----------------------------
 
-A slice raises ``hold`` while its write queue holds ``HOLD_LEVEL`` (1) or more words, and the top
-keeps ``disp_ready`` low while its copy of ``u_slice3.hold`` is set. Rev A never stores a word, so
-``hold`` rises only in rev B, after the first write that loses its bank. The loop from the level to
-the port is given below.
+In rev B the write queue sets ``hold`` for one cycle after each cycle in which a write loses its
+bank, whether the write is the queue's stored head or the word that reaches the empty queue. The top
+keeps ``disp_ready`` low while its copy of ``u_slice3.hold`` is set, so each write that loses its
+bank costs dispatch one beat. The gap that this beat leaves in the stream reaches the write queue
+about 12 edges after the loss and lets the queue drain the stored word. The loop is given below,
+where the write loses its bank in the cycle that follows edge 0.
 
-========  ========================================  =====
-Edge      Event                                     Place
-========  ========================================  =====
-0         write queue level reaches 1               slice
-1         ``hold`` register                         slice
-2         ``hold`` captured                         top
-3         ``disp_ready`` register low               top
-4         first beat not taken                      port
-about 12  the gap in beats reaches the write queue  slice
-========  ========================================  =====
+========  ===============================================  =====
+Edge      Event                                            Place
+========  ===============================================  =====
+0         a write loses its bank                           slice
+1         ``hold`` register set                            slice
+2         ``hold`` captured                                top
+3         ``disp_ready`` register low                      top
+4         one beat not taken                               port
+about 12  the gap reaches the write queue, which drains    slice
+          one word
+========  ===============================================  =====
+
+Rev A never stores a word, so its ``hold`` stays low. Rev A's RTL raises ``hold`` while the level
+is at least ``HOLD_LEVEL``, a rule that rev B does not use.
 
 Beats taken up to edge 3 and those already in the quantizer keep arriving at up to one word a cycle
-for about eleven cycles after the level reached 1, and writes may keep losing during that time. The
-hold loop therefore does not bound the level. The bank arbiter model shows that without the
-full-queue rule the level reaches ``HOLD_LEVEL`` + 3 + the delay from port to queue (about 8 edges),
-about a dozen in this design. The bound comes from the full-queue rule alone. In a cycle in which
-the queue is full its head is written, so a word can be stored in the same cycle and the level never
-exceeds ``WQ_DEPTH`` (4), whatever the delay of the hold loop. The model checks this at a delay of
-two edges from port to queue, and it shows that the rule must read the live level.
+for about eleven cycles after the first loss, and writes may keep losing during that time. The
+hold loop therefore does not bound the level. Without the full-queue rule a write that keeps losing
+stores every word that arrives until the first gap reaches the queue, and the bank arbiter model
+shows the queue overflowing. The bound comes from the full-queue rule alone. In a cycle in which the
+queue is full its head is written, so ``hold`` stays low, a word can be stored in the same cycle and
+the level never exceeds ``WQ_DEPTH`` (4), whatever the delay of the hold loop. The model checks this
+at a delay of two edges from port to queue, and it shows that the rule must read the live level.
 
 No bound exists on how long a word waits in rev B. While ``cmd_store_high`` is set and the queue is
 not full, the head write loses in every cycle in which a read of either port names its bank. Two
 ports that read one-block tokens in even slots one cycle apart keep bank 0 busy in every cycle.
-Dispatch is held meanwhile, no new words arrive and the queue does not fill, so the write waits
-until the reads move off its bank. This cannot deadlock, because every request ends and no read
-waits for a write, but the block commits late. Rev B therefore has no store latency bound of its
-own, and the bound of section 3.2 holds only without contention. A read never loses more than two
-cycles in a row in either revision.
+Dispatch is held meanwhile, so once the words in flight have arrived no new words come and the
+queue does not fill, and the write waits until the reads move off its bank. This cannot deadlock,
+because every request ends and no read waits for a write, but the block commits late. Rev B
+therefore has no store latency bound of its own, and the bound of section 3.2 holds only without
+contention. A read never loses more than two cycles in a row in either revision.
 
-Each hold lasts until the words in flight have been written, about a dozen cycles, so in rev B
-dispatch gives up several blocks for each lost write while the store is high. The rev-B bench run
-measures it (section 16).
+Each read beat takes the write's bank in at most one cycle, so a one-block read that meets the
+write stream holds dispatch for at most two beats, and Interface, section 2, allows one cycle of lag
+on top. While words keep arriving, the head loses in at most ``WQ_DEPTH`` cycles in a row before
+the queue is full and the write wins, so such a hold lasts at most ``WQ_DEPTH`` cycles and the
+cycle of lag. A write that keeps losing once no words arrive, while egress reads keep its bank
+busy, holds dispatch for as many cycles. The rev-B bench run checks the first two bounds (section
+15.3). The longest hold that its random reads measure is one cycle, and its full-queue case
+measures four.
 
 7 Routing and descriptors
 =========================
@@ -1481,13 +1495,15 @@ CI. Each counterexample becomes a bench test, of ``+test=store_full`` for the sl
   token and block numbers and leaves bank timing to the second model.
 - The bank arbiter model, a cycle-by-cycle model of one slice's write queue, command queues, arbiter
   and credit FIFOs, in both revisions, with the queue of four, two read streams, two credits and a
-  command queue of two a port, and two edges from port to queue. It has no fall-through, so every
-  word spends a cycle in the queue, and its hold level of two matches the hold after one lost write
-  of section 6.3. It checks that no queue or FIFO overflows, that no word or read is lost, repeated
+  command queue of two a port, and two edges from port to queue. A word that reaches the empty
+  queue competes for its bank in its arrival cycle. In rev B ``hold`` is set after each cycle in
+  which the write loses its bank, and in rev A while the level is at least ``HOLD_LEVEL``, as in
+  section 6.3. It checks that no queue or FIFO overflows, that no word or read is lost, repeated
   or reordered, that no bank sees two accesses in a cycle, that a read never loses more than two
-  cycles in a row, and that the pipeline can always drain. In rev A the level must stay at 1 with
-  ``hold`` low. A variant without the full-queue rule overflows. Its findings on the hold loop and
-  on rev B are given in section 6.3.
+  cycles in a row, and that the pipeline can always drain. In rev A the queue must stay empty with
+  ``hold`` low. Its variants without the full-queue rule and with a full-queue rule that reads a
+  registered copy of the level overflow. Its findings on the hold loop and on rev B are given in
+  section 6.3.
 
 15.3 Testbench runs
 -------------------
@@ -1530,8 +1546,12 @@ Run                   Covers
 ``+test=ahb``         registers, error responses, a write during an open handshake
 ``+test=wrap``        tag wrap at 128 tokens, rank counter wrap at 65,536, ring wrap
 ``+test=revb``        rev B with the store above three quarters full and reads on the
-                      write's bank, the full-queue case and the starvation case of the
-                      bank arbiter model
+                      write's bank: the full-queue case of the bank arbiter model,
+                      whose hold may last at most ``WQ_DEPTH`` + 1 cycles, its
+                      starvation case, and one-block reads of random stored blocks
+                      on a random port every 6 cycles while a 64-block token
+                      streams into a store of 400 slots, where no hold inside the
+                      token may last over 3 cycles. Prints the longest hold
 ====================  ==============================================================
 
 A checker bound to both SRAM wrappers runs beside every bench run in the project's own simulator
@@ -1563,16 +1583,16 @@ region utilization, keep-outs, pin sides and density, macro orientation, chains 
 16 ECO (rev B)
 ==============
 
-After netlist freeze one functional change is made in the slice's bank arbiter (section 6.2). It
-awaits the NI owner's approval, so both revisions ship, and if the approval comes after rev A's
-masks are made, rev B must be made on rev A's base layers with new metal masks alone. The frozen
-design's RTL and scripts stay as they are, so that make rebuilds rev A. Rev B is a patch that make
-applies to a copy, holding the change to ``tdq_bank_arbiter`` and the ``+test=revb`` run, and a
-script on the routed slice database that rewires spare cells of rev A (section 16.1). The top's
-netlist and layout do not change. It takes the new slice views and is timed and merged again. The
-limits of the change are given below. The slice's cells are counted as placed cells: the
-standard cells of the routed netlist, which leaves out fill, tap cells and macros, as the sign-off
-counts them.
+After netlist freeze one functional change is made in the slice's bank arbiter, with the dispatch
+hold that it needs (section 6.2). It awaits the NI owner's approval, so both revisions ship, and if
+the approval comes after rev A's masks are made, rev B must be made on rev A's base layers with new
+metal masks alone. The frozen design's RTL and scripts stay as they are, so that make rebuilds rev
+A. Rev B is a patch that make applies to a copy, holding the changes to ``tdq_bank_arbiter`` and
+``tdq_write_queue`` and the ``+test=revb`` run, and a script on the routed slice database that
+rewires spare cells of rev A (section 16.1). The top's netlist and layout do not change. It takes
+the new slice views and is timed and merged again. The limits of the change are given below. The
+slice's cells are counted as placed cells: the standard cells of the routed netlist, which leaves
+out fill, tap cells and macros, as the sign-off counts them.
 
 ====================  ============================================================
 Item                  Limit
@@ -1598,32 +1618,36 @@ Bench                 ``+test=revb`` and the ten runs of section 15.3 on rev B
 
 The queue level, the hold path and the ``store_high`` register already exist in rev A. Rev A keeps
 ``store_high`` although nothing reads it there (the flow's kept-register list), so the
-``cmd_store_high`` broadcast and its port buffer are built and timed in rev A at both levels, and the
-flop stands beside the arbiter's ``read1_first`` flop, where the rev-B logic that reads it lies. The
-patch adds the new write priority and changes the bank addresses, the command queues' pops and the
-write queue's pop and level through the grants. It is computed by ``eco/eco_patch.py`` as the
-difference between the routed rev A netlist and the rev-B function synthesized onto the pool's
-masters alone, with the arbiter kept as a module so that its grants are nets. It reuses rev A's
-nets wherever one already has the needed function, taking of several such nets the one with the
-earliest estimated arrival (by gate levels and distance), may move every free pin of a net at once or to
-the complement of a new net behind an inverter, and leaves the fan-in of the banks' chip enables
-and their clock gates' enables as it is, since rev B does not change the enable function. Each
-patch gate takes the free spare of its master nearest to the mean of all pins on its nets, and the
-stronger master of its kind where it drives four loads or more. Rev-A gates that lose their loads
-stay in place with their outputs unloaded. ``flow/eco_slice.tcl`` rewires the spares and the moved
-pins, routes only the nets whose pins change, and stops if any cell is added, removed, moved or
-resized. The top's script (``flow/eco_top.tcl``) stops rather than change a cell.
+``cmd_store_high`` broadcast and its port buffer are built and timed in rev A at both levels, and
+the flop stands beside the arbiter's ``read1_first`` flop, where the rev-B logic that reads it lies.
+The patch adds the new write priority and changes the bank addresses, the command queues' pops and
+the write queue's pop and level through the grants, and the input of the write queue's hold
+register. It is computed by ``eco/eco_patch.py`` as the difference between the routed rev A netlist
+and the rev-B function synthesized onto the pool's masters alone, with the arbiter kept as a module
+so that its grants are nets. It reuses rev A's nets wherever one already has the needed function,
+taking of several such nets the one with the earliest estimated arrival (by gate levels and
+distance), may move every free pin of a net at once or to the complement of a new net behind an
+inverter, gives a changed load its new function directly where that is cheaper, and leaves the
+fan-in of the banks' chip enables and their clock gates' enables as it is, since rev B does not
+change the enable function. Each patch gate takes the free spare of its master nearest to the mean
+of all pins on its nets. A gate that drives three loads or more takes the stronger master of its
+kind where the pool beside the arbiter keeps at least twice the patch's use of that master. An XOR
+or XNOR gate takes the polarity that the pool has more room for, where a rev-A net gives one of its
+inputs inverted. Rev-A gates that lose their loads stay in place with their outputs unloaded.
+``flow/eco_slice.tcl`` rewires the spares and the moved pins, routes only the nets whose pins
+change, and stops if any cell is added, removed, moved or resized. The top's script
+(``flow/eco_top.tcl``) stops rather than change a cell.
 
 A second simulation from other random words checks every load of the patched netlist. Where it
 finds a load wrong, a move in that load's fan-in was missed by the signatures, and the patch is
 made again with that fan-in left as it is.
 
-A patch gate with six loads or more and no stronger master drives them through a spare BUFx4. The
-two methods are compared below. Release 1.1 copied gates of the full library and placed new cells.
-Release 1.2's figures are those of its second layout (``runs/revb_pool_2``). Its patch of 82 gates is two over the 80
-expected, because the pool synthesis is built for a clock that it cannot reach without complex
-gates, so the copied grant and select cones are eight to eleven gates deep where a patch drawn by
-hand would gate rev A's own write-valid signal with three or four.
+A patch gate with six loads or more that takes no stronger master drives them through a spare BUFx4.
+The two methods are compared below. Release 1.1 copied gates of the full library and placed new
+cells. Release 1.2's figures are those of its second layout (``runs/revb_pool_2``). Its patch of 82
+gates is two over the 80 expected, because the pool synthesis is built for a clock that it cannot
+reach without complex gates, so the copied grant and select cones are eight to eleven gates deep
+where a patch drawn by hand would gate rev A's own write-valid signal with three or four.
 
 ==========================  ====================================  ====================================
 Figure                      Release 1.1 (new cells)               Release 1.2 (spare pool)
@@ -1638,7 +1662,7 @@ Base layers                 changed                               equal (``[froz
 ==========================  ====================================  ====================================
 
 The change has two consequences that rev A does not have, both derived in section 6.3. Dispatch is
-held for about a dozen cycles after each write that loses its bank while the store is high, and a
+held for one beat for each cycle in which a write loses its bank while the store is high, and a
 write can wait for as long as both ports keep its bank busy, so rev B has no store latency bound of
 its own. Neither can deadlock, and the write queue stays within four words.
 
@@ -1673,7 +1697,7 @@ neither resize nor swap a cell, and at 1.1 GHz its patch on LVT spares missed se
 release 1.2's layout, where nine spares took 324 ps of the failing path (``runs/gap_run_1``); a
 shallower cone would need a change of rev A's frozen arbiter. The 324 SLVT gates count in the
 slice's SLVT share (section 14.5). Release 1.3 also holds OR2x2 36 and AOI21 12 beside the arbiter
-for the patch's 17 and 5, in place of 30 and 8, traded for 8 AND2x2 and 4 INVx1 (``runs/fast_grade_1``).
+for the 17 and 5 of its patch, in place of 30 and 8, traded for 8 AND2x2 and 4 INVx1 (``runs/fast_grade_1``).
 The near share lies within 15 um of the arbiter's ``read1_first`` flop, spread over
 the free sites row by row and dealt a master at a time, and the banded share is split between the
 south band and the combine band. That is 344 spares and 44 tie cells, 388 of the slice's 24,533
@@ -1696,7 +1720,8 @@ Rev A also repairs the paths whose ends rev B changes against a setup uncertaint
 their clock pins, in the flow only, which leaves about 120 ps for the patch. The ends are the banks'
 address and write pins, the store's command and write queue registers and their head and entry
 clock gates, ``commit``, ``fill_valid`` and the arbiter's ``read1_first`` (70 clock pins), the loads
-whose function the patcher finds changed. Before rev A's layout is accepted, ``make revb-trial``
+of the grants whose function the patcher finds changed. The write queue's ``hold`` register, whose
+input rev B also changes, has no reserve. Before rev A's layout is accepted, ``make revb-trial``
 maps the patch onto its pool, routes it and times it at SS and FF on extracted parasitics, and
 fails where setup or hold is missed. The top needs no spare for rev B, since rev A already times
 the ``cmd_store_high`` broadcast (``make store-high-paths``), so it carries no pool.
