@@ -335,7 +335,7 @@ slew that the SDC's driver gives at the model's pin, and every figure counted fr
 is optimistic where its slack is larger than the layout's, and may be so by at most 5 ps. The table
 below gives rev A's worst optimism and pessimism in ps by level, interface and corner, in mode
 ``func``, timed by the layout tool. It was written by ``runs/readback_figures.py`` from the
-read-back of the release call of release 1.4.
+read-back of release 1.5's build (runs/release_1_5).
 
 ===========  ===========  =======  =====  ==========  ===========  =========  ==========  =================
 Level        Interface    Corner   Ports  Setup opt.  Setup pess.  Hold opt.  Hold pess.  Worst optimism at
@@ -346,39 +346,39 @@ tdq_slice    scan         fast     8      +0.0        +0.4         +0.0       +0
 tdq_slice    slice strip  slow     594    +0.6        +0.7         +0.0       +0.4        comb_data[10]
 tdq_slice    slice strip  typical  594    +0.5        +0.7         +0.0       +0.3        disp_data[53]
 tdq_slice    slice strip  fast     594    +0.2        +0.5         +0.0       +0.2        cmd0_slot[3]
-sumbing_tdq  AHB-Lite     slow     55     +0.4        +0.4         +0.6       +0.7        ahb_htrans[1]
-sumbing_tdq  AHB-Lite     typical  55     +0.0        +0.4         +0.0       +0.2        ahb_haddr[2]
-sumbing_tdq  AHB-Lite     fast     55     +0.0        +0.4         +0.0       +0.1        ahb_haddr[2]
-sumbing_tdq  combine      slow     1566   -0.1        +1.1         +0.1       +0.9        comb_in_data[8]
-sumbing_tdq  combine      typical  1566   -0.1        +0.6         +0.2       +0.6        comb_in_data[13]
-sumbing_tdq  combine      fast     1566   +0.0        +0.7         +0.0       +0.3        comb_in_data[15]
-sumbing_tdq  core reset   slow     1      -0.1        +0.1         -          -           rst_n
-sumbing_tdq  core reset   typical  1      -0.1        +0.1         -          -           rst_n
-sumbing_tdq  core reset   fast     1      -0.0        +0.0         -          -           rst_n
-sumbing_tdq  descriptors  slow     198    -0.0        +0.7         +0.1       +1.2        desc_ready
-sumbing_tdq  descriptors  typical  198    -0.1        +0.6         +0.2       +0.6        desc_ready
-sumbing_tdq  descriptors  fast     198    +0.0        +0.7         +0.0       +0.4        desc_ready
-sumbing_tdq  dispatch     slow     1027   -0.1        +0.9         +0.1       +0.9        disp_data[992]
-sumbing_tdq  dispatch     typical  1027   -0.1        +0.5         +0.2       +0.3        disp_data[138]
-sumbing_tdq  dispatch     fast     1027   +0.0        +0.5         +0.0       +0.1        disp_valid
-sumbing_tdq  egress       slow     1108   -0.1        +1.1         +0.1       +1.2        egr0_req_slot[0]
-sumbing_tdq  egress       typical  1108   -0.1        +0.6         +0.2       +0.6        egr0_req_count[0]
-sumbing_tdq  egress       fast     1108   +0.0        +0.7         +0.0       +0.3        egr0_ready
-sumbing_tdq  routing      slow     211    -0.1        +0.5         +0.1       +0.9        route_weight[69]
-sumbing_tdq  routing      typical  211    -0.1        +0.3         +0.2       +0.3        route_expert[15]
-sumbing_tdq  routing      fast     211    +0.0        +0.4         +0.0       +0.1        route_expert[47]
-sumbing_tdq  scan         slow     10     +2.2        +0.5         +0.6       +2.1        scan_in[2]
-sumbing_tdq  scan         typical  10     +1.4        +0.5         -0.0       +1.2        scan_in[2]
-sumbing_tdq  scan         fast     10     +1.0        +0.6         -0.0       +0.9        scan_in[2]
+sumbing_tdq  AHB-Lite     slow     55     +0.0        +0.8         +0.1       +0.2        hresetn
+sumbing_tdq  AHB-Lite     typical  55     +0.1        +0.2         +0.4       +0.3        ahb_htrans[1]
+sumbing_tdq  AHB-Lite     fast     55     +0.1        +0.5         +0.1       +0.2        ahb_hrdata[0]
+sumbing_tdq  combine      slow     1566   +0.1        +1.1         +0.0       +0.9        comb_in_valid
+sumbing_tdq  combine      typical  1566   -0.1        +0.5         +0.1       +0.5        comb_in_data[444]
+sumbing_tdq  combine      fast     1566   +0.0        +0.6         +0.0       +0.3        comb_out_ready
+sumbing_tdq  core reset   slow     1      -0.0        +0.0         -          -           rst_n
+sumbing_tdq  core reset   typical  1      -0.2        +0.2         -          -           rst_n
+sumbing_tdq  core reset   fast     1      +0.0        -0.0         -          -           rst_n
+sumbing_tdq  descriptors  slow     198    +0.0        +1.0         +0.0       +1.1        desc_weight[58]
+sumbing_tdq  descriptors  typical  198    -0.1        +0.6         +0.1       +0.8        desc_ready
+sumbing_tdq  descriptors  fast     198    +0.0        +0.6         +0.0       +0.4        desc_ready
+sumbing_tdq  dispatch     slow     1027   +0.1        +1.2         +0.0       +0.9        disp_last
+sumbing_tdq  dispatch     typical  1027   -0.1        +0.4         +0.1       +0.6        disp_data[10]
+sumbing_tdq  dispatch     fast     1027   +0.0        +0.0         +0.0       +0.0        disp_last
+sumbing_tdq  egress       slow     1108   +0.0        +1.1         +0.0       +1.0        egr0_ready
+sumbing_tdq  egress       typical  1108   -0.1        +0.6         +0.1       +0.6        egr0_req_slot[2]
+sumbing_tdq  egress       fast     1108   +0.0        +0.6         +0.0       +0.3        egr0_ready
+sumbing_tdq  routing      slow     211    +0.0        +0.2         +0.0       +0.7        route_token[13]
+sumbing_tdq  routing      typical  211    -0.2        +0.4         +0.1       +0.4        route_expert[43]
+sumbing_tdq  routing      fast     211    +0.0        +0.5         +0.0       +0.1        route_expert[20]
+sumbing_tdq  scan         slow     10     +2.3        +0.3         +0.2       +2.1        scan_in[2]
+sumbing_tdq  scan         typical  10     +1.2        +0.4         +0.2       +1.0        scan_in[2]
+sumbing_tdq  scan         fast     10     +0.8        +0.4         +0.2       +0.7        scan_in[2]
 ===========  ===========  =======  =====  ==========  ===========  =========  ==========  =================
 
 Rev B's figures differ from rev A's by at most 0.1 ps. In OpenSTA, the sign-off's own timer,
-every model of both revisions meets the tolerance in mode ``func`` too (worst optimism 1.5 ps),
+every model of both revisions meets the tolerance in mode ``func`` too (worst optimism 2.1 ps),
 and each model's scan ports meet it against the layout in mode ``shift``. With the SDC's driving
 cells left on the inputs, which section 14.8 does not judge, the worst optimism is 7.8 ps, at the
 slice's outputs in hold at SS, from the whole capacitance of its clock pin (section 4.8).
 The fast model's late clock-to-output lies below the slow model's at every output, by
-165.6 ps in the slice and 204.0 ps in the top at least.
+165.6 ps in the slice and 206.5 ps in the top at least.
 
 4.10 Reading the package
 ------------------------

@@ -1578,7 +1578,8 @@ cover what the sign-off command does not measure: a scan shift simulation throug
 short four-state simulation in which no control output is unknown after reset, flat timing across
 the hierarchy, the SLVT share and the other targets (``make own-checks``), and a floorplan check of
 region utilization, keep-outs, pin sides and density, macro orientation, chains and routing layers
-(``make check-floorplan`` and ``make check-floorplan-top``).
+(``make check-floorplan``, run in CI on the placed slice, and ``make check-floorplan-top``, run by
+``make signoff`` once the top is routed).
 
 16 ECO (rev B)
 ==============

@@ -43,15 +43,15 @@ The figures of each step are from the workload run in Verilator on the working R
   13 edges for a one-block token. The NI puts every release on its second request, here port 1, so
   one-block tokens ran at 3.105 with the engine and queue mended. Eight entries a port remove it.
 
-======================================  ========  ========  ========  ========  ========  ========
-RTL                                     1 block   2 blocks  3 blocks  7 blocks  56 blocks 64 blocks
-======================================  ========  ========  ========  ========  ========  ========
-release 1.4                             4.250     2.375     2.000     2.000     2.000     2.000
-engine, 8 pending, 4 release entries    3.192     2.000     2.000     2.000     2.000     2.000
-engine, 16 pending, 4 release entries   3.105     2.000     2.000     2.000     2.000     2.000
-engine, 8 pending, 8 release entries    2.125     2.000     2.000     2.000     2.000     2.000
-engine, 16 pending, 8 release entries   2.000     2.000     2.000     2.000     2.000     2.000
-======================================  ========  ========  ========  ========  ========  ========
+======================================  ========  ========  ========  ========  =========  =========
+RTL                                     1 block   2 blocks  3 blocks  7 blocks  56 blocks  64 blocks
+======================================  ========  ========  ========  ========  =========  =========
+release 1.4                             4.250     2.375     2.000     2.000     2.000      2.000
+engine, 8 pending, 4 release entries    3.192     2.000     2.000     2.000     2.000      2.000
+engine, 16 pending, 4 release entries   3.105     2.000     2.000     2.000     2.000      2.000
+engine, 8 pending, 8 release entries    2.125     2.000     2.000     2.000     2.000      2.000
+engine, 16 pending, 8 release entries   2.000     2.000     2.000     2.000     2.000      2.000
+======================================  ========  ========  ========  ========  =========  =========
 
 One-block tokens now also run two other loops at exactly two cycles a token: each egress request
 port takes one request every two cycles, and the ring tail frees one token every second cycle.
@@ -72,7 +72,11 @@ benches of the top pass in both simulators: the descriptor bench now drives the 
 the engine's ``pop`` and ``retire``, checks that a token's first descriptor never leaves before its
 commit and routing beat allow, and at full rate that it leaves at exactly the edge that they and the
 token before give. The function checks of the sign-off (lock, design, bench, coverage, mutants) ran
-on the mended sources. The top's layout flow on the new RTL reached GDS with setup +29.6 ps and
+on the mended sources. The top's draw of mutants keeps release 1.0's four survivors and has one new
+one, in the token queue: bit 1 of the constant that resets a ``committed_q`` entry, inverted. The
+push of a token writes the entry's count to zero before anything reads it, so no port can show it.
+The same mutation made by hand on the push write fails eight of the ten bench runs and stops a
+ninth without a verdict; on the reset write all ten pass. The draw catches 26 of 30, the bar. The top's layout flow on the new RTL reached GDS with setup +29.6 ps and
 hold +7.1 ps at the flow's period of 0.909 ns, and +10.2 ps of setup on the global routes; the
 take register, fed from slice 3's ``commit`` through the queue's done flags, was its worst path
 on the global routes with 13.0 ps to spare in the flow run before.

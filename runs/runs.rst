@@ -109,6 +109,15 @@ release_1_4 c1 rev B      tdq_slice    rev B, PASS         +59.5     0         +
 release_1_4 c1 B 1.1      tdq_slice    rev B, PASS         +26.2     0         +3.8       0         0        54.054 x 246.24 um, 55.6 %
 release_1_4 c1 rev B      sumbing_tdq  rev B, OPEN         +118.2    0         +5.1       0         0        539.73 x 273.51 um
 release_1_4 c1 B 1.1      sumbing_tdq  rev B, OPEN         +27.2     0         +5.1       0         0        539.73 x 273.51 um
+dispatch_rate_1 flow      sumbing_tdq  final               +29.6     0         +7.1       0         0        539.73 x 273.51 um, 77 %
+release_1_5 record        tdq_slice    sign-off, PASS      +59.5     0         +3.9       0         0        54.054 x 246.24 um, 55.6 %
+release_1_5 record 1.1    tdq_slice    sign-off, PASS      +26.1     0         +3.9       0         0        54.054 x 246.24 um, 55.6 %
+release_1_5 record        sumbing_tdq  sign-off, PASS      +118.7    0         +6.0       0         0        539.73 x 273.51 um
+release_1_5 record 1.1    sumbing_tdq  sign-off, PASS      +27.7     0         +6.0       0         0        539.73 x 273.51 um
+release_1_5 rec. rev B    tdq_slice    rev B, PASS         +59.4     0         +3.9       0         0        54.054 x 246.24 um, 55.6 %
+release_1_5 rec. B 1.1    tdq_slice    rev B, PASS         +26.1     0         +3.9       0         0        54.054 x 246.24 um, 55.6 %
+release_1_5 rec. rev B    sumbing_tdq  rev B, OPEN         +118.7    0         +6.0       0         0        539.73 x 273.51 um
+release_1_5 rec. B 1.1    sumbing_tdq  rev B, OPEN         +27.7     0         +6.0       0         0        539.73 x 273.51 um
 ========================  ===========  ==================  ========  ========  =========  ========  =======  ==========================
 
 Synthesis slacks come from the synthesis tool's report with ideal wires and no
@@ -186,4 +195,7 @@ configurations on that layout, which wrote ``runs/signoff.csv``; the rows marked
 ``_1100`` configurations at 0.909 ns. The release calls of release 1.3 are recorded in
 ``release_1_3.rst``. The release_1_4 rows are the record runs of the two rev-A tops with the top's
 abstract of release 1.4 and the release call, on release 1.3's layouts (``release_1_4.rst``); the
-model read-back that led to it is ``model_readback_1.rst``, which changed no layout.
+model read-back that led to it is ``model_readback_1.rst``, which changed no layout. The
+dispatch_rate_1 row is the top's flow on the RTL that mends the dispatch rate of short tokens, at
+the flow's period of 0.909 ns (``dispatch_rate_1.rst``), and the release_1_5 rows are the record
+runs of all eight configurations on that top and the new rev B (``release_1_5.rst``).

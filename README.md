@@ -13,40 +13,39 @@ weights them, accumulates them in FP32 and emits BF16. Eight identical slices
 
 ![The routed top with its eight slices](doc/sumbing_tdq.png)
 
-**Status: release 1.4, the hand-off views read back as chip integration
-reads them, on release 1.3's layouts. Rev A at both levels and the rev-B
-slice give SIGNOFF PASS at 1.0 GHz and at 1.1 GHz; the rev-B top gives
-SIGNOFF OPEN at both grades on one tool fault.**
+**Status: release 1.5, short two-rank tokens at full dispatch rate and
+rev B's one-beat hold, on a new layout of the top and a new metal-only
+rev B. Rev A at both levels and the rev-B slice give SIGNOFF PASS at
+1.0 GHz and at 1.1 GHz; the rev-B top gives SIGNOFF OPEN at both grades on
+one tool fault.**
 
-Release 1.4 changes no RTL, testbench, constraint figure, limit, layout or
-pin: the GDS files of both levels and revisions keep release 1.3's sums. It
-reads every hand-off view of both revisions back and measures it against
-the layout that it came from (`make readback`, the release call's last
-step), and fixes what the read-back found in how the views are written:
+Release 1.5 mends two faults of the design and two checks of the top's flow:
 
-- The Liberty models are written again after each level's sign-off, on that
-  run's own extraction, whose via resistance moved port paths by up to 16 ps
-  against the flow's, and their setup and hold tables are timed on the
-  layout at each of their slews, since the model writer's setup tables were
-  up to 8.6 ps optimistic at the slice's long-wire inputs. Every model now
-  lies within the 5 ps tolerance of the specification, section 14.8, at
-  every budgeted port, corner and revision (runs/model_readback_1).
-- The top's LEF blocked every layer over its pins; each pin's access is now
-  cut out of the blockage.
-- The packages carry the sign-off's extraction and one self-contained SDC a
-  mode and corner, so each level times from its package alone as its
-  sign-off did.
+- Two-rank tokens of one and two blocks took 4.250 and 2.375 cycles a
+  block, where the requirement asks for 2.0 at every size; the workload run
+  measured 56-block tokens alone. It now measures tokens of 1, 2, 3, 7, 56
+  and 64 blocks and reports the worst. A routing buffer lets the descriptor
+  engine start the next token at the last descriptor of the one before, the
+  pending-token queue holds 16 tokens and each egress port eight release
+  requests, so every size runs at 2.000 (runs/dispatch_rate_1). The top was
+  laid out again on this RTL; the rev-A slice's RTL, netlist and GDS are
+  release 1.4's.
+- Rev B held dispatch for 12 to 13 cycles at each read that met the write
+  stream, where the requirement holds it for the beat whose write loses its
+  bank. The rev-B patch now holds one beat for each such cycle, and its
+  metal-only change wires 90 spares of the rev-A slice's pool.
+- The top's detailed routing starts only within 10 ps of met setup on the
+  global routes, in place of 250 ps for a reason that no longer held, and
+  the top's floorplan check is a step of `make signoff`.
 
-The release call (`make signoff`) on a clean checkout of commit 448c080,
-with an empty build folder and no HOME, passed its 25 steps in 169
-minutes (call 1 of runs/release_1_4): SIGNOFF PASS under the release
-bars for `tdq_slice`, `sumbing_tdq`, `tdq_slice_revb` and their `_1100`
-configurations, SIGNOFF OPEN for `sumbing_tdq_revb` and
-`sumbing_tdq_revb_1100` on the frozen check's tool fault alone, every own
-check of both revisions at both grades, and the read-back of both packages.
-Later commits change documents only. CI (`.ci/run` on a clean clone with
-HOME unset) passed on commit 448c080 in 14.0 minutes, 15 of 15 steps. The
-release notes are in [doc/release_1.4.rst](doc/release_1.4.rst).
+The figures below come from the sign-off runs of all eight configurations
+(`--record`, which wrote runs/signoff.csv) and the other steps of
+`make signoff`, run by make in a build folder begun empty this session, on
+commit 027e8aa (run record runs/release_1_5). No release call, one
+`make signoff` under the release bars on a clean clone, was run for this
+release: the record runs had to come first and the two together did not fit
+the session. CI passed on commit 027e8aa, 15 of 15 steps. The release notes
+are in [doc/release_1.5.rst](doc/release_1.5.rst).
 
 The rev-B top's own layout equals rev A's byte for byte, and the sign-off's
 frozen check refuses a start layout equal to the final one ("frozen.start is
@@ -54,6 +53,13 @@ the final layout itself"). That item is on `signoff/pending` at both grades
 as a tool fault, `make check-top-frozen` compares the two layouts in its
 place, and the rev-B tops are run without the release bars, which admit no
 open item; every other check of them passed.
+
+Release 1.4 (commit 448c080, call 1 of runs/release_1_4) read every
+hand-off view of both revisions back against its layout (`make readback`):
+models written on each level's sign-off extraction with their constraint
+tables timed on the layout, the top's LEF with pin access, and packages
+that time each level alone as its sign-off did. Its release notes are in
+[doc/release_1.4.rst](doc/release_1.4.rst).
 
 Release 1.3 (commit d826fa0, release call 3 of runs/release_1_3) added the
 1.1 GHz grade: `clk` at 0.909 ns and `hclk` at 2.2725 ns, one layout of each
@@ -101,12 +107,16 @@ RTL freeze is declared (specification, section 17). The RTL, the bus order of
 both levels and the outline are frozen: `make check-freeze` in CI compares the
 RTL and pin lists with their manifest, the locked limits bound each level's die
 area, and each level's sign-off bounds its width and height as goals. Release
-1.1 changed the frozen RTL once, in the SRAM wrappers, with its reason in
-section 17.1. `make handoff` holds both levels' LEF pins, outline and pin
-order to release 1.0's. Rev B, the late ECO in the slice's bank arbiter, is an
-RTL and testbench patch in eco/ and a metal-only rewiring of the routed
-slice's spares, and leaves the frozen sources as they are. `signoff/pending`
-lists two items, the rev-B top's frozen check at each grade, as a tool fault.
+1.1 changed the frozen RTL in the SRAM wrappers, and release 1.5 in the top's
+dispatch path, each with its reason in section 17.1 and the manifest renewed.
+`make handoff` holds both levels' LEF pins, outline and pin order to release
+1.0's. Rev B, the late ECO in the slice's bank arbiter and the write queue's
+hold, is an RTL and testbench patch in eco/ and a metal-only rewiring of the
+routed slice's spares, and leaves the frozen sources as they are. No script or
+patch of an earlier ECO became unused with this release's layout: rev B's
+patch and its ECO stage serve the new rev B. `signoff/pending` lists two items,
+the rev-B top's frozen check at each grade, as a tool fault, and
+`signoff/listed` the own checks' one listed miss.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the notes for chip integration in
@@ -116,11 +126,9 @@ decided something has a record in [runs/](runs/runs.rst).
 
 ## Targets and results
 
-The figures below come from the release call of release 1.4 on a clean
-checkout of commit 448c080 (call 1 in runs/release_1_4), whose sign-off
-figures equal the record runs' in runs/signoff.csv and release 1.3's, and
-from its own checks and read-back. Figures of release 1.2 in parentheses
-come from its release call (call 4 in runs/release_1_2, commit e74eb3d). Each
+The figures below come from release 1.5's sign-off runs, whose figures
+runs/signoff.csv holds, and from the other steps of `make signoff` in the
+same build, on the files of commit 027e8aa (runs/release_1_5). Each
 routed layout is signed off at both grades: 1.0 GHz (`clk` 1.000 ns, `hclk`
 2.5 ns) and 1.1 GHz (`clk` 0.909 ns, `hclk` 2.2725 ns). Timing is the worst
 slack over both modes, setup at SS and hold at FF. The SRAMs have typical
@@ -129,46 +137,46 @@ estimate. Cell counts give the spare pool apart.
 
 | Target | Limit | Slice, 1.0 / 1.1 GHz | Top, 1.0 / 1.1 GHz | Source |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps | >= 0 | +59.5 / +26.1 ps | +118.2 / +27.2 ps | sign-off |
-| Hold at FF, 8 ps | >= 0 | +3.9 / +3.9 ps | +5.1 / +5.1 ps | sign-off |
-| Rev B setup | >= 0 | +59.5 / +26.2 ps | +118.2 / +27.2 ps | sign-off |
-| Rev B hold | >= 0 | +3.8 / +3.8 ps | +5.1 / +5.1 ps | sign-off |
-| Rev-B trial on rev A's pool, at 0.909 ns | >= 0 | +10.0 ps setup at SS, +2.3 ps hold at FF | | own check (make revb-trial) |
-| Flat timing, both levels | >= 0 | setup +116.7 / +25.7 ps, hold +6.8 ps at SS and +5.1 ps at FF at both grades | | own check, both revisions and grades |
-| Store-high broadcast in rev A, at 0.909 ns | >= 0 | +155.9 ps setup, +37.0 ps hold | +212.0 ps, +95.3 ps | own check |
+| Setup at SS, 5% OCV, 30 ps | >= 0 | +59.5 / +26.1 ps | +118.7 / +27.7 ps | sign-off |
+| Hold at FF, 8 ps | >= 0 | +3.9 / +3.9 ps | +6.0 / +6.0 ps | sign-off |
+| Rev B setup | >= 0 | +59.4 / +26.1 ps | +118.7 / +27.7 ps | sign-off |
+| Rev B hold | >= 0 | +3.9 / +3.9 ps | +6.0 / +6.0 ps | sign-off |
+| Rev-B trial on rev A's pool, at 0.909 ns | >= 0 | +15.2 ps setup at SS, +2.2 ps hold at FF | | own check (make revb-trial) |
+| Flat timing, both levels | >= 0 | setup +116.6 / +25.6 ps in rev A and +109.4 / +18.4 ps in rev B (at `desc_valid`), hold +7.6 ps at SS and +5.1 ps at FF at both grades | | own check, both revisions and grades |
+| Store-high broadcast in rev A, at 0.909 ns | >= 0 | +155.9 ps setup, +37.0 ps hold | +200.7 ps, +93.9 ps | own check |
 | Fabric clock, 75 ps | >= 0 | no hclk | within the top's figures | sign-off |
 | Modes | func, shift | both timed | both timed | constraints/ |
-| Dispatch, two-rank tokens | <= 2.0 cycles a block | | 2.000 at both grades | bench run workload |
+| Dispatch, two-rank tokens of 1 to 64 blocks | <= 2.0 cycles a block | | 2.000 at both grades, the worst of 1, 2, 3, 7, 56 and 64 blocks | bench run workload |
 | Store latency without contention | <= 14 cycles | | 13 at both grades | bench run latency |
-| Power on the sign-off workload | | 32.37 / 34.25 mW (32.04 in release 1.2) | 273.08 / 289.54 mW with the slices (270.51; 273.12 / 289.58 in release 1.3, whose slice models carried the flow extraction's pin capacitance) | sign-off |
-| SLVT share | <= 28% | 27.64% (21.18% in release 1.2) | 4.70% (2.99%), 23.89% over all levels | own checks |
+| Power on the sign-off workload | | 29.99 / 31.65 mW | 254.76 / 269.50 mW with the slices | sign-off, on the workload run of 6,590 cycles (2,555 before release 1.5, so not comparable with earlier releases) |
+| SLVT share | <= 28% | 27.64% | 3.81%, 23.45% over all levels | own checks |
 | Starting utilization of the slice | 52% | 52.31% | | own checks |
 | Outline, frozen | about 2:1 | 54.054 x 246.24 um | 539.73 x 273.51 um (1.97:1) | specification, section 12 |
 | die_area_um2 | 13,310.8 / 147,622.1 um2 | 13,310.3 | 147,621.6 | sign-off goals |
 | Channels between slices | <= 12 um | | 11.90 um | own checks |
 | Signal layers | slice M1-M6, top M1-M7 | M2-M6 | M2-M7 | sign-off |
-| Static IR drop, sign-off feed | 0.8% slice, 2.2% top | 0.45% / 0.49% VDD, 0.31% / 0.34% VSS | 1.01% / 1.07% VDD, 1.03% / 1.11% VSS | sign-off |
-| Static IR drop, both levels | 3% each rail | slice fed at the top's vias 0.47% / 0.51% VDD, 0.36% / 0.39% VSS | sums 1.48% / 1.58% VDD, 1.39% / 1.50% VSS | own checks |
+| Static IR drop, sign-off feed | 0.8% slice, 2.2% top | 0.47% / 0.51% VDD, 0.32% / 0.35% VSS | 0.93% / 0.99% VDD, 1.15% / 1.24% VSS | sign-off |
+| Static IR drop, both levels | 3% each rail | slice fed at the top's vias 0.49% / 0.53% VDD, 0.37% / 0.40% VSS | sums 1.42% / 1.52% VDD, 1.51% / 1.64% VSS | own checks |
 | DRC, router markers, LVS | 0, 0, clean | 0, 0, clean | 0, 0, clean | sign-off (sampled windows, pins) |
-| Placed cells, all levels | about 250,000 | 24,533 each, 388 of them spare and tie cells | 38,393, 10,284 of them hold cells | 234,657 in all (-6.1%), own checks |
+| Placed cells, all levels | about 250,000 | 24,533 each, 388 of them spare and tie cells | 41,891, 10,115 of them hold cells | 238,155 in all (-4.7%), own checks |
 | SRAM macros | 40 | 5 each | | 40 in all |
 | Spare pool | about 1 to 1.5% of the slice, twice the patch's need beside the arbiter | 344 SLVT and LVT spares (1.40%) and 44 tie cells; twice the need of every master used | none needed | specification, section 16.1; make revb-trial |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 19 | 27, 19 | sign-off |
-| Line and branch coverage | 90% | 97.7%, 95.6% | 99.0%, 98.0% | sign-off |
-| ECO size | about 40 to 80 gates, 2 flops, metal only | 93 spares, no flop; 0 cells added, removed, moved or resized | 0 cells changed | own checks, sign-off frozen |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 19 | 26, 19 | sign-off |
+| Line and branch coverage | 90% | 97.7%, 95.6% | 99.0%, 98.1% | sign-off |
+| ECO size | about 40 to 80 gates, 2 flops, metal only | 90 spares, no flop; 0 cells added, removed, moved or resized | 0 cells changed | own checks, sign-off frozen |
 | Mask layers that rev B changes | | M1-M6, V1-V5 | the same, inside the slices | own check (make gds-layers) |
-| Timing models against the layouts, both revisions | optimism <= 5 ps at every port and corner | +0.6 ps setup, +0.0 ps hold at worst (SS); rev B within 0.1 ps of rev A | +2.2 ps setup (`scan_in[2]`, SS), +0.6 ps hold; 1.5 ps at worst in OpenSTA | read-back (make check-model-readback), specification, section 14.8 |
+| Timing models against the layouts, both revisions | optimism <= 5 ps at every port and corner | +0.6 ps setup, +0.0 ps hold at worst (SS); rev B within 0.1 ps of rev A | +2.3 ps setup (`scan_in[2]`, SS), +0.4 ps hold; 2.1 ps at worst in OpenSTA | read-back (make check-model-readback), specification, section 14.8 |
 | Fast model's clock-to-output below the slow one's | every output | 316 of 316 | 2,337 of 2,337 | read-back |
 | Each level timed from its package alone, both grades, modes and corners | within 1 ps of its sign-off | within 0.001 ps at 24 figures a revision | within 0.001 ps at 24 figures a revision | read-back (make check-package) |
-| Top timed flat from the package | the flat timing check's figures within 1 ps | | within 0.4 ps, but func setup at FF 9.9 ps apart at both grades (listed) | read-back, one row listed on signoff/pending |
+| Top timed flat from the package | the flat timing check's figures within 1 ps | | within 0.9 ps, but func setup up to 5.6 ps apart at both grades (listed) | read-back, one row listed on signoff/listed |
 | Top LEF against its DEF and GDS | outline, pins, blockages but pin access, M9 supply pins | | 14 of 14 items in both revisions, rev B equal to rev A | read-back (make check-lef-readback) |
 | Merged GDS read by KLayout | one top cell, every cell with layout, kit layers | one top cell, the SRAMs referenced without layout | the same | read-back |
 
-The top holds 10,284 hold cells, against 8,021 in release 1.2: 2,512 of
-them give the input, output and slice-launched ends the hold slack that
-flat timing needs at FF (specification, section 14.6.3). The slice's SRAM
-clock pins stay driven by their gates alone. runs/signoff.csv holds the
-figures of the eight configurations, written by the record runs.
+The top holds 10,115 hold cells, most of them to give the input, output and
+slice-launched ends the hold slack that flat timing needs at FF
+(specification, section 14.6.3). The slice's SRAM clock pins stay driven by
+their gates alone. runs/signoff.csv holds the figures of the eight
+configurations, written by the record runs.
 
 ## Open items and known limits
 
@@ -177,25 +185,27 @@ figures of the eight configurations, written by the record runs.
   rev B leaves the top's own layout unchanged. `make check-top-frozen`
   stands in for it, and the rev-B tops are run without the release bars
   (runs/revb_pool_1, section 5). Version 1.6d of the sign-off still stops
-  so; it was tried again at the start of release 1.4's work.
-- The rev-B patch wires 93 spares, 13 over the 80 expected, because the
+  so; the rev-B top runs of release 1.5 tried it again.
+- The rev-B patch wires 90 spares, 10 over the 80 expected, because the
   1.1 GHz synthesis of rev A changed the nets that it can reuse and its
   cones from a synthesis onto the pool's masters run up to 14 gates deep.
-  The trial meets setup by 10.0 ps at 0.909 ns and hold by 2.3 ps at FF,
+  The trial meets setup by 15.2 ps at 0.909 ns and hold by 2.2 ps at FF,
   with 150 ps of setup uncertainty reserved in rev A's flow on every end
-  that rev B changes. The patcher's delay estimate for choosing among
-  rev-A nets (30 ps a gate level, 1 ps a um) was set from one failing
-  path and not fitted further, and its choice of spares does not weigh a
-  gate's late inputs (runs/fast_grade_1, section 3).
+  that the arbiter's rule changes; the write queue's hold register, whose
+  input rev B also changes, has no such reserve. The patcher's delay
+  estimate for choosing among rev-A nets (30 ps a gate level, 1 ps a um)
+  was set from one failing path and not fitted further, and its choice of
+  spares does not weigh a gate's late inputs (runs/fast_grade_1, section
+  3).
 - The slice's SLVT share is 27.64%, 0.36 points under the 28% bar: the
   1.1 GHz synthesis and repair took it from 21.18%, and the pool's 324
   SLVT gates count in it. A later change that needs more SLVT cells in
   the slice has about 88 cells of room.
-- The slice's hold is met with +3.9 ps at FF (8.4 ps in release 1.2), at
+- The slice's hold is met with +3.9 ps at FF, at
   a slice input (`disp_data[109]`) whose budget has no minimum delay; flat
   timing, which sees the top's real path to that pin, meets hold with
   +5.1 ps at FF and +6.8 ps at SS at both grades.
-- The top holds 10,284 hold cells (8,021 in release 1.2); 2,512 of them
+- The top holds 10,115 hold cells (8,021 in release 1.2); most of them
   only give the input, output and slice-launched ends the hold slack that
   flat timing needs at FF, where it counts the port budgets from a slice
   register about 30 ps later than the top's own reference. The flow reads
@@ -207,11 +217,17 @@ figures of the eight configurations, written by the record runs.
   puts at row ends beside the SRAMs, on rail stretches fed from one side,
   set the worst nodes, and no stage keeps them off those row ends
   (runs/revb_pool_2, section 7).
-- Five mutants survive within the bars, one in the slice draw and four in the
-  top draw, the same mutations as in release 1.0. For each the run record of
-  release 1.0 gives the reason why no port can show it under the inputs that
-  the interface allows (runs/release_1_0, section 8). The sign-off command's
-  proof did not settle them, so they stay survivors.
+- Six mutants survive within the bars: one in the slice's draw (30 of 30
+  and 19 of 20 caught) and five in the top's (26 of 30, the bar itself, and
+  19 of 20). Five are release 1.0's mutations, with the reason why no port
+  can show them in runs/release_1_0, section 8. The sixth is new with the
+  token queue's change: bit 1 of the reset value of a `committed_q` entry
+  inverted. An entry's count is written to zero when a token is pushed into
+  it, before anything reads it, so no port can show the mutant; the same
+  mutation on the push write fails eight of the ten bench runs and stops a
+  ninth without a verdict, and on the reset write passes all ten
+  (runs/dispatch_rate_1). The sign-off command's proof did not settle
+  these, so they stay survivors.
 - Clocking the top's input port registers ahead of the mean was tried on
   release 1.0's placed top and not taken, because it left the input setup
   with about 1 ps (specification, section 14.6.5).
@@ -224,12 +240,11 @@ figures of the eight configurations, written by the record runs.
 - Blocks with a single contribution run through combine at about half rate,
   because a slice's output buffer holds 4 beats.
 - The Murphi models of the store were written alongside its RTL, not before.
-- The top timed flat from its package reads func setup at FF 9.9 ps above
-  the flat timing check at both grades (a port path, `desc_ready`): the
-  package's SDC counts the top's budgets from the register that the top's
-  sign-off chose, the flat check from the mean over both levels' registers.
-  Every other flat figure agrees within 0.4 ps. The row `package_flat` on
-  `signoff/pending` lists it.
+- The top timed flat from its package reads func setup up to 5.6 ps
+  apart from the flat timing check at both grades: the package's SDC
+  counts the top's budgets from the register that the top's sign-off
+  chose, the flat check from the mean over both levels' registers. The row
+  `package_flat` on `signoff/listed` lists it.
 - A parent's driver sees a model's whole pin capacitance, where the layout
   shields part of it behind the wire: through the slice's model the top's
   tree would read the slice's `clk` pin up to 7.8 ps later at SS (4.5 ps at
@@ -241,6 +256,17 @@ figures of the eight configurations, written by the record runs.
   2.2 ps optimistic against the slices' hand-off models.
 - The kit ships its SRAMs without layout, so the merged GDS references
   `fakeram_256x64` and `fakeram7_64x21` without defining them.
+- One-block tokens run two loops of the store at exactly the dispatch rate,
+  with no margin: each egress request port takes one request every two
+  cycles and the ring tail frees one token every second cycle
+  (specification, section 3.4).
+- The workload run, whose activity gives every power and IR figure, is
+  6,590 cycles of mostly short tokens from release 1.5 on, against 2,555
+  cycles of 56-block tokens with combine traffic before, so power figures
+  of this release are not comparable with earlier ones.
+- No release call under the release bars on a clean clone was run for
+  release 1.5; its figures come from the record runs and the other steps
+  of `make signoff` in one build (runs/release_1_5, section 5).
 
 ## Building and testing
 
@@ -259,7 +285,8 @@ early sign-off of both levels and the floorplan check. `make signoff` runs the
 bench with its SRAM clock checker, rebuilds every level from
 the RTL to GDS at the 1.1 GHz grade with the slice's spare pool, makes the trial of rev B on the
 routed slice and counts the pool beside the arbiter against the patch's
-need before rev A is accepted, times the store-high broadcast,
+need before rev A is accepted, runs the top's floorplan check once the top
+is routed, times the store-high broadcast,
 applies the metal-only rev-B patch to the routed slice with its equivalence
 proof, compares the rev-B top with rev A's and the GDS layers of both
 revisions, runs the whole sign-off of each level in both revisions at both
