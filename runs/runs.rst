@@ -198,4 +198,5 @@ abstract of release 1.4 and the release call, on release 1.3's layouts (``releas
 model read-back that led to it is ``model_readback_1.rst``, which changed no layout. The
 dispatch_rate_1 row is the top's flow on the RTL that mends the dispatch rate of short tokens, at
 the flow's period of 0.909 ns (``dispatch_rate_1.rst``), and the release_1_5 rows are the record
-runs of all eight configurations on that top and the new rev B (``release_1_5.rst``).
+runs of all eight configurations on that top and the new rev B (``release_1_5.rst``), whose hold
+rule is recorded in ``revb_hold_1.rst``.
