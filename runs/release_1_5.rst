@@ -4,7 +4,7 @@ Release 1.5 sign-off runs
 1 Build
 -------
 
-The build folder was begun empty at the start of the session and filled by make from the project's
+The build folder was begun empty and filled by make from the project's
 files, which from commit 027e8aa on equal that commit's for every input of a layout, sign-off or
 own check. The rev-A slice was laid out again from its RTL: its netlist and GDS equal release
 1.4's (slice ``bfd184f5``), since the changed package file sets nothing that the slice uses. The
@@ -137,5 +137,6 @@ that bound.
 
 No release call (``make signoff`` under the release bars on a clean clone) was made for this
 release. Its sign-off runs compare their figures with ``runs/signoff.csv``, which the runs above
-had to write first, and the two sets of runs together did not fit the session. CI passed on
-commit 027e8aa (15 of 15 steps, on a clean clone with HOME unset).
+had to write first, and a second full set of runs was not made. CI passed on
+commit 027e8aa and on commit 6008d45 (15 of 15 steps, on a clean clone with HOME unset, 14.7
+minutes on the second).

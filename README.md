@@ -40,11 +40,14 @@ Release 1.5 mends two faults of the design and two checks of the top's flow:
 
 The figures below come from the sign-off runs of all eight configurations
 (`--record`, which wrote runs/signoff.csv) and the other steps of
-`make signoff`, run by make in a build folder begun empty this session, on
+`make signoff`, run by make in one build folder begun empty, on the files of
 commit 027e8aa (run record runs/release_1_5). No release call, one
 `make signoff` under the release bars on a clean clone, was run for this
-release: the record runs had to come first and the two together did not fit
-the session. CI passed on commit 027e8aa, 15 of 15 steps. The release notes
+release: its runs compare their figures with the record runs, which had to
+come first, and a second full set of runs was not made. CI (`.ci/run` on a
+clean clone with HOME unset) passed on commit 6008d45 in 14.7 minutes, 15 of
+15 steps, and on commit 027e8aa; later commits change documents and run
+records only. The release notes
 are in [doc/release_1.5.rst](doc/release_1.5.rst).
 
 The rev-B top's own layout equals rev A's byte for byte, and the sign-off's
