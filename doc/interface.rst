@@ -189,9 +189,10 @@ The design acts on a release once the release request's last beat, and the last 
 request accepted before it or in the same cycle on either port, have been transferred. The token
 whose tag the release request's beats carry is then released. Slots are freed in allocation order,
 so a released token keeps its slots until every older token is released too. A freed slot can be
-allocated again from the next cycle on. A released token's slots are freed at most 12 edges after
-the edge that transfers the last beat that the release waits for, or 2 edges after the slots of the
-token allocated before it are freed, whichever is later.
+allocated again from the next cycle on. Releases are taken one an edge, from the edge that transfers
+the last beat that each waits for, those of port 0 before those of port 1 and each port's in request
+order. A released token's slots are freed at most 12 edges after its release is taken, or 2 edges
+after the slots of the token allocated before it are freed, whichever is later.
 
 6 Combine
 =========

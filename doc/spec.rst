@@ -339,13 +339,14 @@ committed count, and leaves it when its last descriptor is loaded (section 7). C
 block order. A token's routing beat moves into the descriptor engine only when all its blocks have
 committed, so no descriptor names a slot before its data and scale are written.
 
-The NI marks the last request that it issues for a token with ``release``. The release is acted on
-once its last beat, and the last beat of every request accepted before it or in the same cycle on
-either port, have been transferred at the egress ports. The controller counts accepted requests and
-returned last beats per port for this. The token named by the tag of the release request's beats is
-then marked released. The ring tail advances over released tokens in allocation order, one token
-every second cycle at most, and the slots that it passes become free. A released token that is
-younger than an unreleased one keeps its slots until the older one is released.
+The NI marks the last request that it issues for a token with ``release``. The release is acted on,
+one release a cycle, port 0 first, once its last beat, and the last beat of every request accepted
+before it or in the same cycle on either port, have been transferred at the egress ports. The
+controller counts accepted requests and returned last beats per port for this. The token named by
+the tag of the release request's beats is then marked released. The ring tail advances over released
+tokens in allocation order, one token every second cycle at most, and the slots that it passes
+become free. A released token that is younger than an unreleased one keeps its slots until the older
+one is released.
 
 The NI must assert ``release`` only on a token's last request, and only after every other request of
 that token has been accepted on either port. A request accepted on the other port in the same cycle
