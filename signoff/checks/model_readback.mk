@@ -24,7 +24,7 @@ check-model-readback:
 	    echo "model read-back of $(HANDOFF)/$$revision, timed by $$name in $$modes"; \
 	    READBACK_TIMER="$$command" python3 signoff/checks/model_readback.py $(HANDOFF)/$$revision \
 	      $(CHECKS)/model_readback/$$revision.$$name $(HANDOFF)/$$revision/grade_$(FLOW_GRADE).tcl \
-	      --modes $$modes --jobs 4 --listed signoff/listed > $(CHECKS)/model_readback.$$revision.$$name.log 2>&1; \
+	      --modes $$modes --jobs 4 --listed signoff/pending > $(CHECKS)/model_readback.$$revision.$$name.log 2>&1; \
 	    status=$$?; grep -v '^  session' $(CHECKS)/model_readback.$$revision.$$name.log \
 	      | grep -v '^tdq_slice \|^sumbing_tdq \|^#\|^level '; \
 	    test $$status -eq 0 || exit 1; \

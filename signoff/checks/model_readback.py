@@ -183,7 +183,7 @@ def main():
     parser.add_argument("--modes", default="func,shift")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--model", action="append", default=[])
-    parser.add_argument("--listed", help="the list of own misses, whose rows LEVEL_model_CHECK bound them")
+    parser.add_argument("--listed", help="the pending list, whose rows LEVEL_model_CHECK bound the listed misses")
     options = parser.parse_args()
 
     if "READBACK_TIMER" not in os.environ:
@@ -265,7 +265,7 @@ def main():
                               os.path.join(os.path.abspath(options.out), f"{level}.slow.func.model.sdc.txt")))
     run_all(second)
 
-    # Misses that the list of own misses names, each row LEVEL_model_CHECK with
+    # Misses that the pending list names, each row LEVEL_model_CHECK with
     # the worst optimism that it admits as 'up to N ps'
     listed = {}
     if options.listed:
@@ -352,7 +352,7 @@ def main():
     if listed_misses:
         worst = max(listed_misses, key=lambda miss: float(miss.split()[-2]))
         print(f"MODEL READBACK LISTED: {len(listed_misses)} port checks beyond the tolerance, each within its "
-              f"row on the list of own misses (worst: {worst}); nothing else failed")
+              f"row on the pending list (worst: {worst}); nothing else failed")
         return
     print(f"MODEL READBACK PASS: {package}, {', '.join(levels)} at {', '.join(corners)}")
 

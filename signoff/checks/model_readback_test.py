@@ -123,7 +123,7 @@ def write_spef(path):
 def readback(package, out, extra):
     command = [sys.executable, os.path.join(HERE, "model_readback.py"), package, out,
                os.path.join(package, "grade_1100.tcl"), "--levels", "tdq_slice", "--corners", "slow,fast",
-               "--listed", os.path.join(HERE, "..", "listed")] + extra
+               "--listed", os.path.join(HERE, "..", "pending")] + extra
     run = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     return run.returncode, run.stdout
 

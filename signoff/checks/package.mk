@@ -40,7 +40,7 @@ check-package:
 	echo "package $(PACKAGE_DIR) alone"; \
 	$(call package_flat_check,$(REV),1000); \
 	$(call package_flat_check,$(REV),1100); \
-	$(PACKAGE_TIMING) --package $(PACKAGE_DIR) --revision $(REV) --out $$dir --listed signoff/listed \
+	$(PACKAGE_TIMING) --package $(PACKAGE_DIR) --revision $(REV) --out $$dir --listed signoff/pending \
 	  --flat 1000=$$dir/flat_check_1000/flat_timing --flat 1100=$$dir/flat_check_1100/flat_timing \
 	  || failed=$$((failed + 1)); \
 	for level in tdq_slice sumbing_tdq; do \

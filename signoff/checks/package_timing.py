@@ -144,7 +144,7 @@ def main():
     parser.add_argument("--timer", default="sta -threads 4 -no_init -no_splash -exit")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1800)
-    parser.add_argument("--listed", help="the list of own misses, whose row package_flat bounds the flat misses it admits")
+    parser.add_argument("--listed", help="the pending list, whose row package_flat bounds the flat misses it admits")
     options = parser.parse_args()
 
     package = Path(options.package)
@@ -179,7 +179,7 @@ def main():
 
     rows = []
 
-    # Flat figures that the list of own misses admits, its row package_flat
+    # Flat figures that the pending list admits, its row package_flat
     # giving the largest difference as 'up to N ps'
     listed, listed_flat = [], 0.0
     if options.listed:
@@ -243,7 +243,7 @@ def main():
     print(text, end="")
 
     for miss in listed:
-        print(f"PACKAGE TIMING LISTED: {options.revision}: {miss} (within the row package_flat of the list of own misses)")
+        print(f"PACKAGE TIMING LISTED: {options.revision}: {miss} (within the row package_flat of the pending list)")
     for miss in misses:
         print(f"PACKAGE TIMING FAIL: {options.revision}: {miss}")
     if misses:
@@ -251,7 +251,7 @@ def main():
         return 1
     if listed:
         print(f"PACKAGE TIMING LISTED: {options.revision}: {len(rows) - len(listed)} figures within "
-              f"{TOLERANCE:g} ps, {len(listed)} flat figures within their listed row, table in {out_dir / 'timing.txt'}")
+              f"{TOLERANCE:g} ps, {len(listed)} flat figures within their pending row, table in {out_dir / 'timing.txt'}")
         return 0
     print(f"PACKAGE TIMING PASS: {options.revision}: {len(rows)} figures within {TOLERANCE:g} ps, "
           f"table in {out_dir / 'timing.txt'}")

@@ -117,9 +117,9 @@ dispatch path, each with its reason in section 17.1 and the manifest renewed.
 hold, is an RTL and testbench patch in eco/ and a metal-only rewiring of the
 routed slice's spares, and leaves the frozen sources as they are. No script or
 patch of an earlier ECO became unused with this release's layout: rev B's
-patch and its ECO stage serve the new rev B. `signoff/pending` lists two items,
-the rev-B top's frozen check at each grade, as a tool fault, and
-`signoff/listed` the own checks' one listed miss.
+patch and its ECO stage serve the new rev B. `signoff/pending` lists three
+items: the rev-B top's frozen check at each grade, as a tool fault, and the
+own checks' one miss, `package_flat` (below).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the notes for chip integration in
@@ -171,7 +171,7 @@ estimate. Cell counts give the spare pool apart.
 | Timing models against the layouts, both revisions | optimism <= 5 ps at every port and corner | +0.6 ps setup, +0.0 ps hold at worst (SS); rev B within 0.1 ps of rev A | +2.3 ps setup (`scan_in[2]`, SS), +0.4 ps hold; 2.1 ps at worst in OpenSTA | read-back (make check-model-readback), specification, section 14.8 |
 | Fast model's clock-to-output below the slow one's | every output | 316 of 316 | 2,337 of 2,337 | read-back |
 | Each level timed from its package alone, both grades, modes and corners | within 1 ps of its sign-off | within 0.001 ps at 24 figures a revision | within 0.001 ps at 24 figures a revision | read-back (make check-package) |
-| Top timed flat from the package | the flat timing check's figures within 1 ps | | within 0.9 ps, but func setup up to 5.6 ps apart at both grades (listed) | read-back, one row listed on signoff/listed |
+| Top timed flat from the package | the flat timing check's figures within 1 ps | | within 0.9 ps, but func setup up to 5.6 ps apart at both grades (listed) | read-back, row `package_flat` on signoff/pending |
 | Top LEF against its DEF and GDS | outline, pins, blockages but pin access, M9 supply pins | | 14 of 14 items in both revisions, rev B equal to rev A | read-back (make check-lef-readback) |
 | Merged GDS read by KLayout | one top cell, every cell with layout, kit layers | one top cell, the SRAMs referenced without layout | the same | read-back |
 
@@ -247,7 +247,7 @@ configurations, written by the record runs.
   apart from the flat timing check at both grades: the package's SDC
   counts the top's budgets from the register that the top's sign-off
   chose, the flat check from the mean over both levels' registers. The row
-  `package_flat` on `signoff/listed` lists it.
+  `package_flat` on `signoff/pending` lists it.
 - A parent's driver sees a model's whole pin capacitance, where the layout
   shields part of it behind the wire: through the slice's model the top's
   tree would read the slice's `clk` pin up to 7.8 ps later at SS (4.5 ps at
