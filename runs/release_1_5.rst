@@ -120,9 +120,23 @@ in the top and 23.45% over all levels; IR sums at the slice's real feed 1.42% an
 1.51% and 1.64% on VSS, at 1.0 and 1.1 GHz.
 
 Rev B's flat setup lies 7.2 ps under rev A's at both grades, at the output ``desc_valid`` of the
-top, whose own layout is the same in both. This was not traced further. The flat check counts the
-port budgets from the mean clock arrival over both levels' registers, which the rev-B slice's
-rerouted nets can move, and that is the likely cause.
+top, whose own layout is the same in both. The flat check counts the port budgets from the
+register whose clock arrival lies nearest the mean over both levels' registers, which the rev-B
+slice's rerouted nets can move. This was traced afterwards on the same build, in a session of the
+layout tool that ran the flat check's script on the func mode at SS and 1.0 GHz and reported the
+path to ``desc_valid`` in each revision:
+
+.. code-block:: text
+
+   revision  reference register                                 arrival  pessimism removed  slack
+   rev A     u_slice4/u_quantizer.in_data[122]                 1453.6   25.1 ps            +119.2 ps
+   rev B     u_slice1/u_quantizer.prepare_lane[2][6]           1451.9   17.0 ps            +109.4 ps
+
+The launch path is the same in both, to the picosecond. The reference register moved from slice 4
+to slice 1; the new one is clocked 1.7 ps earlier and shares less of the top's tree with the launch
+register (down to ``clkbuf_2_0_0_clk`` in place of ``clkbuf_3_1__f_clk``), so 8.1 ps less clock
+reconvergence pessimism is removed. That accounts for the whole 9.8 ps at ``desc_valid``, which in
+rev A is not the worst end (+116.6 ps lies elsewhere). No path of the design changed.
 
 The read-back ran once beside a second copy of itself that was stopped in its model read-back;
 the model read-back was then run again alone, and its tables are the ones quoted in the
