@@ -39,9 +39,9 @@ The top's flow
    counts from the ideal clock. The top's floorplan check runs in ``make signoff`` once the top is
    routed.
 
-Own checks' listed misses
-   The sign-off's lock admits on its pending list only the rows of the locked list, so the own
-   checks read their listed misses from ``signoff/listed``.
+Own checks' listed miss
+   The own checks' miss ``package_flat`` stands in ``signoff/pending`` with its figure, among the
+   sign-off's open items, and the package timing check reads its bound there.
 
 2 Results
 =========
@@ -83,7 +83,7 @@ The read-back of both revisions' packages passed its seven checks. The models li
 within 2.1 ps in OpenSTA, rev B within 0.1 ps of rev A; the top's LEF passed its 14 items in both
 revisions; each level timed from its package alone equals its sign-off within 0.001 ps. The top
 timed flat from the package gives the flat check's figures within 0.9 ps but func setup, up to
-5.6 ps apart, which ``signoff/listed`` lists (9.9 ps in release 1.4).
+5.6 ps apart, which ``signoff/pending`` lists (9.9 ps in release 1.4).
 
 3 Errata
 ========
@@ -91,3 +91,11 @@ timed flat from the package gives the flat check's figures within 0.9 ps but fun
 Release notes 1.0 to 1.4 state that rev B holds dispatch for the beat whose write loses its bank.
 Rev B as built in those releases held it for 12 to 13 cycles at each read that met the write
 stream (section 1).
+
+The bound on freeing a released token's slots, added to the Interface, section 5.3, in this
+release, first counted from the edge that transfers the last beat that the release waits for. The
+design takes releases one an edge, those of port 0 first and each port's in request order, so
+with several releases ready together a release can be taken edges later, and its slots freed
+later than that bound allowed. The Interface, section 5.3, and the Specification, section 4.2, now
+state the order, and the bound counts from the edge at which the release is taken. The design
+does not change.
