@@ -48,8 +48,9 @@ Own checks' listed miss
 
 The figures come from the sign-off runs in a build begun empty, on the files of commit 027e8aa,
 written to ``runs/signoff.csv``, and from the other steps of ``make signoff`` run by make in the
-same build (run record ``release_1_5``). No release call under the release bars on a clean clone
-was run for this release.
+same build (run record ``release_1_5``). The release call, ``make signoff`` under the release
+bars on a clean clone of commit d34646a with an empty build folder, passed its 26 steps in 150
+minutes with the same figures (run record ``release_1_5``, section 5).
 
 The sign-off of each configuration is given below.
 

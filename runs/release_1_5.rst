@@ -142,15 +142,53 @@ The read-back ran once beside a second copy of itself that was stopped in its mo
 the model read-back was then run again alone, and its tables are the ones quoted in the
 integration notes, section 4.9. The top timed flat from the package is 5.4 ps apart from the flat
 check in setup at FF in both revisions (``u_token_queue.count_q[4]``), and at SS 5.6 ps in rev B
-and 1.6 ps in rev A at a slice scan input; the row ``package_flat`` of ``signoff/listed`` now
-bounds it at 5.6 ps (9.9 ps in release 1.4), and the package check of rev B passed again with
-that bound.
+and 1.6 ps in rev A at a slice scan input; the row ``package_flat`` of ``signoff/listed`` then
+bounded it at 5.6 ps (9.9 ps in release 1.4), and the package check of rev B passed again with
+that bound. From commit 44e1524 on the row stands in ``signoff/pending``, whose list the sign-off
+lock now admits it to (``signoff lock``: LOCK PASS), and ``signoff/listed`` is gone; the package
+check of rev A passed with the row read there (4 flat figures within it, worst 5.4 ps at FF).
 
-5 Not run
----------
+5 Release call
+--------------
 
-No release call (``make signoff`` under the release bars on a clean clone) was made for this
-release. Its sign-off runs compare their figures with ``runs/signoff.csv``, which the runs above
-had to write first, and a second full set of runs was not made. CI passed on
-commit 027e8aa and on commit 6008d45 (15 of 15 steps, on a clean clone with HOME unset, 14.7
-minutes on the second).
+``make signoff`` ran as one call on a fresh clone of commit d34646a, whose inputs to every
+layout, sign-off and own check equal those of commit 44e1524, with an empty build folder and
+HOME unset::
+
+  env -i PATH=$PATH FLOW_HOME=$FLOW_HOME PYTHON_EXE=$PYTHON_EXE \
+    bash -c 'unset HOME; cd release15 && time make signoff'
+
+It started at 19:29 UTC and passed its 26 steps in 150 minutes (``make signoff: 26 steps passed in
+150 min``). CI ran beside it for its first 19 minutes. An earlier call on commit 44e1524 was cut
+off in its read-back, its last step, when the machine was shut down, and its build was lost with
+the machine; none of its figures are used. The four slice runs ran side by side, then the four top
+runs; the rev-B tops ran without the release bars for their frozen check's tool fault, which
+version 1.6d of the sign-off still shows (``frozen.start is the final layout itself``), and
+``make check-top-frozen`` passed in its place (306,087 statements equal).
+
+=====================  =======  ===========  ==========  =========  ==========  ======
+Configuration          Verdict  Period (ns)  Setup (ps)  Hold (ps)  Power (mW)  IR (%)
+=====================  =======  ===========  ==========  =========  ==========  ======
+tdq_slice                 PASS        1.000       +59.5       +3.9       29.99    0.47
+tdq_slice_1100            PASS        0.909       +26.1       +3.9       31.65    0.51
+sumbing_tdq               PASS        1.000      +118.7       +6.0      254.76    1.15
+sumbing_tdq_1100          PASS        0.909       +27.7       +6.0      269.50    1.24
+tdq_slice_revb            PASS        1.000       +59.4       +3.9       30.03    0.47
+tdq_slice_revb_1100       PASS        0.909       +26.1       +3.9       31.69    0.51
+sumbing_tdq_revb          OPEN        1.000      +118.7       +6.0      255.04    1.15
+sumbing_tdq_revb_1100     OPEN        0.909       +27.7       +6.0      269.81    1.24
+=====================  =======  ===========  ==========  =========  ==========  ======
+
+The table was written by ``runs/grade_figures.py`` from the call's build. Every figure of it and
+of the levels' table equals the record runs of section 3, and each sign-off's ``record`` item
+passed against ``runs/signoff.csv``. The other steps gave the figures of section 4: flat setup
++116.6 and +25.6 ps in rev A and +109.4 and +18.4 ps at ``desc_valid`` in rev B, flat hold
++7.6 ps at SS and +5.1 ps at FF, IR sums at the slice's real feed 1.42% and 1.52% on VDD, 1.51%
+and 1.64% on VSS, 10,115 hold cells in the top, 30 hand-off files a revision, and the read-back's
+7 checks passed, with the package's flat func setup within the row ``package_flat`` of
+``signoff/pending`` (worst +5.44 ps at FF in both revisions, +5.64 ps at SS in rev B, -1.56 ps in
+rev A). The GDS files' sums: slice ``bfd184f5`` (release 1.4's), top ``52d6db37``, rev-B slice
+``4bedf4d7``, rev-B top ``9ed18d22``.
+
+CI (``.ci/run`` on a clean clone with HOME unset) passed on commit d34646a, 15 of 15 steps in 18.5
+minutes beside the call, as it had on commits 027e8aa, 6008d45 and 44e1524.

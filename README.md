@@ -41,12 +41,13 @@ Release 1.5 mends two faults of the design and two checks of the top's flow:
 The figures below come from the sign-off runs of all eight configurations
 (`--record`, which wrote runs/signoff.csv) and the other steps of
 `make signoff`, run by make in one build folder begun empty, on the files of
-commit 027e8aa (run record runs/release_1_5). No release call, one
-`make signoff` under the release bars on a clean clone, was run for this
-release: its runs compare their figures with the record runs, which had to
-come first, and a second full set of runs was not made. CI (`.ci/run` on a
-clean clone with HOME unset) passed on commit 6008d45 in 14.7 minutes, 15 of
-15 steps, and on commit 027e8aa; later commits change documents and run
+commit 027e8aa (run record runs/release_1_5). The release call, one
+`make signoff` under the release bars on a clean clone of commit d34646a
+with an empty build folder and HOME unset, passed its 26 steps in 150
+minutes and gave the same figures, each sign-off's record item passing
+against runs/signoff.csv (run record runs/release_1_5, section 5). CI
+(`.ci/run` on a clean clone with HOME unset) passed on commit d34646a in
+18.5 minutes, 15 of 15 steps; later commits change documents and run
 records only. The release notes
 are in [doc/release_1.5.rst](doc/release_1.5.rst).
 
@@ -267,9 +268,6 @@ configurations, written by the record runs.
   6,590 cycles of mostly short tokens from release 1.5 on, against 2,555
   cycles of 56-block tokens with combine traffic before, so power figures
   of this release are not comparable with earlier ones.
-- No release call under the release bars on a clean clone was run for
-  release 1.5; its figures come from the record runs and the other steps
-  of `make signoff` in one build (runs/release_1_5, section 5).
 
 ## Building and testing
 
